@@ -336,9 +336,11 @@ module elr_loop_unit
   for (genvar index = 0; index < STATIONS; index++) begin : g_station
     assign record_write[index] = step == STEP_RECORD && station == STATION_BITS'(index);
 
+    // The gate also opens in reset, so that a simulation whose reset is low
+    // from the start still clears these registers on a clock edge.
     elr_clock_gate u_state_gate (
       .clk      (clk),
-      .enable   (record_write[index] || commit_taken[index]),
+      .enable   (record_write[index] || commit_taken[index] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(state_clk[index])
     );
