@@ -12,9 +12,13 @@ module elr_timebase #(
   input  logic [31:0] rate,        // signed, 2^-32 sample a sample
   input  logic [31:0] phase,       // signed, added when this step wraps
   output logic        wrapping,    // this step wraps
-  output logic [50:0] position,
+  output logic [18:0] whole_position,  // T
   output logic        boundary     // the next sample is a group boundary
 );
+
+  logic [50:0] position;
+
+  assign whole_position = position[50:32];
 
   // STEP TERMS
   // rate + 2^32 and rate + 2^32 - GRI * 2^32 depend on settings alone, so
