@@ -299,16 +299,15 @@ module elr_correlator
   logic [1:0]  access_delay;
 
   always_ff @(posedge clk) begin
+    kernel_data_q <= kernel_write_data;
     if (kernel_grant) begin
       kernel_enable_q <= 1'b1;
       kernel_write_q <= kernel_write;
       kernel_address_q <= kernel_address;
-      kernel_data_q <= kernel_write_data;
     end else begin
       kernel_enable_q <= pipe[2].valid;
       kernel_write_q <= 1'b0;
       kernel_address_q <= pipe[2].index;
-      kernel_data_q <= kernel_write_data;
     end
   end
 
