@@ -65,7 +65,7 @@ module elr_loop_unit
   // CAPTURE
   // Only Z, I and E of both channels are kept from the stream.
   logic signed [ACC_BITS-1:0]  zero_value [2];
-  logic signed [ACC_BITS-1:0]  phase_value [2];
+  logic signed [ACC_BITS-1:0]  in_phase_value [2];
   logic signed [ACC_BITS-1:0]  envelope_value [2];
   logic [STATION_BITS-1:0]     station;
   logic                        centre;
@@ -79,7 +79,7 @@ module elr_loop_unit
       zero_value[result_channel] <= result_value;
     end
     if (result_valid && !result_kernel && quarter) begin
-      phase_value[result_channel] <= result_value;
+      in_phase_value[result_channel] <= result_value;
     end
     if (result_valid && result_kernel && centre) begin
       envelope_value[result_channel] <= result_value;
@@ -153,8 +153,8 @@ module elr_loop_unit
   logic [WIDE_BITS-1:0]         shift_guard;
   logic signed [31:0]           sum_sat_32;
 
-  assign sign_0 = phase_value[0][ACC_BITS-1];
-  assign sign_1 = phase_value[1][ACC_BITS-1];
+  assign sign_0 = in_phase_value[0][ACC_BITS-1];
+  assign sign_1 = in_phase_value[1][ACC_BITS-1];
 
   function automatic logic signed [WIDE_BITS-1:0] widen(input logic signed [ACC_BITS-1:0] value);
     return WIDE_BITS'(value);
@@ -191,12 +191,12 @@ module elr_loop_unit
         add_carry = sign_1;
       end
       STEP_AMP_FIRST: begin
-        add_a = invert_if(widen(phase_value[0]), sign_0);
+        add_a = invert_if(widen(in_phase_value[0]), sign_0);
         add_carry = sign_0;
       end
       STEP_AMP_SECOND: begin
         add_a = work;
-        add_b = invert_if(widen(phase_value[1]), sign_1);
+        add_b = invert_if(widen(in_phase_value[1]), sign_1);
         add_carry = sign_1;
       end
       STEP_KI_SHIFT: begin
