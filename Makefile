@@ -1,0 +1,202 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# DESIGN
+DESIGN_JSON ?= design.json
+design_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)")).get("$(1)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
+TOP := $(call design_key,top)
+RTL := $(call design_key,files)
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(2).lib)
+SLOW_LIBS := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
+FAST_LIBS := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+TYPICAL_LIBS := $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
+RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+# Probe, tri-state and spare cells never serve; latches have no scan twin;
+# scan twins and delay cells are for the layout steps alone.
+COMMON_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* \
+  sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+SYNTH_DONT_USE := $(COMMON_DONT_USE) sg13g2_sdf* sg13g2_dlygate*
+PNR_DONT_USE := $(COMMON_DONT_USE)
+
+# FOLDERS
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+VIEWS_DIR := build/views
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+.PHONY: all synth floorplan place cts groute route finish views early check-floorplan picture clean FORCE
+all: finish views picture
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/2_place.odb
+cts: $(FLOW_DIR)/3_cts.odb
+groute: $(FLOW_DIR)/4_1_groute.odb
+route: $(FLOW_DIR)/4_2_route.odb
+finish: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/$(TOP).gds
+
+# CONTENT STAMPS
+# A stage's stamp holds the hashes of its inputs and its command line. It is
+# rewritten only when these change, so a stage reruns on changed content and
+# not on a newer date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.stamp: $(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(call run_synth,synth.log) $(SYNTH_DONT_USE))
+
+$(NETLIST): export SYNTH_TOP := $(TOP)
+$(NETLIST): export SYNTH_FILES := $(RTL)
+$(NETLIST): export SYNTH_LIBS := $(SLOW_LIBS)
+$(NETLIST): export SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(NETLIST): export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+$(NETLIST): export SYNTH_SDC := $(FUNC_SDC)
+$(NETLIST): export SYNTH_SDC_DIR := /opt/signoff
+$(NETLIST): export SYNTH_GATE_MIN_BITS := 4
+$(NETLIST): export SYNTH_OUT := $(NETLIST)
+$(NETLIST): export SYNTH_REPORTS := $(SYNTH_DIR)/reports
+$(NETLIST): export THREADS := $(THREADS)
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@echo "synthesis of $(TOP)"
+	@$(call run_synth,$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^Cells\|^Area\|slack" $(SYNTH_DIR)/reports/synth_results.txt || true
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, with a
+# DEF beside it for the open tools.
+export FLOW_TOP = $(TOP)
+export FLOW_TECH_LEF = $(TECH_LEF)
+export FLOW_CELL_LEF = $(CELL_LEF)
+export FLOW_MACRO_LEFS = $(MACRO_LEFS)
+export FLOW_SLOW_LIBS = $(SLOW_LIBS)
+export FLOW_FAST_LIBS = $(FAST_LIBS)
+export FLOW_RC = $(RC_SCRIPT)
+export FLOW_RCX_RULES = $(RCX_RULES)
+export FLOW_SDC = $(FUNC_SDC)
+export FLOW_DONT_USE = $(PNR_DONT_USE)
+export FLOW_REPORTS = $(REPORTS)
+export THREADS
+
+PNR_STAMP = $(PNR_VERSION) $(call run_pnr,STAGE,LOG) $(PNR_DONT_USE)
+SETUP := flow/setup.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+
+# $(call pnr_stage,SCRIPT,INPUT,TREE_BUILT[,MORE_ENVIRONMENT])
+define pnr_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(basename $(@F)): flow/$(1).tcl"
+	@FLOW_INPUT=$(2) FLOW_OUTPUT=$(basename $@) FLOW_TREE_BUILT=$(3) $(4) \
+	  $(call run_pnr,flow/$(1).tcl,$(LOGS)/$(basename $(@F)).log) || { tail -30 $(LOGS)/$(basename $(@F)).log; exit 1; }
+	@grep -h "^wns\|^tns\|^Design area" $(LOGS)/$(basename $(@F)).log || true
+endef
+
+$(FLOW_DIR)/1_floorplan.stamp: $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings/floorplan.tcl $(MACRO_LEFS) FORCE
+	$(call stamp,$(PNR_STAMP))
+$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.stamp
+	$(call pnr_stage,floorplan,$(NETLIST),0)
+
+$(FLOW_DIR)/2_place.stamp: $(FLOW_DIR)/1_floorplan.odb $(SETUP) flow/place.tcl flow/scan.tcl flow/settings/place.tcl FORCE
+	$(call stamp,$(PNR_STAMP))
+$(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def &: $(FLOW_DIR)/2_place.stamp
+	$(call pnr_stage,place,$(FLOW_DIR)/1_floorplan.odb,0)
+
+$(FLOW_DIR)/3_cts.stamp: $(FLOW_DIR)/2_place.odb $(SETUP) flow/cts.tcl flow/settings/cts.tcl FORCE
+	$(call stamp,$(PNR_STAMP))
+$(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/3_cts.def &: $(FLOW_DIR)/3_cts.stamp
+	$(call pnr_stage,cts,$(FLOW_DIR)/2_place.odb,0)
+
+$(FLOW_DIR)/4_1_groute.stamp: $(FLOW_DIR)/3_cts.odb $(SETUP) flow/route.tcl flow/settings/route.tcl FORCE
+	$(call stamp,$(PNR_STAMP) global)
+$(FLOW_DIR)/4_1_groute.odb $(FLOW_DIR)/4_1_groute.def &: $(FLOW_DIR)/4_1_groute.stamp
+	$(call pnr_stage,route,$(FLOW_DIR)/3_cts.odb,1,FLOW_ROUTE_STEP=global)
+$(FLOW_DIR)/4_2_route.stamp: $(FLOW_DIR)/4_1_groute.odb $(SETUP) flow/route.tcl flow/settings/route.tcl FORCE
+	$(call stamp,$(PNR_STAMP) detail)
+$(FLOW_DIR)/4_2_route.odb $(FLOW_DIR)/4_2_route.def &: $(FLOW_DIR)/4_2_route.stamp
+	$(call pnr_stage,route,$(FLOW_DIR)/4_1_groute.odb,1,FLOW_ROUTE_STEP=detail)
+
+$(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/finish.tcl flow/settings/route.tcl FORCE
+	$(call stamp,$(PNR_STAMP))
+$(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v &: $(FLOW_DIR)/5_final.stamp
+	$(call pnr_stage,finish,$(FLOW_DIR)/4_2_route.odb,1)
+
+# GDS
+# The routed DEF is streamed with the cells' and macros' own layouts.
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/5_final.def flow/merge_gds.py $(CELL_GDS) $(MACRO_GDS)
+	@echo "$(@F): merging"
+	@$(KLAYOUT) -zz -rd def_file=$< -rd out=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	  -r flow/merge_gds.py >$(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# One session for each corner and mode, so that no view takes another's
+# delays or constraints.
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+  $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP).gds
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# $(call view_session,VIEW,SDC,CORNERS)
+define view_session
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	@echo "views: $(1)"
+	@FLOW_INPUT=$(FLOW_DIR)/5_final.odb FLOW_OUTPUT=$(VIEWS_DIR)/$(TOP) FLOW_TREE_BUILT=1 FLOW_VIEW=$(1) \
+	  FLOW_SDC=$(2) FLOW_CORNERS="$(3)" \
+	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$(1).log) || { tail -30 $(LOGS)/views_$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc &: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP)
+	$(call view_session,layout,$(FUNC_SDC),slow)
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP) $(SHIFT_SDC)
+	$(call view_session,shift,$(SHIFT_SDC),slow)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP)
+	$(call view_session,$*,$(FUNC_SDC),$*)
+
+# CHECKS
+EARLY_DEF ?= $(FLOW_DIR)/2_place.def
+early: $(EARLY_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(EARLY_DEF)
+
+check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def
+	@status=0; \
+	for stage in floorplan place; do \
+	  CHECK_STAGE=$$stage CHECK_DEF=$(FLOW_DIR)/$$([ $$stage = floorplan ] && echo 1_floorplan || echo 2_place).def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO\|^read " || status=1; \
+	done; exit $$status
+
+# PICTURE
+PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
+picture: doc/layout.png
+doc/layout.png: $(PICTURE_DEF) scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$@ $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl >$(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

@@ -1,0 +1,150 @@
+source flow/setup.tcl
+source flow/settings/cts.tcl
+set reports $::env(FLOW_REPORTS)
+
+# TRUNK
+# Large buffers at fixed places carry the core clock from its pin to four
+# taps. Each register, clock gate and macro of the core clock is then moved
+# to the tap of its quarter.
+set core_box [$block getCoreArea]
+set port_net [[$block findBTerm $trunk_clock] getNet]
+set sinks [$port_net getITerms]
+set buffer_master [[ord::get_db] findMaster $trunk_buffer]
+set taps {}
+foreach {stage share driver} $trunk {
+  lassign $share x_share y_share
+  set x [expr {[$core_box xMin] + round($x_share * [$core_box dx])}]
+  set y [expr {[$core_box yMin] + round($y_share * [$core_box dy])}]
+  set inst [odb::dbInst_create $block $buffer_master clock_trunk_$stage]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_trunk_$stage]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  [$inst findITerm A] connect [expr {$driver eq "port" ? $port_net : [$block findNet clock_trunk_$driver]}]
+  set stage_net($stage) $net
+  if {[string match tap_* $stage]} {
+    lappend taps $stage $x $y
+  }
+}
+proc nearest_tap {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  set best Inf
+  foreach {stage tap_x tap_y} $::taps {
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $stage
+    }
+  }
+  return $nearest
+}
+
+# A clock gate whose registers spread over several quarters gets a copy in
+# each, beside its registers there, so that no gated branch crosses the core.
+set gate_master_object [[ord::get_db] findMaster $gate_master]
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if {[$gate getMaster] ne $gate_master_object} continue
+  set gated [[$gate findITerm $gate_output] getNet]
+  set quarters {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      dict lappend quarters [nearest_tap [$load getInst]] $load
+    }
+  }
+  foreach {stage loads} $quarters {
+    if {$stage ne [lindex $quarters 0]} {
+      set copy [odb::dbInst_create $block $gate_master_object [$gate getName]_$stage]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated getName]_$stage]
+      [$copy findITerm $gate_output] connect $copy_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $copy_net
+      }
+      set moved $copy
+      lappend sinks [$copy findITerm CLK]
+    } else {
+      set moved $gate
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $moved setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $moved setPlacementStatus PLACED
+  }
+}
+
+foreach iterm $sinks {
+  set nearest [nearest_tap [$iterm getInst]]
+  $iterm disconnect
+  $iterm connect $stage_net($nearest)
+}
+detailed_placement
+foreach {stage share driver} $trunk {
+  set_dont_touch [get_cells clock_trunk_$stage]
+  if {![string match tap_* $stage]} {
+    set_dont_touch [get_nets clock_trunk_$stage]
+  }
+  [$block findInst clock_trunk_$stage] setPlacementStatus FIRM
+}
+
+# TREES
+# Gated clocks get their trees first, so that the trees of the taps and of
+# the APB clock see the gates' own delay and balance against it.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master_object} {
+    lappend gated_nets [[[$inst findITerm $gate_output] getNet] getName]
+  }
+}
+set root_nets {}
+foreach {stage x y} $taps {
+  lappend root_nets clock_trunk_$stage
+}
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  if {$port ne $trunk_clock} {
+    lappend root_nets [[[$block findBTerm $port] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $leaf_fanout -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout -buf_list $tree_buffers
+report_cts -out_file $reports/cts.rpt
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/cts_endpoints.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/cts_hold_endpoints.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_design_area
+
+# SAVE
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

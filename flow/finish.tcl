@@ -1,0 +1,27 @@
+source flow/setup.tcl
+source flow/settings/route.tcl
+set reports $::env(FLOW_REPORTS)
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# CHECKS
+check_wiring
+drt::check_drc -output_file $reports/final_drc.rpt
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/final_endpoints.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/final_hold_endpoints.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_clock_latency -digits 3 > $reports/final_latency.rpt
+report_design_area
+
+# SAVE
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v

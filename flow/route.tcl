@@ -1,0 +1,47 @@
+source flow/setup.tcl
+source flow/settings/route.tcl
+set reports $::env(FLOW_REPORTS)
+set step $::env(FLOW_ROUTE_STEP)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+if {$step eq "global"} {
+  # GLOBAL ROUTE
+  global_route -congestion_report_file $reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # REPAIR ON GLOBAL ROUTES
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+  # ANTENNAS
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement
+
+  # REPORTS
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/groute_endpoints.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/groute_hold_endpoints.rpt
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_design_area
+} else {
+  # DETAILED ROUTE
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
+  check_antennas -report_file $reports/route_antennas.rpt
+  report_wire_length -summary
+}
+
+# SAVE
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

@@ -1,0 +1,30 @@
+# CORE CLOCK TRUNK
+# From the pin at the middle of the north edge, a spine runs down to the
+# middle of the core and branches west and east to four taps, one for each
+# quarter of the core. Every stage is about 0.4 to 0.7 mm of wire. Places are
+# shares of the core's width and height; each stage names its driver.
+set trunk_clock clk
+set trunk_buffer sg13g2_buf_16
+set trunk {
+  root    {0.50 0.98} port
+  spine   {0.50 0.74} root
+  hub     {0.50 0.50} spine
+  west    {0.25 0.50} hub
+  east    {0.75 0.50} hub
+  tap_nw  {0.25 0.70} west
+  tap_sw  {0.25 0.30} west
+  tap_ne  {0.75 0.70} east
+  tap_se  {0.75 0.30} east
+}
+
+# TREES BEHIND THE TAPS
+# IHP's Liberty allows a fanout of 8, on clocks too.
+set leaf_fanout 8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set insertion_limit 3.0
+set gate_master sg13g2_slgcp_1
+set gate_output GCLK
+
+# REPAIR
+set setup_margin 0.0
+set hold_margin 0.1

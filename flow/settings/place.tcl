@@ -1,0 +1,16 @@
+# GLOBAL PLACEMENT
+set place_density 0.70
+set place_seed 1
+
+# SCAN CHAINS
+# Chains 0 to 14 take the core domain by location, chain 15 the APB domain.
+set core_clock clk
+set core_chains 15
+set apb_clock pclk
+set apb_chain 15
+set scan_in_port scan_in
+set scan_out_port scan_out
+set chain_end_barred {*first_stage*}
+
+# REPAIR
+set setup_margin 0.0

@@ -1,0 +1,20 @@
+# LAYERS
+# Signals stay on Metal2 to Metal5; Metal1 carries only the rails and cell
+# pins, TopMetal1 the supply straps, and TopMetal2 belongs to the chip.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# GLOBAL ROUTING
+# Capacity held back on each layer: Metal2 is crowded by pin access and
+# slows detailed routing most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# REPAIR
+set setup_margin 0.0
+set hold_margin 0.1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+# Decap cells break rule M1.b, so the rows take fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

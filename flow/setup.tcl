@@ -1,0 +1,43 @@
+# LIBRARIES AND DESIGN
+# A stage starts from the netlist (floorplan) or from the database of the
+# stage before it, and then reads both corners' timing views.
+set input $::env(FLOW_INPUT)
+if {[file extension $input] eq ".odb"} {
+  read_db $input
+} else {
+  foreach lef [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEF) $::env(FLOW_MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(FLOW_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {[file extension $input] ne ".odb"} {
+  read_verilog $input
+  link_design $::env(FLOW_TOP)
+}
+
+# CONSTRAINTS
+# Behind the tree the port budgets follow the registers' mean clock arrival,
+# which the constraints find themselves once this is set.
+set ::clock_tree_built [expr {$::env(FLOW_TREE_BUILT) eq "1"}]
+read_sdc $::env(FLOW_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# WIRES
+source $::env(FLOW_RC)
+set_extraction_rules_file $::env(FLOW_RCX_RULES)
+set_dont_use $::env(FLOW_DONT_USE)
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
