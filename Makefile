@@ -45,7 +45,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts groute route finish views early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan picture clean FORCE
 all: finish views picture
 
 synth: $(NETLIST)
@@ -54,6 +54,7 @@ place: $(FLOW_DIR)/2_place.odb
 cts: $(FLOW_DIR)/3_cts.odb
 groute: $(FLOW_DIR)/4_1_groute.odb
 route: $(FLOW_DIR)/4_2_route.odb
+eco: $(FLOW_DIR)/4_3_eco.odb
 finish: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/$(TOP).gds
 
 # CONTENT STAMPS
@@ -138,10 +139,17 @@ $(FLOW_DIR)/4_2_route.stamp: $(FLOW_DIR)/4_1_groute.odb $(SETUP) flow/route.tcl 
 $(FLOW_DIR)/4_2_route.odb $(FLOW_DIR)/4_2_route.def &: $(FLOW_DIR)/4_2_route.stamp
 	$(call pnr_stage,route,$(FLOW_DIR)/4_1_groute.odb,1,FLOW_ROUTE_STEP=detail)
 
-$(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/finish.tcl flow/settings/route.tcl FORCE
+# A timing repair round on the routed database, for use as ROUTED=4_3_eco.
+$(FLOW_DIR)/4_3_eco.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/eco.tcl flow/settings/route.tcl FORCE
+	$(call stamp,$(PNR_STAMP))
+$(FLOW_DIR)/4_3_eco.odb $(FLOW_DIR)/4_3_eco.def &: $(FLOW_DIR)/4_3_eco.stamp
+	$(call pnr_stage,eco,$(FLOW_DIR)/4_2_route.odb,1)
+
+ROUTED ?= 4_2_route
+$(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/$(ROUTED).odb $(SETUP) flow/finish.tcl flow/settings/route.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v &: $(FLOW_DIR)/5_final.stamp
-	$(call pnr_stage,finish,$(FLOW_DIR)/4_2_route.odb,1)
+	$(call pnr_stage,finish,$(FLOW_DIR)/$(ROUTED).odb,1)
 
 # GDS
 # The routed DEF is streamed with the cells' and macros' own layouts.
