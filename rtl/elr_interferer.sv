@@ -28,6 +28,8 @@ module elr_interferer
   localparam logic [5:0] CARRIER_LAST = 6'(CARRIER_PERIOD - 1);
 
   // ACTIVE SETTINGS
+  // The gate is open in reset, so that a simulation which starts in reset
+  // also clears the registers behind it.
   logic enable;
   logic subtract;
   logic ninth;
@@ -41,7 +43,7 @@ module elr_interferer
 
   elr_clock_gate u_settings_gate (
     .clk      (clk),
-    .enable   (commit),
+    .enable   (commit || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(settings_clk)
   );

@@ -293,6 +293,8 @@ module elr_notch_bank
     assign notch_sample[c] = section_input;
 
     // SECTION STATES
+    // The gate is open in reset, so that a simulation which starts in reset
+    // also clears the registers behind it.
     for (genvar k = 0; k < NOTCH_SECTIONS; k++) begin : g_section
       logic signed [15:0] input_1;
       logic signed [15:0] input_2;
@@ -302,7 +304,7 @@ module elr_notch_bank
 
       elr_clock_gate u_state_gate (
         .clk      (clk),
-        .enable   (finish_op == OP_FIRST && finish_section == k),
+        .enable   ((finish_op == OP_FIRST && finish_section == k) || !rst_n),
         .scan_en  (scan_en),
         .gated_clk(state_clk)
       );
@@ -342,7 +344,7 @@ module elr_notch_bank
 
     elr_clock_gate u_coefficient_gate (
       .clk      (clk),
-      .enable   (gradient_write || access_write),
+      .enable   (gradient_write || access_write || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(coefficient_clk)
     );

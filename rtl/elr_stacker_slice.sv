@@ -41,6 +41,8 @@ module elr_stacker_slice
   logic busy;
 
   // ACTIVE SETTINGS
+  // The gate is open in reset, so that a simulation which starts in reset
+  // also clears the registers behind it.
   logic [18:0] gri;
   logic [18:0] spacing;
   logic [7:0] code_a;
@@ -57,7 +59,7 @@ module elr_stacker_slice
 
   elr_clock_gate u_settings_gate (
     .clk      (clk),
-    .enable   (commit),
+    .enable   (commit || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(settings_clk)
   );
@@ -123,7 +125,7 @@ module elr_stacker_slice
 
   elr_clock_gate u_pending_gate (
     .clk      (clk),
-    .enable   (record_done),
+    .enable   (record_done || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(pending_clk)
   );

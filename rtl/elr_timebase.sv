@@ -56,11 +56,13 @@ module elr_timebase #(
   assign wrapping = step && gri != '0 && !difference[51];
 
   // POSITION
+  // The gate is open in reset, so that a simulation which starts in reset
+  // also clears the registers behind it.
   logic position_clk;
 
   elr_clock_gate u_position_gate (
     .clk      (clk),
-    .enable   (step || load),
+    .enable   (step || load || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(position_clk)
   );
