@@ -3,8 +3,10 @@ foreach lef [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEF) $::env(FLOW_MACR
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros over the power grid, without the routing tracks.
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-save_image -resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1000.0}] $::env(IMAGE_OUT)
+# Cells and macros only: wires, vias and fill would hide them.
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
+save_image -width 1200 {*}$options $::env(IMAGE_OUT)
