@@ -179,8 +179,8 @@ module elr_stacker_slice
   assign tb_position = position;
 
   // SAMPLE STAGES
-  // A sample is read in the stage after it arrives, written three stages
-  // later, and the next sample is prepared in the fourth.
+  // The window word is read in stage 0, summed in stage 2 and written in
+  // stage 3, where the next sample is also prepared.
   logic [3:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,6 +244,9 @@ module elr_stacker_slice
   assign completed = group_count + 13'd1;
   assign stack_done = group_done && completed == depth;
   assign settled = stack_done ? STATION_PENDING : state;
+  // A boundary that finds the corrections still waiting for their wrap
+  // (the record came within that step) counts as skipped, and the stack
+  // starts at the next one.
   assign starting = boundary && settled == STATION_WAITING && !armed;
   assign skipping = boundary && (settled == STATION_PENDING || settled == STATION_UPDATING
                                  || (settled == STATION_WAITING && armed));
@@ -354,19 +357,19 @@ module elr_stacker_slice
   assign station_state = state;
 
   // READ-MODIFY-WRITE
-  logic stack_write;
-  logic stack_first;
-  logic stack_plus;
+  logic sample_stacked;
+  logic sample_first;
+  logic sample_plus;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stack_write <= 1'b0;
-      stack_first <= 1'b0;
-      stack_plus <= 1'b0;
+      sample_stacked <= 1'b0;
+      sample_first <= 1'b0;
+      sample_plus <= 1'b0;
     end else if (clean_valid) begin
-      stack_write <= stack_sample;
-      stack_first <= window_first;
-      stack_plus <= window_plus;
+      sample_stacked <= stack_sample;
+      sample_first <= window_first;
+      sample_plus <= window_plus;
     end
   end
 
@@ -376,11 +379,11 @@ module elr_stacker_slice
     logic signed [16:0] coded;
     logic signed [32:0] total;
 
-    assign coded = stack_plus ? 17'(signed'(clean_sample[c])) : -17'(signed'(clean_sample[c]));
+    assign coded = sample_plus ? 17'(signed'(clean_sample[c])) : -17'(signed'(clean_sample[c]));
     assign total = 33'(signed'(window_data[32*c +: 32])) + 33'(coded);
 
     always_comb begin
-      if (stack_first) begin
+      if (sample_first) begin
         stack_sum[c] = 32'(coded);
       end else if (total[32] != total[31]) begin
         stack_sum[c] = {total[32], {31{!total[32]}}};
@@ -394,7 +397,7 @@ module elr_stacker_slice
   // The correlator's read comes from its own register and takes the macro
   // only while this station is updating, when the slice leaves it alone.
   logic stack_enable;
-  logic stack_read_write;
+  logic stack_write;
   logic [7:0] stack_address;
   logic [63:0] stack_data;
   logic ram_enable;
@@ -405,25 +408,25 @@ module elr_stacker_slice
   always_ff @(posedge clk) begin
     if (clean_valid && stack_sample) begin
       stack_enable <= !window_first;
-      stack_read_write <= 1'b0;
+      stack_write <= 1'b0;
       stack_address <= window_count;
-    end else if (stage[2] && stack_write) begin
+    end else if (stage[2] && sample_stacked) begin
       stack_enable <= 1'b1;
-      stack_read_write <= 1'b1;
+      stack_write <= 1'b1;
     end else begin
       stack_enable <= 1'b0;
-      stack_read_write <= 1'b0;
+      stack_write <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[2] && stack_write) begin
+    if (stage[2] && sample_stacked) begin
       stack_data <= stack_sum;
     end
   end
 
   assign ram_enable = window_read || stack_enable;
-  assign ram_write = !window_read && stack_read_write;
+  assign ram_write = !window_read && stack_write;
   assign ram_address = window_read ? window_address : stack_address;
 
   elr_sram_256x64 u_window_ram (
