@@ -26,6 +26,7 @@ module elr_interferer
 
   localparam logic [10:0] WINDOW_LAST = 11'(REPLICA_SPAN - 1);
   localparam logic [5:0] CARRIER_LAST = 6'(CARRIER_PERIOD - 1);
+  localparam logic [3:0] PULSE_NONE = 4'd9;  // no pulse left in the group
 
   // ACTIVE SETTINGS
   // The gate is open in reset, so that a simulation which starts in reset
@@ -143,13 +144,16 @@ module elr_interferer
       next_open <= '0;
       parity <= 1'b0;
     end else if (commit) begin
-      window_open <= 1'b1;
+      // A commit that loads a start other than 0 opens no window before the
+      // next wrap, and takes the other parity so that the wrap begins a group
+      // with the programmed one.
+      window_open <= shadow.start == '0;
       window_count <= '0;
       window_carrier <= '0;
       window_plus <= shadow.parity ? shadow.code_b[0] : shadow.code_a[0];
-      next_pulse <= 4'd1;
+      next_pulse <= shadow.start == '0 ? 4'd1 : PULSE_NONE;
       next_open <= 23'(shadow.spacing);
-      parity <= shadow.parity;
+      parity <= shadow.start == '0 ? shadow.parity : !shadow.parity;
     end else if (prepare) begin
       parity <= group_parity;
       next_pulse <= pulse;

@@ -35,6 +35,7 @@ module elr_stacker_slice
 
   localparam logic [7:0] WINDOW_LAST = 8'(WINDOW - 1);
   localparam logic [11:0] SKIP_LAST = 12'hFFF;
+  localparam logic [3:0] PULSE_NONE = 4'd9;  // no pulse left in the group
 
   station_state_t state;
   logic commit;
@@ -322,15 +323,18 @@ module elr_stacker_slice
       next_open <= '0;
       parity <= 1'b0;
     end else if (commit) begin
-      window_open <= 1'b1;
+      // A commit that loads a start other than 0 opens no window before the
+      // next wrap, and takes the other parity so that the wrap begins a group
+      // with the programmed one.
+      window_open <= shadow.start == '0;
       window_count <= '0;
       window_plus <= shadow.parity ? shadow.code_b[0] : shadow.code_a[0];
       window_last <= 1'b0;
       window_first <= commit_state == STATION_STACKING;
       stack_sample <= commit_state == STATION_STACKING;
-      next_pulse <= 4'd1;
+      next_pulse <= shadow.start == '0 ? 4'd1 : PULSE_NONE;
       next_open <= 22'(shadow.spacing);
-      parity <= shadow.parity;
+      parity <= shadow.start == '0 ? shadow.parity : !shadow.parity;
     end else if (prepare) begin
       parity <= group_parity;
       next_pulse <= pulse;
