@@ -136,8 +136,13 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_latency -digits 3
 report_clock_latency -digits 3 > $reports/cts_latency.rpt
+tee -variable latency_text [list report_clock_latency -clock $trunk_clock -scenes slow -digits 3]
+set insertion [tcl::mathfunc::max {*}[lmap {line late} [regexp -all -inline -line {^\s*\S+\s+(\S+)\s+latency$} $latency_text] { set late }]]
+puts [format "Clock tree: insertion delay %.3f ns at the slow corner, limit %.1f ns" $insertion $insertion_limit]
+if {$insertion > $insertion_limit} {
+  puts "Clock tree: insertion delay over the limit"
+}
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/cts_endpoints.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/cts_hold_endpoints.rpt
 report_worst_slack -max

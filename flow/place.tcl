@@ -25,8 +25,8 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/place_endpoints.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} > $reports/place_paths.rpt
+report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/place_endpoints.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} > $reports/place_paths.rpt
 report_failing_paths -format tsv -scene slow -file $reports/place_failing.tsv
 report_wns -max
 report_tns -max
