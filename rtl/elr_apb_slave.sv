@@ -25,7 +25,7 @@ module elr_apb_slave (
   input  logic        acknowledge,
   input  logic [31:0] response_data,
   input  logic        response_error,
-  input  logic        core_running      // core ready, synchronized to pclk
+  input  logic        core_running      // core out of reset, synchronized to pclk
 );
 
   typedef enum logic [1:0] {

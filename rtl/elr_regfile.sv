@@ -14,7 +14,7 @@ module elr_regfile
   output logic        acknowledge,
   output logic [31:0] response_data,
   output logic        response_error,
-  output logic        core_ready,       // handshake ready after the core's reset
+  output logic        core_active,      // low in the core's reset
 
   // GLOBAL SETTINGS
   output logic [15:0]                 fe_blank_level,
@@ -60,10 +60,10 @@ module elr_regfile
   localparam int INTERFERER_BITS [INTERFERER_WORDS] = '{4, 19, 19, 18, 32, 19};
 
   typedef enum logic [1:0] {
-    ACCESS_RELEASE,
     ACCESS_IDLE,
     ACCESS_PERFORM,
-    ACCESS_MEMORY
+    ACCESS_MEMORY,
+    ACCESS_RELEASE
   } access_state_t;
 
   access_state_t state;
@@ -72,18 +72,23 @@ module elr_regfile
   logic [13:0] held_address;
 
   // REQUEST SYNCHRONIZER
-  // The request reads as high from reset, and the core is ready only once
-  // it has seen the request low. A request raised before the core's reset
-  // is never performed after it, and the APB side raises none before it
-  // has seen the core ready.
-  elr_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_request_sync (
+  elr_sync u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),
     .in   (request),
     .out  (request_seen)
   );
+
+  // CORE STATUS
+  // The APB side refuses accesses while this is low. A register of its own
+  // keeps the reset net out of the crossing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_active <= 1'b0;
+    end else begin
+      core_active <= 1'b1;
+    end
+  end
 
   // HELD REQUEST
   // Loaded only while the request is seen high, when the APB side holds it.
@@ -157,9 +162,8 @@ module elr_regfile
   // the acknowledge never answers a later request with an old response.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= ACCESS_RELEASE;
+      state <= ACCESS_IDLE;
       acknowledge <= 1'b0;
-      core_ready <= 1'b0;
       abandoned <= 1'b0;
       kernel_request <= 1'b0;
       replica_request <= '0;
@@ -208,7 +212,6 @@ module elr_regfile
         default: begin
           if (!request_seen) begin
             acknowledge <= 1'b0;
-            core_ready <= 1'b1;
             state <= ACCESS_IDLE;
           end
         end
