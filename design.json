@@ -11,9 +11,11 @@
     "rtl/elr_fe_port.sv",
     "rtl/elr_notch_bank.sv",
     "rtl/elr_timebase.sv",
+    "rtl/elr_interferer.sv",
     "rtl/elr_cross_rate.sv",
     "rtl/elr_stacker_slice.sv",
     "rtl/elr_corr_lane.sv",
+    "rtl/elr_update_scheduler.sv",
     "rtl/elr_correlator.sv",
     "rtl/elr_loop_unit.sv",
     "rtl/elr_record_fifo.sv",
@@ -30,17 +32,20 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "raglan_elr_tb",
-    "files": ["model/elr_model_pkg.sv", "tb/raglan_elr_tb.sv"],
+    "files": ["model/elr_model_pkg.sv", "tb/elr_stimulus_pkg.sv", "tb/raglan_elr_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=depths", "+test=interferer", "+test=rate", "+test=latency", "+test=kernel",
+                 "+test=reprogram", "+test=apb_reset", "+test=core_reset", "+test=flags", "+test=long_gri",
+                 "+test=fifo_full"]
   },
   "spec": "doc/plan.rst",
   "model": "model/elr_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": "update_throughput", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
