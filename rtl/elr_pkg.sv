@@ -2,7 +2,7 @@
 package elr_pkg;
 
   // MAIN SIZES
-  localparam int LANES = 24;
+  localparam int LANES = 16;
   localparam int STATIONS = 8;
   localparam int OFFSETS = 96;
   localparam int WINDOW = 256;
