@@ -15,7 +15,7 @@ foreach {stage share driver} $trunk {
   lassign $share x_share y_share
   set x [expr {[$core_box xMin] + round($x_share * [$core_box dx])}]
   set y [expr {[$core_box yMin] + round($y_share * [$core_box dy])}]
-  set inst [odb::dbInst_create $block $buffer_master clock_trunk_$stage]
+  set inst [odb::dbInst_create $block $buffer_master clock_trunk_${stage}_buffer]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_trunk_$stage]
@@ -92,11 +92,11 @@ foreach iterm $sinks {
 }
 detailed_placement
 foreach {stage share driver} $trunk {
-  set_dont_touch [get_cells clock_trunk_$stage]
+  set_dont_touch [get_cells clock_trunk_${stage}_buffer]
   if {![string match tap_* $stage]} {
     set_dont_touch [get_nets clock_trunk_$stage]
   }
-  [$block findInst clock_trunk_$stage] setPlacementStatus FIRM
+  [$block findInst clock_trunk_${stage}_buffer] setPlacementStatus FIRM
 }
 
 # TREES
