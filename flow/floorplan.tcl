@@ -30,11 +30,11 @@ if {[llength $frozen_core]} {
   set core_height [expr {$core_width / $core_aspect}]
 }
 
-# The macro rows set a least width: the north row must leave the centre of
-# the edge free for its pin span.
+# The macro rows set a least width: the middle of the north edge, where the
+# clock pin stands, must lie clear of the window pair P0 and its halo.
 set window_master_width [expr {double([[[ord::get_db] findMaster $window_master] getWidth]) / $dbu}]
 set small_master_width [expr {double([[[ord::get_db] findMaster $small_master] getWidth]) / $dbu}]
-set least_width [expr {max(2 * ($small_master_width + $group_gap + $window_master_width + $halo_other + $north_pin_span / 4), \
+set least_width [expr {max(2 * ($small_master_width + $group_gap + $window_master_width + $halo_other), \
   $small_master_width + $group_gap + 2 * $window_master_width + $north_pin_span)}]
 if {$core_width < $least_width} {
   puts [format "Floorplan: the macro rows need a core of %.0f um, wider than %.0f um at the utilization" $least_width $core_width]
