@@ -37,9 +37,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=depths", "+test=interferer", "+test=rate", "+test=latency", "+test=kernel",
-                 "+test=reprogram", "+test=apb_reset", "+test=core_reset", "+test=flags", "+test=long_gri",
-                 "+test=fifo_full"]
+    "plusargs": ["+test=workload", "+test=stations", "+test=reprogram", "+test=apb_reset", "+test=core_reset"]
   },
   "spec": "doc/plan.rst",
   "model": "model/elr_model_pkg.sv",
