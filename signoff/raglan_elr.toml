@@ -41,6 +41,21 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed and the ports drive the registers' resets; the tester holds them steady while shifting"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_regfile.acknowledge", "u_regfile.core_active"]
+reason = "the four-phase APB handshake's request and acknowledge, and the core's reset status, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_data"]
+reason = "held by the APB side while its request is raised; the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.response_data", "u_regfile.response_error"]
+reason = "held by the core while its acknowledge is raised; the APB side loads them only on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
