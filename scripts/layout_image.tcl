@@ -9,4 +9,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option [list "Instances/Physical/Fill cell" false]
-save_image -width 1200 {*}$options $::env(IMAGE_OUT)
+save_image -width 800 {*}$options $::env(IMAGE_OUT)
