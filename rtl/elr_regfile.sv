@@ -68,7 +68,6 @@ module elr_regfile
 
   access_state_t state;
   logic request_seen;
-  logic abandoned;
   logic [13:0] held_address;
 
   // REQUEST SYNCHRONIZER
@@ -158,13 +157,15 @@ module elr_regfile
   end
 
   // HANDSHAKE
-  // A request that falls while its memory access waits is abandoned, so
-  // the acknowledge never answers a later request with an old response.
+  // A request that falls while its memory access waits is withdrawn from
+  // the unit, so that it can not hold the kernel port for a later update
+  // and the acknowledge never answers a later request. A unit that had
+  // already taken it finishes within a few cycles, long before the APB side
+  // can raise a new request after its reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACCESS_IDLE;
       acknowledge <= 1'b0;
-      abandoned <= 1'b0;
       kernel_request <= 1'b0;
       replica_request <= '0;
       coefficient_request <= 1'b0;
@@ -184,7 +185,6 @@ module elr_regfile
             replica_request[0] <= in_replica && !held_address[8];
             replica_request[1] <= in_replica && held_address[8];
             coefficient_request <= in_coefficient;
-            abandoned <= 1'b0;
             state <= ACCESS_MEMORY;
           end else begin
             acknowledge <= 1'b1;
@@ -194,18 +194,16 @@ module elr_regfile
 
         ACCESS_MEMORY: begin
           if (!request_seen) begin
-            abandoned <= 1'b1;
-          end
-          if (kernel_done || replica_done || coefficient_done) begin
             kernel_request <= 1'b0;
             replica_request <= '0;
             coefficient_request <= 1'b0;
-            if (abandoned || !request_seen) begin
-              state <= ACCESS_IDLE;
-            end else begin
-              acknowledge <= 1'b1;
-              state <= ACCESS_RELEASE;
-            end
+            state <= ACCESS_IDLE;
+          end else if (kernel_done || replica_done || coefficient_done) begin
+            kernel_request <= 1'b0;
+            replica_request <= '0;
+            coefficient_request <= 1'b0;
+            acknowledge <= 1'b1;
+            state <= ACCESS_RELEASE;
           end
         end
 
