@@ -22,6 +22,11 @@ SIM_TOOL ?= poppy
 SIM_VERSION = $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
 # $(call run_sim,FILELIST,TOP,SEED,LOG)
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) >$(4) 2>&1
+# Runs on the kit's cell models leave out their specify blocks, which hold
+# no delays without SDF. FUNCTIONAL picks the SRAM models' behavioural view.
+SIM_THREADS ?= 4
+# $(call run_sim_cells,FILELIST,TOP,SEED,LOG)
+run_sim_cells = $(SIM_TOOL) sim -nospecify -D FUNCTIONAL --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) >$(4) 2>&1
 
 # EQUIVALENCE
 EQUIV_TOOL ?= eqcheck
