@@ -208,3 +208,4 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_image.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
+include tests/tests.mk
