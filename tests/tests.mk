@@ -9,7 +9,7 @@ TEST_TIMEOUT ?= 600
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-.PHONY: scan-sim
+.PHONY: scan-sim xcheck xcheck-netlist xcheck-rtl
 
 # $(call need_file,FILE,CHECK)
 define need_file
@@ -39,3 +39,20 @@ scan-sim:
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv >$(TESTS_DIR)/scan_shift.f
 	@sed -n 's/^Scan: chain \([0-9]*\) has \([0-9]*\) registers.*/+chain_length_\1=\2/p' $(SCAN_CHAIN_LOG) >>$(TESTS_DIR)/scan_shift.f
 	$(call checked_sim,$(TESTS_DIR)/scan_shift.f,scan_shift_tb,$(TESTS_DIR)/scan_shift.log,$(SCAN_CLOSING))
+
+# RESET FROM UNKNOWN STATE
+RESET_CLOSING := reset_x: 5 passed, 0 failed
+
+xcheck: xcheck-netlist xcheck-rtl
+
+xcheck-netlist:
+	$(call need_file,$(FINAL_NETLIST),xcheck)
+	@mkdir -p $(TESTS_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) tb/reset_x_tb.sv +view=netlist >$(TESTS_DIR)/reset_x_netlist.f
+	$(call checked_sim,$(TESTS_DIR)/reset_x_netlist.f,reset_x_tb,$(TESTS_DIR)/reset_x_netlist.log,$(RESET_CLOSING))
+
+# The clock gates of the RTL are kit cells, so the RTL runs with the cell models too.
+xcheck-rtl:
+	@mkdir -p $(TESTS_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) tb/reset_x_tb.sv +view=rtl >$(TESTS_DIR)/reset_x_rtl.f
+	$(call checked_sim,$(TESTS_DIR)/reset_x_rtl.f,reset_x_tb,$(TESTS_DIR)/reset_x_rtl.log,$(RESET_CLOSING))
