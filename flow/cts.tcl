@@ -143,8 +143,8 @@ puts [format "Clock tree: insertion delay %.3f ns at the slow corner, limit %.1f
 if {$insertion > $insertion_limit} {
   puts "Clock tree: insertion delay over the limit"
 }
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/cts_endpoints.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/cts_hold_endpoints.rpt
+report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/cts_endpoints.rpt
+report_checks -path_delay min -scenes fast -group_path_count 30 -sort_by_slack -format end > $reports/cts_hold_endpoints.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -20,7 +20,7 @@ check_antennas -report_file $reports/eco_antennas.rpt
 
 # REPORTS
 extract_parasitics -for_timing
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/eco_endpoints.rpt
+report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/eco_endpoints.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

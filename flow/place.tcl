@@ -8,6 +8,10 @@ set reports $::env(FLOW_REPORTS)
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own beside its pin.
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 

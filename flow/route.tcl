@@ -29,8 +29,8 @@ if {$step eq "global"} {
 
   # REPORTS
   estimate_parasitics -global_routing
-  report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/groute_endpoints.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/groute_hold_endpoints.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/groute_endpoints.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 30 -sort_by_slack -format end > $reports/groute_hold_endpoints.rpt
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max

@@ -319,20 +319,18 @@ proc scan_load {net} {
   }
   return ""
 }
-proc scan_out_of {net} {
-  if {[llength [$net getBTerms]]} {
-    return [[lindex [$net getBTerms] 0] getName]
+proc ports_behind {net} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
   }
   foreach term [$net getITerms] {
     set master [[$term getInst] getMaster]
     if {[$term isInputSignal] && [$master findMTerm A] ne "NULL" && [repeater_output $master] ne ""} {
-      set further [scan_out_of [[[$term getInst] findITerm [repeater_output $master]] getNet]]
-      if {$further ne ""} {
-        return $further
-      }
+      lappend ports {*}[ports_behind [[[$term getInst] findITerm [repeater_output $master]] getNet]]
     }
   }
-  return ""
+  return $ports
 }
 
 if {$stage eq "place"} {
@@ -357,9 +355,9 @@ if {$stage eq "place"} {
       fail "chain $chain is empty"
       continue
     }
-    set end [scan_out_of $net]
-    if {$end ne "$scan_out_port\[$chain\]"} {
-      fail "chain $chain ends at '$end', not $scan_out_port\[$chain\]"
+    set ends [ports_behind $net]
+    if {"$scan_out_port\[$chain\]" ni $ends} {
+      fail "chain $chain ends at '$ends', not $scan_out_port\[$chain\]"
     }
     if {[string match $chain_end_barred [$last getName]]} {
       fail "chain $chain ends on [$last getName]"
