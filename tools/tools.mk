@@ -38,3 +38,7 @@ run_equiv = $(EQUIV_TOOL) --config $(1) >$(2) 2>&1
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+
+# ROUTED LAYOUT GATES
+# $(call run_route_gate,ROUTE_LOG,FINAL_LOG,PENDING)
+run_route_gate = python3 tools/route_gate.py $(1) $(2) $(3)
