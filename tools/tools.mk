@@ -42,3 +42,14 @@ SIGNOFF ?= signoff
 # ROUTED LAYOUT GATES
 # $(call run_route_gate,ROUTE_LOG,FINAL_LOG,PENDING)
 run_route_gate = python3 tools/route_gate.py $(1) $(2) $(3)
+
+# TOOL CHECK
+# Every tool that the build and CI call must be on the path.
+TOOLS_NEEDED = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(OPENROAD) $(KLAYOUT) $(SIGNOFF) verilator sta python3
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "synthesis: $(SYNTH_VERSION)"
+	@echo "place and route: $(PNR_VERSION)"
+	@echo "simulation: $(SIM_VERSION)"
+	@echo "equivalence: $(EQUIV_VERSION)"
