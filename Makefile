@@ -4,6 +4,7 @@ SHELL := bash
 .SUFFIXES:
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 # DESIGN
 DESIGN_JSON ?= design.json
@@ -189,8 +190,9 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP)
 
 # CHECKS
 EARLY_DEF ?= $(FLOW_DIR)/2_place.def
+EARLY_OUT ?= build/signoff/$(TOP).early
 early: $(EARLY_DEF)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(EARLY_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def
 	@status=0; \
@@ -209,3 +211,4 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_image.tcl
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 include tests/tests.mk
+include tests/ci.mk
