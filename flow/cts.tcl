@@ -118,8 +118,10 @@ foreach clock [all_clocks] {
     lappend root_nets [[[$block findBTerm $port] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $leaf_fanout -buf_list $tree_buffers
-clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $leaf_fanout \
+  -sink_clustering_max_diameter $leaf_diameter -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout \
+  -sink_clustering_max_diameter $leaf_diameter -buf_list $tree_buffers
 report_cts -out_file $reports/cts.rpt
 
 # CONSTRAINTS BEHIND THE TREE

@@ -11,6 +11,7 @@ report_worst_slack -min
 # REPAIR
 # Only new and resized cells move, and only their nets are routed again.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,8 +18,11 @@ set trunk {
 }
 
 # TREES BEHIND THE TAPS
-# IHP's Liberty allows a fanout of 8, on clocks too.
+# IHP's Liberty allows a fanout of 8, on clocks too. A leaf cluster spans
+# less than a macro's height, so that none reaches from a pair's channel to
+# the core below it, which its wire could reach only round the macro.
 set leaf_fanout 8
+set leaf_diameter 80
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set insertion_limit 3.0
 set gate_master sg13g2_slgcp_1

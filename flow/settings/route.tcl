@@ -10,6 +10,10 @@ set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # REPAIR
+# Routes that leave a pair's channel by its mouth run longer than global
+# routing foresees, so slew and load keep a fifth of their limits in hand.
+set slew_margin 20
+set cap_margin 20
 set setup_margin 0.0
 set hold_margin 0.1
 set antenna_diode sg13g2_antennanp
