@@ -208,6 +208,21 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_image.tcl
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$@ $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl >$(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
+# IR FEED POINTS
+# Where the chip's TopMetal2 straps cross the block's TopMetal1 pins; the
+# generated file is committed and read by the sign-off configuration.
+.PHONY: feed-points signoff
+feed-points: $(FLOW_DIR)/5_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $< signoff/feed_points.toml
+
+# SIGN-OFF
+# Every result rebuilt from committed files, the whole sign-off run, and the
+# project's own checks of what sign-off does not judge.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff: finish views
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS)
+	$(MAKE) scan-sim xcheck equiv route-gate
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 include tests/tests.mk

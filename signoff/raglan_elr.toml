@@ -1,4 +1,4 @@
-include = "signoff/raglan_elr.limits.toml"
+include = ["signoff/raglan_elr.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
