@@ -77,3 +77,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte address bits are ignored; the slave starts a transfer on apb_psel when none is in progress and completes it only after the handshake with the core, which is always in the access phase, so apb_penable adds nothing"
