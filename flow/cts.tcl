@@ -118,6 +118,8 @@ foreach clock [all_clocks] {
     lappend root_nets [[[$block findBTerm $port] getNet] getName]
   }
 }
+# The library's fanout limit binds every level of the trees, the taps too.
+set_max_fanout $leaf_fanout [current_design]
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $leaf_fanout \
   -sink_clustering_max_diameter $leaf_diameter -buf_list $tree_buffers
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout \
@@ -128,6 +130,7 @@ report_cts -out_file $reports/cts.rpt
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_signoff_aim
 estimate_parasitics -placement
 
 # REPAIR

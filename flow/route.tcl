@@ -20,6 +20,7 @@ if {$step eq "global"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
@@ -38,6 +39,13 @@ if {$step eq "global"} {
 } else {
   # DETAILED ROUTE
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
+
+  # REPAIR ON EXTRACTED WIRES
+  # Nets that leave a pair's channel by its mouth can run far longer than
+  # their global routes, so slew, load and timing are repaired once more.
+  repair_routed_timing -hold_margin $hold_margin -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+  report_worst_slack -max
+  report_worst_slack -min
   check_antennas -report_file $reports/route_antennas.rpt
   report_wire_length -summary
 }

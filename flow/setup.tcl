@@ -32,6 +32,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Timing, repairs and reports aim at what sign-off reads: its maximum RC at
+# the slow corner and its coupling read about 0.45 ns worse than a plain
+# extraction on the first layouts.
+set_signoff_aim
+
 # WIRES
 source $::env(FLOW_RC)
 set_extraction_rules_file $::env(FLOW_RCX_RULES)
