@@ -37,7 +37,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=stations", "+test=reprogram", "+test=apb_reset", "+test=core_reset"]
+    "plusargs": ["+test=workload", "+test=stations", "+test=reprogram", "+test=apb_reset", "+test=core_reset",
+                 "+test=span_restart"]
   },
   "spec": "doc/plan.rst",
   "model": "model/elr_model_pkg.sv",

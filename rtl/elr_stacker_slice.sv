@@ -221,6 +221,7 @@ module elr_stacker_slice
   logic window_plus;
   logic window_last;
   logic window_first;
+  logic window_stacked;  // opened while this station stacked
   logic stack_sample;
   logic [3:0] next_pulse;
   logic [21:0] next_open;
@@ -241,7 +242,9 @@ module elr_stacker_slice
   logic [11:0] skipped;
 
   assign closing = window_open && window_count == WINDOW_LAST;
-  assign group_done = closing && window_last && state == STATION_STACKING;
+  // A window still open from the group before a stack started is neither
+  // stacked nor counted, so it can not end the new stack's first group.
+  assign group_done = closing && window_last && window_stacked && state == STATION_STACKING;
   assign completed = group_count + 13'd1;
   assign stack_done = group_done && completed == depth;
   assign settled = stack_done ? STATION_PENDING : state;
@@ -318,6 +321,7 @@ module elr_stacker_slice
       window_plus <= 1'b0;
       window_last <= 1'b0;
       window_first <= 1'b0;
+      window_stacked <= 1'b0;
       stack_sample <= 1'b0;
       next_pulse <= '0;
       next_open <= '0;
@@ -331,6 +335,7 @@ module elr_stacker_slice
       window_plus <= shadow.parity ? shadow.code_b[0] : shadow.code_a[0];
       window_last <= 1'b0;
       window_first <= commit_state == STATION_STACKING;
+      window_stacked <= commit_state == STATION_STACKING;
       stack_sample <= commit_state == STATION_STACKING;
       next_pulse <= shadow.start == '0 ? 4'd1 : PULSE_NONE;
       next_open <= 22'(shadow.spacing);
@@ -339,7 +344,7 @@ module elr_stacker_slice
       parity <= group_parity;
       next_pulse <= pulse;
       next_open <= open_at;
-      stack_sample <= (continuing || opening) && next_state == STATION_STACKING;
+      stack_sample <= next_state == STATION_STACKING && (continuing ? window_stacked : opening);
       if (continuing) begin
         window_count <= window_count + 8'd1;
       end else if (opening) begin
@@ -348,6 +353,7 @@ module elr_stacker_slice
         window_plus <= group_parity ? pulse_b[pulse] : pulse_a[pulse];
         window_last <= pulse == 4'd7;
         window_first <= next_state == STATION_STACKING && next_count == '0 && pulse == 4'd0;
+        window_stacked <= next_state == STATION_STACKING;
         next_pulse <= pulse + 4'd1;
         next_open <= open_at + 22'(spacing);
       end else begin
