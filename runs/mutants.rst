@@ -25,4 +25,26 @@ The survivors point at stimulus that the bench never gives:
 
 Two survivors are not observable by legal stimulus as far as we can tell: reloading the APB write-data holding register every cycle (the master must hold ``PWDATA`` while the transfer waits) and a kernel SRAM read enable during writes (the capture register loads only after reads).
 
-The run took 17 minutes on six cores. The miss stands in signoff/pending until the bench catches enough survivors.
+The run took 17 minutes on six cores.
+
+Second run
+----------
+
+The bench of ``509b25f`` gives the stimulus that the first run lacked: a random kernel over all 16 bits of both taps, interferer 1 subtracting from a random replica while about 850 APB reads and writes of its replica run, both interferers in different modes and codes, spacings of 300 to 331 samples, ST_STATE checked at three points, six records held in the FIFO, and all eight notch coefficients rewritten and read back with every section adapting. The five runs also became shorter (34.8 s against 43 s in all).
+
+=================  ======================  =====
+draw               caught                  bar
+=================  ======================  =====
+all modules        26 of 30 (2 replaced)   26
+control logic      19 of 20 (2 replaced)   14
+=================  ======================  =====
+
+Coverage rose to 98.4% of lines (1,166 of 1,185) and 97.5% of branches (461 of 473). The all-modules draw meets its bar with no margin. Of the survivors, we found no legal stimulus that shows three of them:
+
+- ``elr_apb_slave.sv`` start stuck at 1: the write-data holding register is copied by the core within one ``pclk`` period of the request, while APB3 holds ``PWDATA`` for the whole transfer.
+- ``elr_sram_256x32.sv`` read enable during kernel writes: the tap copies load only from reads, and the next read replaces the output first.
+- ``elr_notch_bank.sv`` slot compare of section 2: a coefficient write is delayed to a later slot and used one sample later, within the same access, which the interface allows.
+
+Two more need stacks deeper than 16 groups (about 28 s of simulation each) and are not tested: ``group_count`` bit 4 of a station, and negative saturation of the window scaling, which needs at least 32 groups.
+
+The same run also showed a bug for legal settings in a new run, ``span_restart``: a stack that started while the last window of the group before was still open took that window's close as the end of its own first group. The stacker slice was fixed (``5f3ca22``) and the run joined the bench.
