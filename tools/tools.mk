@@ -31,8 +31,38 @@ run_sim_cells = $(SIM_TOOL) sim -nospecify -D FUNCTIONAL --threads $(SIM_THREADS
 # EQUIVALENCE
 EQUIV_TOOL ?= eqcheck
 EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
-# $(call run_equiv,JOB,LOG)
-run_equiv = $(EQUIV_TOOL) --config $(1) >$(2) 2>&1
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 900
+EQUIV_SYNTH_JOB = tools/equiv_synth.yaml
+EQUIV_LAYOUT_JOB = tools/equiv_layout.yaml
+
+# The reference is the RTL flattened into word-level cells by the synthesis
+# tool, without the outputs that the netlist lacks.
+# $(call run_equiv_reference,TOP,LIBRARIES,REMOVED_OUTPUTS,REFERENCE,SOURCES,LOG)
+run_equiv_reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
+  --threads $(EQUIV_THREADS) --findings $(basename $(4)).findings -o $(4) $(5) >$(6) 2>&1
+
+# The job's paths are relative to its folder. Lists are written quoted, and
+# constants as NAME=VALUE words become a map.
+equiv_comma := ,
+equiv_space := $() $()
+equiv_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach item,$(1),'$(item)')))
+equiv_map = $(subst =,: ,$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(1))))
+# $(call write_equiv_job,TEMPLATE,JOB,TOP,GOLDEN,CANDIDATE,LIBRARIES,CLOCKS,CONSTANTS[,HINTS])
+write_equiv_job = sed -e 's|@TOP@|$(3)|g' -e 's|@GOLDEN@|$(4)|g' -e 's|@CANDIDATE@|$(5)|g' \
+  -e "s|@LIBRARIES@|$(call equiv_list,$(6))|" -e "s|@CLOCKS@|$(call equiv_list,$(7))|" \
+  -e 's|@CONSTANTS@|$(call equiv_map,$(8))|' -e 's|@HINTS@|$(9)|' \
+  -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' $(1) >$(2) \
+  && ! grep -n '@[A-Z_]*@' $(2)
+
+# The checker refuses a path through a symbolic link and inputs in its
+# working folder. It runs in the job's real folder, with the inputs in a
+# folder below it. Exit status 0 alone is a proof: 1 is a difference, 2 no
+# answer (a real difference can end so too), 3 to 5 inputs or job refused.
+# $(call run_equiv,JOB,LOG,TIMEOUT_S)
+run_equiv = (cd "$$(realpath $(dir $(1)))" && timeout $(3) $(EQUIV_TOOL) --config $(notdir $(1))) >$(2) 2>&1
+# $(call equiv_summary,LOG)
+equiv_summary = sed -n 's/^.*\] \(diagnosis: .*\|Verdict: .*\)$$/\1/p' $(1)
 
 # OPEN TOOLS
 OPENROAD ?= openroad
