@@ -227,3 +227,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 include tests/tests.mk
 include tests/ci.mk
+include tests/equiv.mk
