@@ -6,15 +6,26 @@ slack is read at the slow corner and hold at the fast corner, both with OCV
 and uncertainty. Areas count cells and macros, and cell counts are instances
 without fill, macros included.
 
-===============  =======  ============  ========  ===  =========  ========  ===  ==========  =======  ===================
-Run              Commit   Stage         WNS (ns)  TNS  Hold (ns)  Overflow  DRC  Area (um2)  Cells    Record
-===============  =======  ============  ========  ===  =========  ========  ===  ==========  =======  ===================
-trial synthesis  de65f12  synthesis     0.00 est  0    -          -         -    2,464,821   101,218  trial_synthesis.rst
-first layout     05fb890  placement     +0.37     0    -          -         -    2,760,762   111,929  place_timing.rst
-first layout     05fb890  clock tree    +0.56     0    +0.10      -         -    2,884,459   115,795  place_timing.rst
-first layout     05fb890  global route  +0.15     0    +0.10      0         -    2,889,726   116,334  place_timing.rst
-first layout     05fb890  GDS           +0.48     0    +0.09      0         0    2,889,726   116,334  place_timing.rst
-===============  =======  ============  ========  ===  =========  ========  ===  ==========  =======  ===================
+===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
+Run              Commit   Stage         WNS (ns)   TNS   Hold (ns)  Overflow  DRC  Area (um2)  Cells    Record
+===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
+trial synthesis  de65f12  synthesis     0.00 est   0     -          -         -    2,464,821   101,218  trial_synthesis.rst
+1                05fb890  placement     +0.37      0     -          -         -    2,760,762   111,929  place_timing.rst
+1                05fb890  global route  +0.15      0     +0.10      0         -    2,889,726   116,334  place_timing.rst
+1                05fb890  GDS           +0.48      0     +0.09      0         0    2,889,726   116,334  place_timing.rst
+1                05fb890  sign-off      +0.291     0     +0.014     -         0    2,889,726   116,334  layout_signoff.rst
+2                5f1355e  sign-off      +0.015     0     +0.041     0         0    2,893,121   116,572  layout_signoff.rst
+3                6266afb  sign-off      +0.090     0     +0.050     0         0    2,927,776   -        layout_signoff.rst
+5                33c12bc  sign-off      +0.590     0     +0.098     0         0    3,032,616   126,962  layout_signoff.rst
+6                33c12bc  placement     -0.38 aim  -170  -          -         -    2,813,367   117,341  layout_signoff.rst
+6                33c12bc  GDS           -0.68 aim  -322  +0.07      0         0    3,021,570   126,995  layout_signoff.rst
+6                33c12bc  sign-off      +0.250     0     +0.046     0         0    3,021,570   126,995  layout_signoff.rst
+===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
-timing, with wires by fanout and ideal clocks, reads -1.40 ns.
+timing, with wires by fanout and ideal clocks, reads -1.40 ns. Rows marked
+aim are the flow's own reading after it began to aim at sign-off, which is
+0.85 to 0.93 ns below sign-off's. Runs 1 to 5 are on the trial RTL (``de65f12``
+for run 1, ``ee46beb`` after), run 6 on the RTL of ``5f3ca22``. Global-route
+overflow counts edges over their full capacity; every edge over the adjusted
+capacity still had free tracks.
