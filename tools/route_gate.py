@@ -42,6 +42,7 @@ def main():
     listed = pending_keys(pending)
 
     failed = 0
+    opened = 0
     for key, (log, pattern, meaning, good) in GATES.items():
         value = last_match(logs[log], pattern)
         if value is None:
@@ -51,10 +52,11 @@ def main():
             print(f"{key:16} pass  {value:g} {meaning}")
         elif key in listed:
             print(f"{key:16} open  {value:g} {meaning}, listed in {pending}")
+            opened += 1
         else:
             print(f"{key:16} FAIL  {value:g} {meaning}")
             failed += 1
-    print(f"route gate: {len(GATES) - failed} passed, {failed} failed")
+    print(f"route gate: {len(GATES) - failed - opened} passed, {failed} failed, {opened} open")
     return 1 if failed else 0
 
 
