@@ -64,7 +64,7 @@ First review
      - serious
      - The north row needed 2.67 mm against a core of 2.66 mm.
      - The replicas became a face-to-face pair at the north-west corner, and the pin span is 200 um, so the rows need 2.43 and 2.15 mm.
-     - Trial placement, and the floorplan check in CI (macros, halos, orientation, pin sides).
+     - Trial placement, and the floorplan check in CI (macros, halos, orientation, pin sides). Passes. The layout showed that the clock pin at the middle of the edge needs a core of 2.58 mm, not 2.45 mm; the 63% core is 2.60 mm wide.
    * - R11
      - moderate
      - From a pin in the north span the farthest sinks are 2.7 mm away, and a tree of 200 um buffer spacing reaches about 3.3 ns of insertion delay.
