@@ -1,9 +1,10 @@
 # OUTLINE
 # The core holds cells and macros at the starting utilization; the outline is
 # fixed at RTL freeze by giving frozen_core as {width height} in microns.
+# Frozen with the RTL of 5f3ca22, whose netlist with scan gave this core at 63%.
 set core_utilization 0.63
 set core_aspect 1.6
-set frozen_core {}
+set frozen_core {2597.76 1625.40}
 set core_margin_x 9.60
 set core_margin_y 7.56
 set site_width 0.48
