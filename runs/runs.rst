@@ -20,6 +20,8 @@ trial synthesis  de65f12  synthesis     0.00 est   0     -          -         - 
 6                33c12bc  placement     -0.38 aim  -170  -          -         -    2,813,367   117,341  layout_signoff.rst
 6                33c12bc  GDS           -0.68 aim  -322  +0.07      0         0    3,021,570   126,995  layout_signoff.rst
 6                33c12bc  sign-off      +0.250     0     +0.046     0         0    3,021,570   126,995  layout_signoff.rst
+6                de117a6  whole run     +0.250     0     +0.046     0         0    3,021,570   126,995  full_signoff.rst
+CI               de117a6  GDS           -0.78 aim  -385  +0.04      0         0    3,050,751   -        -
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
