@@ -36,7 +36,18 @@ Results
 
 The static drop, fed at 208 points a rail, is 1.42 mV (0.12%) on VDD and 1.05 mV (0.09%) on VSS, far inside the 3% that the block shares with the chip's grid. LVS treats the SRAMs as black boxes, as the kit ships them.
 
+Failed
+------
+
+::
+
+  FAIL  rtl          5 of 6 items passed, 4205 s
+        fail registers: 4688 of 15414 registers' next states differ from the
+        RTL: u_correlator.g_lane[0].u_lane.accumulator[0], ... and 4683 more
+
+Every differing register is in the correlator lanes: 768 chain, 720 shadow and 640 each of result, product, carry-save sum and carry, and accumulator bits, with 648 more left undecided in the stacker slices. The lanes are the registers behind the clock gates that the clock-tree step copied (69 copies), and the equivalence checker proves the same final netlist equal to the RTL only once such copies are allowed to power up alike (``make equiv``). We take the copied gates as the likely cause, not yet shown. The next step is a layout whose tree builder does not copy clock gates, or, if the check still fails there, a closer look at which lane registers differ. The miss stands in signoff/pending.
+
 Not finished
 ------------
 
-DRC with the kit's deck and its extra rules, and the rtl, mutants, goals and record checks, had not ended when this record was written, so the run gave no verdict. The extra rules run on one core each and had taken over 30 minutes. No result of them is claimed here.
+DRC with the kit's deck and its extra rules, and the mutants, goals and record checks, had not ended when this record was written, so the run gave no verdict. The extra rules run on one core each and had taken over 45 minutes. No result of them is claimed here.
