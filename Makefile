@@ -194,10 +194,12 @@ EARLY_OUT ?= build/signoff/$(TOP).early
 early: $(EARLY_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
 
-check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def
+CHECK_STAGES ?= floorplan place final
+check_def = $(FLOW_DIR)/$(if $(filter floorplan,$(1)),1_floorplan,$(if $(filter place,$(1)),2_place,5_final)).def
+check-floorplan: $(foreach stage,$(CHECK_STAGES),$(call check_def,$(stage)))
 	@status=0; \
-	for stage in floorplan place; do \
-	  CHECK_STAGE=$$stage CHECK_DEF=$(FLOW_DIR)/$$([ $$stage = floorplan ] && echo 1_floorplan || echo 2_place).def \
+	for stage in $(CHECK_STAGES); do \
+	  CHECK_STAGE=$$stage CHECK_DEF=$(FLOW_DIR)/$$(case $$stage in floorplan) echo 1_floorplan;; place) echo 2_place;; *) echo 5_final;; esac).def \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO\|^read " || status=1; \
 	done; exit $$status
 

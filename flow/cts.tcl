@@ -1,5 +1,8 @@
 source flow/setup.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
+source flow/scan.tcl
 set reports $::env(FLOW_REPORTS)
 
 # TRUNK
@@ -45,6 +48,8 @@ proc nearest_tap {inst} {
 
 # A clock gate whose registers spread over several quarters gets a copy in
 # each, beside its registers there, so that no gated branch crosses the core.
+# The scan enable tree is built again afterwards to take in the copies.
+set scan_enable_root [remove_scan_enable_tree]
 set gate_master_object [[ord::get_db] findMaster $gate_master]
 foreach iterm $sinks {
   set gate [$iterm getInst]
@@ -84,6 +89,8 @@ foreach iterm $sinks {
     $moved setPlacementStatus PLACED
   }
 }
+
+build_scan_enable_tree $scan_enable_root
 
 foreach iterm $sinks {
   set nearest [nearest_tap [$iterm getInst]]

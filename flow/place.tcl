@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/scan.tcl
 set reports $::env(FLOW_REPORTS)
@@ -7,6 +8,7 @@ set reports $::env(FLOW_REPORTS)
 # A placement by wire length alone gives the registers' places for the chains.
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains
+build_scan_enable_tree [[$block findBTerm $scan_enable_port] getNet]
 
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own beside its pin.

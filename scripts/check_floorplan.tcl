@@ -333,7 +333,7 @@ proc ports_behind {net} {
   return $ports
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set chained 0
   for {set chain 0} {$chain <= $apb_chain} {incr chain} {
     set want_clock [expr {$chain == $apb_chain ? $apb_clock : $core_clock}]
@@ -373,6 +373,55 @@ if {$stage eq "place"} {
   }
   if {$chained != $scan_registers} {
     fail "$chained registers on chains, of $scan_registers scan registers"
+  }
+}
+
+# SCAN ENABLE TREE
+# From the scan_en pin through buffers to every test enable, with no net
+# over the Liberty fanout of 8 and no path deeper than a balanced tree needs,
+# after placement and again on the final layout, behind every repair.
+proc enable_tree {net depth} {
+  set loads 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} continue
+    incr loads
+    set output [repeater_output $master]
+    if {[$master findMTerm A] ne "NULL" && $output ne ""} {
+      enable_tree [[[$term getInst] findITerm $output] getNet] [expr {$depth + 1}]
+    } elseif {[[$term getMTerm] getName] eq "SCE"} {
+      incr ::enable_sinks
+      set ::enable_depth [expr {max($::enable_depth, $depth)}]
+    } else {
+      fail "scan enable reaches [[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  if {$loads > $::scan_enable_fanout} {
+    incr ::enable_wide
+  }
+}
+if {$stage in {place final}} {
+  set enable_sinks 0
+  set enable_depth 0
+  set enable_wide 0
+  enable_tree [[$block findBTerm $scan_enable_port] getNet] 0
+  set test_enables 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+      incr test_enables
+    }
+  }
+  set levels [expr {int(ceil(log($test_enables) / log($scan_enable_fanout)))}]
+  puts "scan enable: $enable_sinks of $test_enables test enables, $enable_depth buffers deep"
+  if {$enable_sinks != $test_enables} {
+    fail "scan enable reaches $enable_sinks of $test_enables test enables"
+  }
+  if {$enable_wide} {
+    fail "$enable_wide scan enable nets have more than $scan_enable_fanout loads"
+  }
+  if {$enable_depth > $levels + 2} {
+    fail "scan enable is $enable_depth buffers deep, over the $levels levels of a tree and 2 port buffers"
   }
 }
 

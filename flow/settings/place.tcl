@@ -14,3 +14,9 @@ set chain_end_barred {*first_stage*}
 
 # REPAIR
 set setup_margin 0.0
+
+# SCAN ENABLE TREE
+# Liberty allows a fanout of 8. Each level's buffer is sized for the span
+# of its cluster, from a few rows at the leaves to the whole core at the top.
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
