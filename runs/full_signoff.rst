@@ -45,7 +45,7 @@ Failed
         fail registers: 4688 of 15414 registers' next states differ from the
         RTL: u_correlator.g_lane[0].u_lane.accumulator[0], ... and 4683 more
 
-Every differing register is in the correlator lanes: 768 chain, 720 shadow and 640 each of result, product, carry-save sum and carry, and accumulator bits, with 648 more left undecided in the stacker slices. The lanes are the registers behind the clock gates that the clock-tree step copied (69 copies), and the equivalence checker proves the same final netlist equal to the RTL only once such copies are allowed to power up alike (``make equiv``). We take the copied gates as the likely cause, not yet shown. The next step is a layout whose tree builder does not copy clock gates, or, if the check still fails there, a closer look at which lane registers differ. The miss stands in signoff/pending.
+Every differing register is in the correlator lanes: 768 chain, 720 shadow and 640 each of result, product, carry-save sum and carry, and accumulator bits, with 648 more left undecided in the stacker slices. The lanes are the registers behind the clock gates that the clock-tree step copied (69 copies), and the equivalence checker proves the same final netlist equal to the RTL only once such copies are allowed to power up alike (``make equiv``). We take the copied gates as the likely cause, not yet shown. The next step is a layout whose tree builder does not copy clock gates, or, if the check still fails there, a closer look at which lane registers differ. The miss stands in signoff/pending. A closer reading since then finds the cause in how the check names the lane-control copies' elements, not in the copied gates (rtl_check.rst).
 
 Not finished
 ------------

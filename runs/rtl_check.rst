@@ -1,0 +1,60 @@
+Sign-off's rtl check on the correlator's lane-control copies
+============================================================
+
+The whole sign-off run of layout run 6 (full_signoff.rst) failed its rtl
+check on 4,688 of 15,414 registers, all in the correlator lanes. That record
+took the clock-tree step's copied clock gates as the likely cause. A closer
+reading does not bear that out, and points at how the check names the RTL's
+registers.
+
+What was read
+-------------
+
+- The check's own script and log, which the sign-off run keeps in its output
+  folder: it reads the RTL and builds its view with process, flatten and
+  memory steps, then pairs the view's registers with the netlist's by name.
+- The RTL: the correlator keeps its lane controls in copies, one for each
+  group of four lanes (``shift_copy``, ``reload_copy``, ``shadow_copy``,
+  ``pipe_copy``, ``channel_copy``, ``tap_copy``, ``first_copy``,
+  ``load_copy``, ``unload_copy``), each an unpacked array with ``COPIES``
+  elements. Lane *n* reads element *n*/4. Every element is loaded with the
+  same value and reset alike.
+- The synthesized netlist and the final netlist: element *i* is named
+  ``u_correlator.shift_copy[i]``, and lane 0's chain clock gate takes its
+  enable from ``shift_copy[0]``, as the RTL says.
+
+Diagnosis
+---------
+
+The check's view turns each of these one-bit unpacked arrays into a packed
+vector whose bit ``COPIES-1-i`` holds element *i*; in its view lane 0's gate
+reads ``shift_copy[1]``. Pairing by name then sets the view's element 1
+against the netlist's element 0. Since the copies hold the same value only by
+induction over the reset state, a comparison of next-state functions over
+paired registers sees every register fed by a copy as different: the chain,
+shadow, product, carry-save, accumulator and result registers of every lane,
+which is the set that failed. The 648 stacker-slice registers that the check
+left undecided are not explained by this; they stand open with the rest.
+
+The naming is the check's: the RTL indexes the arrays from 0, and the
+synthesized and final netlists keep that index. The RTL is legal and frozen,
+and changing its array declarations to suit the check's naming would be a
+change made for the tool only, so the RTL stays as it is.
+
+What stands in
+--------------
+
+The equivalence checker proves the final netlist equal to the RTL in two
+steps that chain (``make equiv``): the RTL against the synthesized netlist,
+with registers matched by behaviour, then the synthesized netlist against the
+final one, register by register. The two proofs cover every register, the
+lanes and the stacker slices included. The item stays
+open in signoff/pending with a reason that starts with ``tool:``, and every
+whole sign-off run takes the check again.
+
+Figures
+-------
+
+- Run 6, whole sign-off run: rtl check 5 of 6 items passed, 4,688 of 15,414
+  registers differ, 4,205 s.
+- Run 6, ``make equiv``: the final netlist equal to the RTL.
