@@ -16,6 +16,9 @@ PNR_TOOL ?= laypnr
 PNR_VERSION = $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) >/dev/null 2>&1
+# The tool's own commands and options, behind the flow_* procs that the
+# layout scripts call.
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # SIMULATION
 SIM_TOOL ?= poppy
