@@ -102,10 +102,11 @@ export FLOW_RCX_RULES = $(RCX_RULES)
 export FLOW_SDC = $(FUNC_SDC)
 export FLOW_DONT_USE = $(PNR_DONT_USE)
 export FLOW_REPORTS = $(REPORTS)
+export FLOW_HOOKS = $(PNR_HOOKS)
 export THREADS
 
 PNR_STAMP = $(PNR_VERSION) $(call run_pnr,STAGE,LOG) $(PNR_DONT_USE)
-SETUP := flow/setup.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+SETUP := flow/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
 # $(call pnr_stage,SCRIPT,INPUT,TREE_BUILT[,MORE_ENVIRONMENT])
 define pnr_stage

@@ -4,7 +4,7 @@ set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing
+flow_extract
 report_worst_slack -max
 report_worst_slack -min
 
@@ -20,7 +20,7 @@ detailed_route -output_drc $reports/eco_drc.rpt
 check_antennas -report_file $reports/eco_antennas.rpt
 
 # REPORTS
-extract_parasitics -for_timing
+flow_extract
 report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/eco_endpoints.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -8,11 +8,11 @@ global_connect
 check_placement
 
 # CHECKS
-check_wiring
+flow_check_wiring
 drt::check_drc -output_file $reports/final_drc.rpt
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing
+flow_extract
 report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/final_endpoints.rpt
 report_checks -path_delay min -scenes fast -group_path_count 30 -sort_by_slack -format end > $reports/final_hold_endpoints.rpt
 report_worst_slack -max

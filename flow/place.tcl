@@ -6,7 +6,7 @@ set reports $::env(FLOW_REPORTS)
 
 # FIRST PLACEMENT
 # A placement by wire length alone gives the registers' places for the chains.
-global_placement -density $place_density -random_seed $place_seed
+flow_global_placement $place_density $place_seed
 stitch_scan_chains
 build_scan_enable_tree [[$block findBTerm $scan_enable_port] getNet]
 
@@ -15,7 +15,7 @@ build_scan_enable_tree [[$block findBTerm $scan_enable_port] getNet]
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
+flow_global_placement $place_density $place_seed -timing_driven -incremental
 
 # REPAIR
 # The scan enable and other wide nets get their buffer trees here.
@@ -33,7 +33,7 @@ estimate_parasitics -placement
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/place_endpoints.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} > $reports/place_paths.rpt
-report_failing_paths -format tsv -scene slow -file $reports/place_failing.tsv
+flow_failing_paths slow $reports/place_failing.tsv
 report_wns -max
 report_tns -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt

@@ -43,7 +43,7 @@ if {$step eq "global"} {
   # REPAIR ON EXTRACTED WIRES
   # Nets that leave a pair's channel by its mouth can run far longer than
   # their global routes, so slew, load and timing are repaired once more.
-  repair_routed_timing -hold_margin $hold_margin -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+  flow_repair_routed $hold_margin $slew_margin $cap_margin
   report_worst_slack -max
   report_worst_slack -min
   check_antennas -report_file $reports/route_antennas.rpt

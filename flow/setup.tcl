@@ -1,3 +1,7 @@
+# HOOKS
+# The place-and-route tool's own steps, behind the project's flow_* procs.
+source $::env(FLOW_HOOKS)
+
 # LIBRARIES AND DESIGN
 # A stage starts from the netlist (floorplan) or from the database of the
 # stage before it, and then reads both corners' timing views.
@@ -35,11 +39,11 @@ if {$::clock_tree_built} {
 # Timing, repairs and reports aim at what sign-off reads: its maximum RC at
 # the slow corner and its coupling read about 0.45 ns worse than a plain
 # extraction on the first layouts.
-set_signoff_aim
+flow_aim_at_signoff
 
 # WIRES
 source $::env(FLOW_RC)
-set_extraction_rules_file $::env(FLOW_RCX_RULES)
+flow_extraction_rules $::env(FLOW_RCX_RULES)
 set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(THREADS)
 

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set view $::env(FLOW_VIEW)
 set out $::env(FLOW_OUTPUT)
-extract_parasitics -for_timing
+flow_extract
 
 if {$view eq "layout"} {
   # ABSTRACT, NETLIST AND PARASITICS
@@ -18,5 +18,5 @@ if {$view eq "layout"} {
   # The chip's own drivers and loads replace the block's assumed ones.
   set_drive 0 [all_inputs]
   set_load 0 [all_outputs]
-  write_timing_model -corner $view -library_name ${::env(FLOW_TOP)}_$view ${out}_$view.lib
+  write_timing_model -scene $view -library_name ${::env(FLOW_TOP)}_$view ${out}_$view.lib
 }
