@@ -16,6 +16,7 @@ Run  Flow         RTL        Change                    Setup (ns)  Hold (ns)
 5    ``33c12bc``  ee46beb    aim at sign-off, routed   +0.590      +0.098
                              repair
 6    ``33c12bc``  5f3ca22    the RTL of 5f3ca22        +0.250      +0.046
+7    ``2b282b8``  5f3ca22    scan enable tree          +0.833      +0.092
 ===  ===========  =========  ========================  ==========  ==========
 
 Setup is read at the slow corner and hold at the fast corner, in both modes,
@@ -101,3 +102,51 @@ paths at placement, under ideal clocks, are the SRAM reads into their
 capture registers (``u_cross_rate.g_interferer[1].u_interferer.replica_read_data``,
 ``u_correlator.kernel_capture``), which the tree mends by clocking the SRAMs
 about 1.5 ns before the registers beside them.
+
+Scan enable tree
+----------------
+
+In run 6 ``scan_en`` reached its test enables (15,621 after placement and
+15,691 with the clock gates' copies) through buffers that repair had put in
+by load, in a chain. The floorplan check now follows
+``scan_en`` from its pin to every test enable and failed on that placement::
+
+  FAIL scan enable is 28 buffers deep, over the 5 levels of a tree and 2 port buffers
+
+Placement now builds the tree itself, right after the chains are stitched.
+The test enables are split by location into clusters of at most 8, each
+driven by a buffer at its centre, and the buffers are clustered again up to
+the pin. The tree's nets are kept from repair. The clock-tree step copies
+some clock gates, whose test enables join the same tree, so it takes the
+tree out before the copies and builds it again after them. The check passes
+on the placed and the final layout of run 7::
+
+  scan enable: 15691 of 15691 test enables, 4 buffers deep
+  check_floorplan: final targets met in build/flow/5_final.def
+
+``scan_en`` is constant in both modes, so the tree is not timed. The repairs
+no longer spend cells on the chain, and the flow's own reading of the
+routed layout moved from -0.68 ns to -0.13 ns. Sign-off's figures are from
+the whole run of run 7 (full_signoff.rst).
+
+=====================  =========  =========  ==========
+Figure                 Run 6      Run 7      Limit
+=====================  =========  =========  ==========
+Scan enable depth      28         4          7
+Setup slack            +0.250 ns  +0.833 ns  0
+Hold slack             +0.046 ns  +0.092 ns  0
+Clock latency          1.98 ns    1.95 ns    3.0 ns
+Clock skew             0.38 ns    0.30 ns
+Port skew              0.16 ns    0.08 ns    0.30 ns
+Clock slew, typical    83 ps      66 ps      150 ps
+Placed cells           126,995    125,924
+Core utilization       72%        72%
+Flow's setup reading   -0.68 ns   -0.13 ns
+=====================  =========  =========  ==========
+
+The flow's worst path in run 7 runs from the cross-rate canceller's clean
+samples (``u_cross_rate.clean_sample``) to the stacker of station 6, across
+the core, with 1.2 ns of long-wire buffers. A repair round on the routed
+database (the eco stage) found no step worth its area there and left the
+slack at -0.14 ns, so the layout is taken from detailed routing as before.
+

@@ -33,8 +33,11 @@ against the netlist's element 0. Since the copies hold the same value only by
 induction over the reset state, a comparison of next-state functions over
 paired registers sees every register fed by a copy as different: the chain,
 shadow, product, carry-save, accumulator and result registers of every lane,
-which is the set that failed. The 648 stacker-slice registers that the check
-left undecided are not explained by this; they stand open with the rest.
+which is the set that failed. The check also leaves 647 registers undecided
+(run 7): the stacker slices' timebase positions, rates and ``armed`` flags,
+and the products, accumulators and timebases of the notch bank and the
+interferers. Those are not explained by this, and stand open with the
+rest.
 
 The naming is the check's: the RTL indexes the arrays from 0, and the
 synthesized and final netlists keep that index. The RTL is legal and frozen,
@@ -58,3 +61,9 @@ Figures
 - Run 6, whole sign-off run: rtl check 5 of 6 items passed, 4,688 of 15,414
   registers differ, 4,205 s.
 - Run 6, ``make equiv``: the final netlist equal to the RTL.
+- Run 7, whole sign-off run (layout of ``2b282b8``, which ``cda3aec``
+  rebuilds byte for byte): rtl check 5 of 6 items
+  passed, the same 4,688 lane registers differ (768 chain, 720 shadow, 640
+  each of result, product, carry-save sum and carry, and accumulator bits),
+  647 undecided, 1,938 s. ``make equiv`` proves the final netlist of run 7
+  equal to the RTL.

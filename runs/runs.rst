@@ -22,12 +22,18 @@ trial synthesis  de65f12  synthesis     0.00 est   0     -          -         - 
 6                33c12bc  sign-off      +0.250     0     +0.046     0         0    3,021,570   126,995  layout_signoff.rst
 6                de117a6  whole run     +0.250     0     +0.046     0         0    3,021,570   126,995  full_signoff.rst
 CI               de117a6  GDS           -0.78 aim  -385  +0.04      0         0    3,050,751   -        -
+7                2b282b8  placement     -0.34 aim  -128  -          -         -    2,817,290   117,559  layout_signoff.rst
+7                2b282b8  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   125,935  layout_signoff.rst
+7                2b282b8  sign-off      +0.833     0     +0.092     0         0    3,027,397   125,935  layout_signoff.rst
+7                2b282b8  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
+CI               cda3aec  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   -        -
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
 timing, with wires by fanout and ideal clocks, reads -1.40 ns. Rows marked
 aim are the flow's own reading after it began to aim at sign-off, which is
 0.85 to 0.93 ns below sign-off's. Runs 1 to 5 are on the trial RTL (``de65f12``
-for run 1, ``ee46beb`` after), run 6 on the RTL of ``5f3ca22``. Global-route
+for run 1, ``ee46beb`` after), runs 6 and 7 on the RTL of ``5f3ca22``.
+``cda3aec`` rebuilds the layout of run 7 byte for byte. Global-route
 overflow counts edges over their full capacity; every edge over the adjusted
 capacity still had free tracks.
