@@ -48,3 +48,28 @@ Coverage rose to 98.4% of lines (1,166 of 1,185) and 97.5% of branches (461 of 4
 Two more need stacks deeper than 16 groups (about 28 s of simulation each) and are not tested: ``group_count`` bit 4 of a station, and negative saturation of the window scaling, which needs at least 32 groups.
 
 The same run also showed a bug for legal settings in a new run, ``span_restart``: a stack that started while the last window of the group before was still open took that window's close as the end of its own first group. The stacker slice was fixed (``5f3ca22``) and the run joined the bench.
+
+Third run
+---------
+
+A new run, ``deep_stack``, gives the two deep stacks that the second run left untested. Station 4 stacks 33 groups alone at a GRI of 2,048 with SCALE 0, and ST_STATE is read in group 20. This is the shortest stack that can reach the limit, because 32 groups of full-scale pulses sum to exactly -2^23, which still fits. Its pulses clip at full scale on both half-cycles, so 44 window words of channel 0 and 29 of channel 1 sum below -2^23 and the scaling saturates negative in both. The record is checked against the model as in the other runs. At about 68,000 samples the run takes 28.5 to 31.8 s in sign-off's bench builds, where the six runs of the design's bench take 24.1 s together, and 24.6 s in the simulator with seed 1 and four threads, compile included. It is therefore an extra bench in the sign-off configuration, which keeps it out of the gate-level runs.
+
+The figures come from the ``--only bench,coverage,mutants`` run of the uncommitted tree on top of ``cda3aec``. Before is the design's own bench alone and after includes ``deep_stack``, both from that run's notes and items:
+
+=================  ======================  ======================  =====
+draw or measure    before                  after                   bar
+=================  ======================  ======================  =====
+all modules        26 of 30 (2 replaced)   27 of 30 (2 replaced)   26
+control logic      19 of 20 (2 replaced)   20 of 20 (2 replaced)   14
+lines              98.4%                   98.7% (1,173 of 1,188)  90%
+branches           97.5%                   97.9% (463 of 473)      90%
+=================  ======================  ======================  =====
+
+Both survivors are now caught by ``deep_stack``:
+
+- ``group_count`` bit 4 of station 4 stuck at 0: ST_STATE reads ``0x00042`` in group 20, and the stack never completes, so its record never comes.
+- Negative saturation of the window scaling stuck off: the record gives ``err -23 amp 35754`` against ``err -305 amp 35674`` from the model.
+
+Both saturation arms of the window scaling are now covered. The run took 16 minutes with four jobs, 968 s of it in the mutants. The survivors 14, 17 and 31 stay, for the reasons given in the second run, and we still know no legal stimulus that shows them.
+
+An extra bench does not count at a release, where the bars are judged on the design's bench alone, so the before column is what a release sees. The new run was not run on the netlists, and only with seed 1.

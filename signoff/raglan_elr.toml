@@ -6,6 +6,13 @@ synth = "build/synth/raglan_elr.v"
 def = "build/flow/5_final.def"
 gds = "build/flow/raglan_elr.gds"
 
+# A stack of 33 groups is too long to repeat on the netlists, so it runs on the RTL alone.
+[[extra_bench]]
+top = "raglan_elr_tb"
+files = ["model/elr_model_pkg.sv", "tb/elr_stimulus_pkg.sv", "tb/raglan_elr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=deep_stack"]
+
 # The window SRAM's Liberty views are the kit's own: the flow platform's copy
 # gives A_DOUT a capacitance limit of 6.4e-14 pF, which no net can meet.
 [[macro]]
