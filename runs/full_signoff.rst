@@ -1,10 +1,13 @@
-Whole sign-off of layout run 6
-==============================
+Whole sign-off runs
+===================
+
+Run 6
+-----
 
 This was the first whole ``signoff run`` (``make signoff`` without its rebuild, ``--out build/signoff-full``), on the routed layout of run 6: RTL of ``5f3ca22``, flow of ``33c12bc``, finished and streamed again with the configuration of ``de117a6`` (IR feed points at the chip's TopMetal2 crossings, the unread APB inputs allowed). It took both modes at the slow, typical and fast corners.
 
 Results
--------
+~~~~~~~
 
 ::
 
@@ -37,7 +40,7 @@ Results
 The static drop, fed at 208 points a rail, is 1.42 mV (0.12%) on VDD and 1.05 mV (0.09%) on VSS, far inside the 3% that the block shares with the chip's grid. LVS treats the SRAMs as black boxes, as the kit ships them.
 
 Failed
-------
+~~~~~~
 
 ::
 
@@ -48,6 +51,103 @@ Failed
 Every differing register is in the correlator lanes: 768 chain, 720 shadow and 640 each of result, product, carry-save sum and carry, and accumulator bits, with 648 more left undecided in the stacker slices. The lanes are the registers behind the clock gates that the clock-tree step copied (69 copies), and the equivalence checker proves the same final netlist equal to the RTL only once such copies are allowed to power up alike (``make equiv``). We take the copied gates as the likely cause, not yet shown. The next step is a layout whose tree builder does not copy clock gates, or, if the check still fails there, a closer look at which lane registers differ. The miss stands in signoff/pending. A closer reading since then finds the cause in how the check names the lane-control copies' elements, not in the copied gates (rtl_check.rst).
 
 Not finished
-------------
+~~~~~~~~~~~~
 
 DRC with the kit's deck and its extra rules, and the mutants, goals and record checks, had not ended when this record was written, so the run gave no verdict. The extra rules run on one core each and had taken over 45 minutes. No result of them is claimed here.
+
+Run 7
+-----
+
+The whole ``signoff run`` (``--out build/signoff/raglan_elr``, 8 cores) took
+the routed layout of run 7 (RTL of ``5f3ca22``, layout built by
+``2b282b8``, with the scan enable tree) in both modes at the slow, typical
+and fast corners, DRC with the kit's extra rules included. It ran for 85
+minutes, 84 of them in DRC.
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  bench        10 of 10 items passed
+  PASS  placement    3 of 3 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  antenna      1 of 1 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  crossings    8 of 8 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  corners      12 of 12 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  gatesim      12 of 12 items passed
+  PASS  power        4 of 4 items passed
+  PASS  lvs          11 of 11 items passed
+  OPEN  rtl          5 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        2 of 2 items passed
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for raglan_elr: run once with
+        --record, and commit it
+  SIGNOFF FAIL raglan_elr (not signed off): 28 passed; failed: record;
+  open: rtl; not applicable: frozen, rebuilt, levels, faults
+
+The rtl check fails on the same 4,688 lane registers as in run 6, which
+rtl_check.rst traces to the check's numbering of the lane-control copies.
+It stands in signoff/pending as a tool fault, with the equivalence proof
+(``make equiv``) in its place. The record check had no row to compare with,
+because runs/signoff.csv did not exist yet. A second whole run with
+``--record`` wrote that file (below). DRC notes that the kit's SRAMs are
+black boxes and that density was not checked, because the layout has no
+metal fill.
+
+=======================  ======================  ========
+Figure                   Run 7                   Limit
+=======================  ======================  ========
+Setup slack, slow        +0.833 ns               0
+Hold slack, fast         +0.092 ns               0
+Clock latency, slow      1.95 ns                 3.0 ns
+Clock skew               0.30 ns
+Port skew                0.08 ns                 0.30 ns
+Clock slew, typical      66 ps                   150 ps
+Power, workload          81.5 mW
+Static IR drop           1.19 mV (0.10%)         3%
+Die                      2,617.44 x 1,644.30 um
+Placed cells             125,924
+Utilization              71.5%
+Wire length              6.76 m
+DRC markers              0                       0
+Router violations        0                       0
+Lines, branches covered  98.4%, 97.5%            90%
+Mutants caught           86.7%, 95.0%            85%, 70%
+=======================  ======================  ========
+
+Run 7 with --record
+~~~~~~~~~~~~~~~~~~~
+
+The second whole run (``signoff run --record``, ``--out
+build/signoff/raglan_elr_record``, 8 cores) took the same layout at
+``12d1c3c``, which adds the deep-stack run as an extra bench (mutants.rst).
+It ran for 87 minutes, 86 of them in DRC, and wrote the 17 main figures
+to runs/signoff.csv::
+
+  PASS  mutants      2 of 2 items passed, 2576 s
+  PASS  drc          3 of 3 items passed, 5180 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN raglan_elr (not signed off): 28 passed; open: rtl; not
+  applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed as in the first run, with the same figures. The
+mutants caught 27 of 30 and 20 of 20 with the deep-stack run (26 and 19 by
+the design's own bench, which is what binds at a release). The record check
+compares the next whole run with the file written here.
+

@@ -26,6 +26,7 @@ CI               de117a6  GDS           -0.78 aim  -385  +0.04      0         0 
 7                2b282b8  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   125,935  layout_signoff.rst
 7                2b282b8  sign-off      +0.833     0     +0.092     0         0    3,027,397   125,935  layout_signoff.rst
 7                2b282b8  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
+7                12d1c3c  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
 CI               cda3aec  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   -        -
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
@@ -34,6 +35,10 @@ timing, with wires by fanout and ideal clocks, reads -1.40 ns. Rows marked
 aim are the flow's own reading after it began to aim at sign-off, which is
 0.85 to 0.93 ns below sign-off's. Runs 1 to 5 are on the trial RTL (``de65f12``
 for run 1, ``ee46beb`` after), runs 6 and 7 on the RTL of ``5f3ca22``.
-``cda3aec`` rebuilds the layout of run 7 byte for byte. Global-route
+``cda3aec`` rebuilds the layout of run 7 byte for byte.
+
+runs/signoff.csv holds the main figures of the last recorded whole run. It
+is written by ``signoff run --record`` (run 7 at ``12d1c3c``) and is not
+edited by hand; each whole run's record check compares with it. Global-route
 overflow counts edges over their full capacity; every edge over the adjusted
 capacity still had free tracks.
