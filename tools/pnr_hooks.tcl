@@ -3,10 +3,20 @@
 # commands or options serve; flow/setup.tcl sources this file first, from
 # FLOW_HOOKS. Another tool needs a new copy of this file alone.
 
-# Timing, repairs and reports aim at what sign-off reads (set_signoff_aim:
-# its maximum RC at the slow corner and its coupling).
-proc flow_aim_at_signoff {} {
-  set_signoff_aim
+# Timing and repairs aim at what sign-off reads, with a margin (set_signoff_aim:
+# its maximum RC at the slow corner). The share is the factor on late data;
+# left out, the tool takes 1.15 for a design with clock gates. The coupling
+# factor is how far switching neighbours put late edges off: 1 not at all,
+# 2 (the default) as the tool foresees it.
+proc flow_aim_at_signoff {{share {}} {coupling {}}} {
+  set options {}
+  if {$share ne ""} {
+    lappend options -share $share
+  }
+  if {$coupling ne ""} {
+    lappend options -coupling $coupling
+  }
+  set_signoff_aim {*}$options
 }
 
 # Extraction rules, from which the estimates before routing foretell

@@ -4,13 +4,16 @@ import pathlib
 import re
 import sys
 
+# key: (log, pattern, meaning, direction). A "most" figure passes at or below
+# zero, a "least" figure at or above it. The final stage prints its timing as
+# sign-off reads the layout (flow/finish.tcl).
 GATES = {
-    "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", lambda value: value == 0),
-    "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", lambda value: value == 0),
-    "route_wiring": ("final", r"check_wiring: (\d+) faults", "opens and unrouted nets", lambda value: value == 0),
-    "route_check_drc": ("final", r"check_drc: (\d+) violations", "DRC violations on the final database", lambda value: value == 0),
-    "route_setup": ("final", r"^worst slack max (-?[\d.]+)", "setup slack at the slow corner, ns", lambda value: value >= 0),
-    "route_hold": ("final", r"^worst slack min (-?[\d.]+)", "hold slack at the fast corner, ns", lambda value: value >= 0),
+    "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", "most"),
+    "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", "most"),
+    "route_wiring": ("final", r"check_wiring: (\d+) faults", "opens and unrouted nets", "most"),
+    "route_check_drc": ("final", r"check_drc: (\d+) violations", "DRC violations on the final database", "most"),
+    "route_setup": ("final", r"^Sign-off reading: worst setup slack (-?[\d.]+)", "setup slack at the slow corner as sign-off reads it, ns", "least"),
+    "route_hold": ("final", r"^Sign-off reading: worst hold slack (-?[\d.]+)", "hold slack at the fast corner as sign-off reads it, ns", "least"),
 }
 
 
@@ -19,16 +22,25 @@ def last_match(text, pattern):
     return float(found[-1]) if found else None
 
 
-# A gate that fails passes only while signoff/pending lists its key, and a
-# figure missing from the logs fails its gate.
-def pending_keys(path):
-    keys = set()
+# A gate that fails stays open only while signoff/pending lists its key with
+# a bound as the row's second word, and only up to that bound. A listed key
+# without a readable bound fails, and so does a figure missing from the logs.
+def pending_bounds(path):
+    bounds = {}
     if path.exists():
         for line in path.read_text().splitlines():
             words = line.split()
-            if words and not line.lstrip().startswith("#"):
-                keys.add(words[0])
-    return keys
+            if not words or line.lstrip().startswith("#"):
+                continue
+            try:
+                bounds[words[0]] = float(words[1]) if len(words) > 1 else None
+            except ValueError:
+                bounds[words[0]] = None
+    return bounds
+
+
+def within(value, bound, direction):
+    return value <= bound if direction == "most" else value >= bound
 
 
 def main():
@@ -39,22 +51,28 @@ def main():
             print(f"route gate: FAIL, {path} is missing")
             return 1
         logs[name] = path.read_text()
-    listed = pending_keys(pending)
+    listed = pending_bounds(pending)
 
     failed = 0
     opened = 0
-    for key, (log, pattern, meaning, good) in GATES.items():
+    for key, (log, pattern, meaning, direction) in GATES.items():
         value = last_match(logs[log], pattern)
         if value is None:
             print(f"{key:16} FAIL  no figure for {meaning} in the {log} log")
             failed += 1
-        elif good(value):
+        elif within(value, 0, direction):
             print(f"{key:16} pass  {value:g} {meaning}")
-        elif key in listed:
-            print(f"{key:16} open  {value:g} {meaning}, listed in {pending}")
+        elif key not in listed:
+            print(f"{key:16} FAIL  {value:g} {meaning}")
+            failed += 1
+        elif listed[key] is None:
+            print(f"{key:16} FAIL  {value:g} {meaning}, listed in {pending} without a bound")
+            failed += 1
+        elif within(value, listed[key], direction):
+            print(f"{key:16} open  {value:g} {meaning}, within the bound {listed[key]:g} listed in {pending}")
             opened += 1
         else:
-            print(f"{key:16} FAIL  {value:g} {meaning}")
+            print(f"{key:16} FAIL  {value:g} {meaning}, beyond the bound {listed[key]:g} listed in {pending}")
             failed += 1
     print(f"route gate: {len(GATES) - failed - opened} passed, {failed} failed, {opened} open")
     return 1 if failed else 0
