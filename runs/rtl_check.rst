@@ -27,8 +27,9 @@ Diagnosis
 ---------
 
 The check's view turns each of these one-bit unpacked arrays into a packed
-vector whose bit ``COPIES-1-i`` holds element *i*; in its view lane 0's gate
-reads ``shift_copy[1]``. Pairing by name then sets the view's element 1
+vector whose bit ``COPIES-1-i`` holds element *i*. (An earlier version of
+this record said that lane 0's gate reads ``shift_copy[1]`` there. With 16
+lanes ``COPIES`` is 4, and the check's view, read below, shows bit 3.) Pairing by name then sets the view's element 1
 against the netlist's element 0. Since the copies hold the same value only by
 induction over the reset state, a comparison of next-state functions over
 paired registers sees every register fed by a copy as different: the chain,
@@ -67,3 +68,58 @@ Figures
   each of result, product, carry-save sum and carry, and accumulator bits),
   647 undecided, 1,938 s. ``make equiv`` proves the final netlist of run 7
   equal to the RTL.
+
+The check alone on run 7
+------------------------
+
+We ran the check alone on the layout of run 7, rebuilt from ``b809cba``
+(``signoff run --only rtl``, 497 s, 4 cores). It failed as in the whole
+runs, with the same 4,688 differing and 647 undecided registers. Its folder
+keeps the script that builds its view of the RTL (``read_slang`` of the
+sources, ``proc``, ``flatten`` and the technology mapping), but not the
+view. Run again by its command file with only the output path changed, the
+script wrote the view as JSON. In it each one-bit copy array is one 4-bit
+vector, and the lanes' control inputs share their bits as follows:
+
+=====================================  ===================================
+View net                               Same bit as
+=====================================  ===================================
+``g_lane[0..3].u_lane.chain_shift``    ``shift_copy`` bit 3
+``g_lane[4..7].u_lane.chain_shift``    ``shift_copy`` bit 2
+``g_lane[8..11].u_lane.chain_shift``   ``shift_copy`` bit 1
+``g_lane[12..15].u_lane.chain_shift``  ``shift_copy`` bit 0
+``g_lane[0..3].u_lane.shadow_load``    ``shadow_copy`` bit 3
+``g_lane[12..15].u_lane.shadow_load``  ``shadow_copy`` bit 0
+``g_lane[0].u_lane.pipe_enable``       ``pipe_copy`` bit 3
+``g_lane[12].u_lane.pipe_enable``      ``pipe_copy`` bit 0
+=====================================  ===================================
+
+The final netlist of the same run gives lane 0 element 0, as the RTL does::
+
+  sg13g2_slgcp_1 \u_correlator.g_lane[0].u_lane.u_chain_gate.u_cell  (.GATE(\u_correlator.shift_copy[0] ),
+  sg13g2_sdfrbpq_1 \u_correlator.shift_copy[0]$_DFF_PP0_  (.Q(\u_correlator.shift_copy[0] ),
+
+So the view's lane group *g* reads bit 3-*g*, and the check pairs it with
+the netlist's element 3-*g*, which feeds the other end of the array. Every
+lane reads a different copy in the two designs, and each of its registers
+fed by a copy differs. The counts in points.txt agree with a swap in every
+lane once the lanes' widths are counted: 768 chain bits (16 lanes of 48),
+640 bits each of result, product, carry-save sum and carry and accumulator
+(16 lanes of 40), and 720 shadow bits. The shadow is 15 lanes of 48, not 16,
+because lane 0's shadow output is read by nothing, so synthesis removes its
+48 registers and the check has nothing to pair there.
+
+The multi-bit copy ``tap_copy`` keeps one vector for each element in the
+view (``tap_copy[0]`` to ``tap_copy[3]``), so only the one-bit arrays are
+turned about.
+
+Fix at the cause
+----------------
+
+The copies are now declared as packed vectors, ``logic [COPIES-1:0]
+shift_copy`` and the like, and ``logic [COPIES-1:0][TAP_BITS-1:0]
+tap_copy``, so that element *i* is bit *i* for every reader. Function, reset,
+clock and keep attributes are as before, and synthesis gives the same 15,414
+registers, the copies named ``shift_copy[0]`` to ``shift_copy[3]`` as before
+and ``tap_copy[0]`` to ``tap_copy[63]`` in place of ``tap_copy[0][0]`` to
+``tap_copy[3][15]``. The RTL of the freeze changes for this reason alone.
