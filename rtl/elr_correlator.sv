@@ -339,18 +339,19 @@ module elr_correlator
   // COPIES FOR EACH GROUP OF FOUR LANES
   // These registers are the fan-out tree of the tap and the lane controls,
   // so synthesis must not merge them.
-  logic                                  copy_clk;
-  (* keep *) logic signed [TAP_BITS-1:0] tap_copy [COPIES];
-  (* keep *) logic                       channel_copy [COPIES];
-  (* keep *) logic                       shift_copy [COPIES];
-  (* keep *) logic                       reload_copy [COPIES];
-  (* keep *) logic                       shadow_copy [COPIES];
-  (* keep *) logic                       pipe_copy [COPIES];
-  (* keep *) logic                       first_copy [COPIES];
-  (* keep *) logic                       load_copy [COPIES];
-  (* keep *) logic                       unload_copy [COPIES];
-  logic                                  unload_run;
-  logic [LANE_BITS-1:0]                  unload_count;
+  // Packed, so that every reader numbers the copies from 0 alike.
+  logic                                       copy_clk;
+  (* keep *) logic [COPIES-1:0][TAP_BITS-1:0] tap_copy;
+  (* keep *) logic [COPIES-1:0]               channel_copy;
+  (* keep *) logic [COPIES-1:0]               shift_copy;
+  (* keep *) logic [COPIES-1:0]               reload_copy;
+  (* keep *) logic [COPIES-1:0]               shadow_copy;
+  (* keep *) logic [COPIES-1:0]               pipe_copy;
+  (* keep *) logic [COPIES-1:0]               first_copy;
+  (* keep *) logic [COPIES-1:0]               load_copy;
+  (* keep *) logic [COPIES-1:0]               unload_copy;
+  logic                                       unload_run;
+  logic [LANE_BITS-1:0]                       unload_count;
 
   elr_clock_gate u_copy_gate (
     .clk      (clk),
