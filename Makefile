@@ -106,7 +106,7 @@ export FLOW_HOOKS = $(PNR_HOOKS)
 export THREADS
 
 PNR_STAMP = $(PNR_VERSION) $(call run_pnr,STAGE,LOG) $(PNR_DONT_USE)
-SETUP := flow/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+SETUP := flow/setup.tcl flow/settings/timing.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
 # $(call pnr_stage,SCRIPT,INPUT,TREE_BUILT[,MORE_ENVIRONMENT])
 define pnr_stage
@@ -231,3 +231,17 @@ clean:
 include tests/tests.mk
 include tests/ci.mk
 include tests/equiv.mk
+
+# TIMING READING
+# The worst setup and hold of a stage's database under the flow's aim and
+# under sign-off's reading, each given as SHARE:COUPLING.
+READING_STAGE ?= final
+READING_AIMS ?= 1.15:2 1.01:1
+reading_db = $(FLOW_DIR)/$(if $(filter place,$(1)),2_place,$(if $(filter cts,$(1)),3_cts,$(if $(filter groute,$(1)),4_1_groute,5_final))).odb
+.PHONY: timing-reading
+timing-reading:
+	@FLOW_INPUT=$(call reading_db,$(READING_STAGE)) FLOW_TREE_BUILT=$(if $(filter place,$(READING_STAGE)),0,1) \
+	  READING_STAGE=$(READING_STAGE) READING_AIMS="$(READING_AIMS)" \
+	  $(call run_pnr,scripts/timing_reading.tcl,$(LOGS)/timing_reading_$(READING_STAGE).log) \
+	  || { tail -20 $(LOGS)/timing_reading_$(READING_STAGE).log; exit 1; }
+	@grep "^Timing reading:" $(LOGS)/timing_reading_$(READING_STAGE).log

@@ -137,7 +137,7 @@ report_cts -out_file $reports/cts.rpt
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-flow_aim_at_signoff
+flow_aim_at_signoff $repair_share $repair_coupling
 estimate_parasitics -placement
 
 # REPAIR

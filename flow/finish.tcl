@@ -25,3 +25,11 @@ report_design_area
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 write_verilog $::env(FLOW_OUTPUT).v
+
+# SIGN-OFF READING
+# The route gate judges timing as sign-off reads it, without the repair
+# margin; the database keeps the repair aim.
+flow_aim_at_signoff $signoff_share $signoff_coupling
+flow_extract
+puts [format "Sign-off reading: worst setup slack %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts [format "Sign-off reading: worst hold slack %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]

@@ -41,8 +41,11 @@ if {$core_width < $least_width} {
   set core_width $least_width
   set core_height [expr {$core_width / $core_aspect}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# A frozen core is a whole number of sites and rows, which floating point
+# may put a hair above the next one, so the snap allows for that.
+set snap_tolerance 1e-6
+set core_width [expr {ceil($core_width / $site_width - $snap_tolerance) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - $snap_tolerance) * $row_height}]
 puts [format "Floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 

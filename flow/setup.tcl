@@ -36,10 +36,10 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Timing, repairs and reports aim at what sign-off reads: its maximum RC at
-# the slow corner and its coupling read about 0.45 ns worse than a plain
-# extraction on the first layouts.
-flow_aim_at_signoff
+# Timing, repairs and reports aim at what sign-off reads, with the repair
+# margin of the timing settings.
+source flow/settings/timing.tcl
+flow_aim_at_signoff $repair_share $repair_coupling
 
 # WIRES
 source $::env(FLOW_RC)
