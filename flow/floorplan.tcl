@@ -104,8 +104,13 @@ set window_width [micron [[[dict get $windows 0] getMaster] getWidth]]
 set small_width [micron [[$kernel getMaster] getWidth]]
 set macro_height [micron [[$kernel getMaster] getHeight]]
 
-# Each edge row stands flush with the core's edge. The outer macro of a pair
-# faces in; the inner one is mirrored to face the same channel.
+# Each edge row stands flush with the core's edge, and the outer macro of a
+# pair faces in. The inner one faces the same channel or turns to the core.
+if {$inner_macro_faces ni {channel core}} {
+  error "Floorplan: inner_macro_faces is $inner_macro_faces, not channel or core"
+}
+set north_inner [expr {$inner_macro_faces eq "channel" ? "MX" : "R0"}]
+set south_inner [expr {$inner_macro_faces eq "channel" ? "R0" : "MX"}]
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 set core_middle [expr {$core_x + $core_width / 2.0}]
@@ -131,19 +136,30 @@ proc snap_x {x} {
 set placements {}
 lassign [dict get $pair_stations P0] outer inner
 lappend placements [dict get $windows $outer] $p0_x $north_outer_y R0
-lappend placements [dict get $windows $inner] $p0_x $north_inner_y MX
+lappend placements [dict get $windows $inner] $p0_x $north_inner_y $north_inner
 lassign [dict get $pair_stations P1] outer inner
 lappend placements [dict get $windows $outer] $p1_x $north_outer_y R0
-lappend placements [dict get $windows $inner] $p1_x $north_inner_y MX
+lappend placements [dict get $windows $inner] $p1_x $north_inner_y $north_inner
 lassign [dict get $pair_stations P2] inner outer
 lappend placements [dict get $windows $outer] $p2_x $south_outer_y MX
-lappend placements [dict get $windows $inner] $p2_x $south_inner_y R0
+lappend placements [dict get $windows $inner] $p2_x $south_inner_y $south_inner
 lassign [dict get $pair_stations P3] inner outer
 lappend placements [dict get $windows $outer] $p3_x $south_outer_y MX
-lappend placements [dict get $windows $inner] $p3_x $south_inner_y R0
+lappend placements [dict get $windows $inner] $p3_x $south_inner_y $south_inner
 lappend placements [dict get $replicas 0] $replica_x $north_outer_y R0
-lappend placements [dict get $replicas 1] $replica_x $north_inner_y MX
+lappend placements [dict get $replicas 1] $replica_x $north_inner_y $north_inner
 lappend placements $kernel $kernel_x $south_outer_y MX
+
+# lower and upper macro of each pair, west to east along the north row first
+set pairs [list [dict get $replicas 1] [dict get $replicas 0]]
+foreach pair {P0 P1} {
+  lassign [dict get $pair_stations $pair] outer inner
+  lappend pairs [dict get $windows $inner] [dict get $windows $outer]
+}
+foreach pair {P2 P3} {
+  lassign [dict get $pair_stations $pair] inner outer
+  lappend pairs [dict get $windows $outer] [dict get $windows $inner]
+}
 
 foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orientation -exact
@@ -174,19 +190,20 @@ foreach {inst x y orientation} $placements {
 
 # CHANNEL MOUTHS
 # Soft keep-outs at both ends of each pair's channel leave room for the wires
-# that enter it; repair buffers may still go there.
-foreach {pair_x pair_width lower_y} [list \
-  $replica_x $small_width $north_inner_y \
-  $p0_x $window_width $north_inner_y \
-  $p1_x $window_width $north_inner_y \
-  $p2_x $window_width $south_outer_y \
-  $p3_x $window_width $south_outer_y] {
-  set pair_x [snap_x $pair_x]
-  set channel_bottom [expr {$lower_y + $macro_height + $halo_pin_edge}]
-  set channel_top [expr {$lower_y + $macro_height + $pair_channel - $halo_pin_edge}]
+# that enter it; repair buffers may still go there. The channel ends at the
+# halos, which are wider where a pin edge faces it.
+foreach {lower upper} $pairs {
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  set pair_west [micron [$lower_box xMin]]
+  set pair_east [micron [$lower_box xMax]]
+  set lower_halo [expr {[$lower getOrient] eq "MX" ? $halo_pin_edge : $halo_other}]
+  set upper_halo [expr {[$upper getOrient] eq "R0" ? $halo_pin_edge : $halo_other}]
+  set channel_bottom [expr {[micron [$lower_box yMax]] + $lower_halo}]
+  set channel_top [expr {[micron [$upper_box yMin]] - $upper_halo}]
   foreach {x1 x2} [list \
-    [expr {$pair_x - $halo_other}] [expr {$pair_x + $mouth_length}] \
-    [expr {$pair_x + $pair_width - $mouth_length}] [expr {$pair_x + $pair_width + $halo_other}]] {
+    [expr {$pair_west - $halo_other}] [expr {$pair_west + $mouth_length}] \
+    [expr {$pair_east - $mouth_length}] [expr {$pair_east + $halo_other}]] {
     create_blockage -soft -region [clip_to_core $x1 $channel_bottom $x2 $channel_top]
   }
 }

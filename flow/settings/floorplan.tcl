@@ -22,6 +22,11 @@ set window_station_patterns {{u_stacker_slice_(\d+)} {\[(\d+)\\?\]\.u_stacker_sl
 set replica_number_patterns {{u_replica_ram_(\d+)} {u_interferer_(\d+)} {\[(\d+)\\?\]\.u_interferer}}
 set kernel_pattern {u_kernel_ram}
 set pair_stations {P0 {0 1} P1 {2 3} P2 {4 5} P3 {6 7}}
+
+# The outer macro of a pair faces the channel. The inner one faces the same
+# channel (channel) or the core (core), which leaves the channel to the outer
+# macro's logic.
+set inner_macro_faces channel
 set pair_channel 140.0
 set group_gap 80.0
 set halo_pin_edge 20.0
