@@ -204,6 +204,35 @@ check-floorplan: $(foreach stage,$(CHECK_STAGES),$(call check_def,$(stage)))
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO\|^read " || status=1; \
 	done; exit $$status
 
+# LAYOUT FIGURES
+# Two layout folders side by side at placement and global route: channel
+# mouths, SRAM nets, setup, repair buffers and overflow.
+COMPARE_BASE ?= $(FLOW_DIR)
+COMPARE_TRIAL ?=
+COMPARE_OUT ?= build/compare
+.PHONY: compare-layouts
+compare-layouts:
+	@test -n "$(COMPARE_TRIAL)" || { echo "compare-layouts: COMPARE_TRIAL names no layout folder"; exit 1; }
+	@mkdir -p $(COMPARE_OUT)
+	@for side in base trial; do \
+	  flow=$$(if [ $$side = base ]; then echo $(COMPARE_BASE); else echo $(COMPARE_TRIAL); fi); \
+	  for stage in floorplan place groute; do \
+	    LAYOUT_FLOW=$$flow LAYOUT_STAGE=$$stage LAYOUT_FIGURES=$(COMPARE_OUT)/$$side \
+	      $(call run_pnr,scripts/layout_figures.tcl,$(COMPARE_OUT)/$${side}_$$stage.log) \
+	      || { tail -3 $(COMPARE_OUT)/$${side}_$$stage.log; exit 1; }; \
+	  done; \
+	  cat $(COMPARE_OUT)/$$side.place $(COMPARE_OUT)/$$side.groute >$(COMPARE_OUT)/$$side.tsv; \
+	done
+	@echo "base $(COMPARE_BASE), trial $(COMPARE_TRIAL)"
+	@awk -F'\t' 'NR == FNR {base[$$1 FS $$2] = $$3; order[++count] = $$1 FS $$2; next} \
+	  {trial[$$1 FS $$2] = $$3} \
+	  END {status = 0; \
+	    for (i = 1; i <= count; i++) {key = order[i]; split(key, part, FS); \
+	      if (!(key in trial)) {print "compare-layouts: no trial figure for " key; status = 1; continue} \
+	      printf "%-7s %-50s %12s %12s\n", part[1], part[2], base[key], trial[key]} \
+	    for (key in trial) if (!(key in base)) {print "compare-layouts: no base figure for " key; status = 1} \
+	    exit status}' $(COMPARE_OUT)/base.tsv $(COMPARE_OUT)/trial.tsv | tee $(COMPARE_OUT)/table.txt
+
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
 picture: doc/layout.png
