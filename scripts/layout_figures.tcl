@@ -324,27 +324,33 @@ figure "cells" $cells
 figure "cell area (um2)" [format %.0f $cell_area]
 
 # FLOW REPORTS
-# Worst setup from the stage's endpoint report, total from its log.
-set report $flow/reports/[dict get {place place_endpoints groute groute_endpoints} $stage].rpt
-need_file $report
-set worst ""
-set file [open $report]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> endpoint slack]} {
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set worst_endpoint $endpoint
+# Worst slacks from the stage's endpoint reports, total from its log.
+proc worst_slack {report} {
+  need_file $report
+  set worst ""
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> endpoint slack]} {
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $endpoint]
+      }
+    } elseif {![regexp {^(|(max_delay/setup|min_delay/hold) group .+|\s+Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$} $line]} {
+      fail "unparsed line in $report: $line"
     }
-  } elseif {![regexp {^(|max_delay/setup group .+|\s+Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$} $line]} {
-    fail "unparsed line in $report: $line"
   }
+  close $file
+  if {$worst eq ""} {
+    fail "no endpoint in $report"
+  }
+  return $worst
 }
-close $file
-if {$worst eq ""} {
-  fail "no endpoint in $report"
+lassign [worst_slack $flow/reports/[dict get {place place_endpoints groute groute_endpoints} $stage].rpt] slack endpoint
+figure "worst setup (ns)" $slack
+figure "worst setup endpoint" $endpoint
+if {$stage eq "groute"} {
+  lassign [worst_slack $flow/reports/groute_hold_endpoints.rpt] slack endpoint
+  figure "worst hold (ns)" $slack
 }
-figure "worst setup (ns)" $worst
-figure "worst setup endpoint" $worst_endpoint
 
 set log $flow/logs/[dict get {place 2_place groute 4_1_groute} $stage].log
 need_file $log
