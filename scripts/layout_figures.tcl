@@ -146,12 +146,14 @@ foreach net $nets {
 figure "nets with pins in a channel and outside its pair" $leaving
 
 # SRAM NETS
+# The clock reaches the macros' A_CLK on a plain net until the tree is built,
+# so that pin is left out.
 proc sram_nets {} {
   set nets {}
   foreach net $::nets {
     if {[$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] ne "A_CLK"} {
         dict set nets $net 1
         break
       }
