@@ -23,9 +23,10 @@ set replica_number_patterns {{u_replica_ram_(\d+)} {u_interferer_(\d+)} {\[(\d+)
 set kernel_pattern {u_kernel_ram}
 set pair_stations {P0 {0 1} P1 {2 3} P2 {4 5} P3 {6 7}}
 
-# The outer macro of a pair faces the channel. The inner one faces the same
-# channel (channel) or the core (core), which leaves the channel to the outer
-# macro's logic.
+# The outer macro of a pair faces the channel, and the inner one the same
+# channel (channel) or the core (core). Keep channel. With core, placement
+# still put part of the inner macros' logic in the channels, on the far side
+# of the macro from its pins, and every global route figure grew worse.
 set inner_macro_faces channel
 set pair_channel 140.0
 set group_gap 80.0
