@@ -123,3 +123,37 @@ clock and keep attributes are as before, and synthesis gives the same 15,414
 registers, the copies named ``shift_copy[0]`` to ``shift_copy[3]`` as before
 and ``tap_copy[0]`` to ``tap_copy[63]`` in place of ``tap_copy[0][0]`` to
 ``tap_copy[3][15]``. The RTL of the freeze changes for this reason alone.
+
+Result on the recoded RTL
+-------------------------
+
+The layout was rebuilt from ``3b33b4b`` (8 threads) and the check run alone
+again (``signoff run --only rtl``, 496 s, 4 cores)::
+
+  PASS  rtl          7 of 7 items passed, 496 s
+        note: not a full proof: 623 of 49095 compare points rest on 20000 random cycles (g_station[0].u_stacker_slice.armed, ...)
+
+  registers pass 14791 of 15414 registers' next states proved equal to the RTL
+  random    pass 0 differences from the RTL in 64 random runs of 20000 cycles
+
+Every lane register is now proved. The check does not fail the registers
+that it leaves undecided: it rests them on its 64 random runs of 20,000
+cycles and says so in a note. Of the 647 of run 7, 623 remain on this
+netlist, all in wide arithmetic whose next state the proof engine does not
+settle by itself:
+
+==========================================================  =====
+Registers                                                   Count
+==========================================================  =====
+Stacker slices' timebase positions and boundary flags       356
+Stacker slices' rates                                       111
+Interferers' timebase positions and boundary flags          40
+Interferers' products                                       56
+Notch bank products and section inputs                      58
+Stacker slices' ``armed`` flags                             2
+==========================================================  =====
+
+The equivalence checker proves all of them, with the rest of the final
+netlist, against the RTL (``make equiv``, both steps EQUIVALENT on the same
+layout). The ``tool:`` row for the rtl check is removed from signoff/pending,
+since nothing fails under it.
