@@ -243,9 +243,20 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_image.tcl
 # IR FEED POINTS
 # Where the chip's TopMetal2 straps cross the block's TopMetal1 pins; the
 # generated file is committed and read by the sign-off configuration.
-.PHONY: feed-points signoff
+# check-feed-points fails when the committed file is not the one that the
+# final layout gives.
+.PHONY: feed-points check-feed-points signoff
 feed-points: $(FLOW_DIR)/5_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $< signoff/feed_points.toml
+
+FEED_POINTS_DEF ?= $(FLOW_DIR)/5_final.def
+check-feed-points: scripts/feed_points.py
+	$(call need_file,$(FEED_POINTS_DEF),check-feed-points)
+	@mkdir -p $(TESTS_DIR)
+	@python3 scripts/feed_points.py $(FEED_POINTS_DEF) $(TESTS_DIR)/feed_points.toml
+	@cmp -s $(TESTS_DIR)/feed_points.toml signoff/feed_points.toml \
+	  || { echo "check-feed-points: signoff/feed_points.toml differs from what $(FEED_POINTS_DEF) gives"; exit 1; }
+	@echo "check-feed-points: $$(grep -c TopMetal1 signoff/feed_points.toml) feed points match $(FEED_POINTS_DEF)"
 
 # SIGN-OFF
 # Every result rebuilt from committed files, the whole sign-off run, and the
