@@ -73,3 +73,49 @@ Both survivors are now caught by ``deep_stack``:
 Both saturation arms of the window scaling are now covered. The run took 16 minutes with four jobs, 968 s of it in the mutants. The survivors 14, 17 and 31 stay, for the reasons given in the second run, and we still know no legal stimulus that shows them.
 
 An extra bench does not count at a release, where the bars are judged on the design's bench alone, so the before column is what a release sees. The new run was not run on the netlists, and only with seed 1.
+
+Fourth run
+----------
+
+The three survivors of the third run (14, 17 and 31 of the draw) are still there at ``44340c2``. We looked for a legal input that shows each of them and found none. For each one the RTL shows why, and the reasons follow. The bench of ``b80a195`` adds sixteen APB writes that presetn cuts around the core's take of the request, which covers the reset hazard behind survivor 14 and one more branch of the register file. Neither the RTL nor the draw changed.
+
+Survivor 14, ``elr_apb_slave.sv`` line 66, loads the holding registers (``request_write``, ``request_address`` and ``request_data``) on every ``pclk`` edge instead of only when a transfer starts:
+
+- The core copies them once, on the first ``clk`` edge in its idle state at which its synchronizer shows the request, and does not read them again for that request. The core is always idle when the request rises, because the slave raises a request only after it has seen the acknowledge low.
+- The request rises on a ``pclk`` edge. The first ``clk`` edge that samples it comes at most one ``clk`` period later and the copy two edges after that, so the copy is made within 3 x 6.666 = 19.998 ns, before the next ``pclk`` edge at 20 ns. At exactly 150 MHz and 50 MHz the two edges can coincide, and the core then still copies the old value.
+- Under APB3 the master holds the address, direction and data from the setup phase until ``apb_pready``, and ``apb_pready`` waits for the core's answer. The bus can therefore change earlier only when presetn abandons the transfer, and the mutant can only take that change at a ``pclk`` edge before the copy, which needs a ``pclk`` period shorter than three ``clk`` periods.
+
+The new writes show this boundary. We made a copy of the slave outside the repository in which the holding registers' ``if (start)`` reads ``if (1'b1)``, as the mutant does. With the bench of ``b80a195`` it fails the ``apb_reset`` run in the simulator at ``+pclk_ns=18`` and ``+pclk_ns=16`` and passes at 20 ns, while the RTL passes at all three periods. This is also how the new writes were seen to fail::
+
+   ERROR at 363819 ns: 0x02d0 holds 0xffffdff3 after an abandoned write, neither 0x0000200a nor 0x0000200c
+   BENCH FAIL: 2 errors
+
+Survivor 17, ``elr_sram_256x32.sv`` line 15, ties ``A_REN`` of the kernel SRAM high, so that a write also reads. The kit's model then writes through, and ``A_DOUT`` shows the written word until the next read. ``A_DOUT`` reaches only ``kernel_capture``, which has two readers:
+
+- The tap copies load on ``pipe[5].valid``, each from the read that its own slot made two cycles before. The scheduler grants an APB access only when the slot and pipe stages 0 to 2 are empty, so the last tap copy before a write loads on the edge that makes the write, one edge before the written word can reach the capture register. The next update starts only after ``kernel_done`` and a settling cycle, and each of its tap copies again follows its own read.
+- The response of an APB read takes the capture register with ``kernel_done``, when it holds that read's word. A write answers 0 whatever the capture register holds.
+
+No input reaches the written-through word, legal or not. Sign-off's proof does not decide it because it cuts the SRAM out.
+
+Survivor 31, ``elr_notch_bank.sv`` line 142, forces bit 2 of ``slot`` high in the compare ``slot >= 11`` that marks section 2's coefficient in use. Slots 8, 9 and 10 then count as in use too, and a ``NOTCH_COEF`` write to section 2 of either channel that reaches the notch bank in those slots waits until slot 23 instead of loading at once. Slot 23 comes 24 cycles after the sample and the next sample at least 30, so the write still loads between two samples. Only the first sample that uses the value changes, from the current one to the next. The design does the same when the same write reaches the bank in slot 23, which the APB crossing gives when the transfer starts five ``pclk`` cycles later. The interface (Raglan-ELR interface, Where requests meet) states that the write is loaded between two samples but not at which point of the access, and it sets no upper bound on the access. So for every legal input the mutant gives what the design gives for another legal timing of the same transfer, and no check drawn from the specification can fail it.
+
+The figures come from two ``--only bench,coverage,mutants`` runs with four jobs, before at ``44340c2`` and after at ``b80a195``. Each column gives the design's bench alone, then with ``deep_stack``:
+
+=================  ============================================  ============================================  =====
+draw or measure    before (``44340c2``)                          after (``b80a195``)                           bar
+=================  ============================================  ============================================  =====
+all modules        26 of 30, 27 of 30 (2 replaced)               26 of 30, 27 of 30 (2 replaced)               26
+control logic      19 of 20, 20 of 20 (2 replaced)               19 of 20, 20 of 20 (2 replaced)               14
+lines              98.4%, 98.7% (1,173 of 1,188)                 98.6%, 98.9% (1,175 of 1,188)                 90%
+branches           97.5%, 97.9% (463 of 473)                     97.7%, 98.1% (464 of 473)                     90%
+six bench runs     25.8 s                                        25.7 s                                        40 s
+=================  ============================================  ============================================  =====
+
+The new branch is the register file's withdrawal of a request that falls after the core has loaded it (``elr_regfile.sv`` line 181). The bench, coverage and mutants checks took 145, 186 and 1,240 s before, and 351, 329 and 1,242 s after, on a machine that other runs kept at a load of 16 to 28. For the same reason ``deep_stack`` took 43.6 s and 48.6 s in the mutants' build, against 28.5 to 31.8 s in the third run. In the simulator with seed 1 and four threads, every run of ``b80a195`` passes, including ``deep_stack``.
+
+These points stay open:
+
+- Survivor 14 is equivalent only because the interface gives both clocks as exact frequencies. The margin is 2 ps in the bench and none at the nominal frequencies, so an APB clock a few ppm fast against a slow core clock would open a window in which presetn lets a write take the data of the reset. The interface states no clock tolerance.
+- The reasons for all three survivors are arguments from the RTL, not proofs by a tool.
+- The bench writes notch coefficients only between samples, so a write during a sample is not checked at all.
+- The new writes ran only with seed 1, on the RTL and not on the netlists. At 20 ns eleven of the nineteen abandoned register writes took effect, in the simulator and in Verilator alike.
