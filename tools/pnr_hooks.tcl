@@ -19,6 +19,12 @@ proc flow_aim_at_signoff {{share {}} {coupling {}}} {
   set_signoff_aim {*}$options
 }
 
+# The aim is kept in the database, so a session that writes views as sign-off
+# reads them ends it (set_signoff_aim -off).
+proc flow_aim_off {} {
+  set_signoff_aim -off
+}
+
 # Extraction rules, from which the estimates before routing foretell
 # extraction.
 proc flow_extraction_rules {file} {

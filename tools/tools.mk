@@ -69,7 +69,10 @@ equiv_summary = sed -n 's/^.*\] \(diagnosis: .*\|Verdict: .*\)$$/\1/p' $(1)
 
 # OPEN TOOLS
 OPENROAD ?= openroad
+STA ?= sta
 KLAYOUT ?= klayout
+# A Python that imports KLayout's klayout.db module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 
 # ROUTED LAYOUT GATES
