@@ -162,32 +162,84 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/5_final.def flow/merge_gds.py $(CELL_GDS) $(
 	  -r flow/merge_gds.py >$(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# One session for each corner and mode, so that no view takes another's
-# delays or constraints.
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
-  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
-  $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP).gds
+# Each view is written from the final database in a session of its own, a
+# timing view with one corner alone, and is checked before it counts as
+# written: a failed check removes it.
+VIEWS_WORK := $(FLOW_DIR)/views
+VIEW_INPUTS := $(FLOW_DIR)/5_final.odb flow/views.tcl $(PNR_HOOKS)
+PHYSICAL_ONLY_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS)
+# Sign-off's extraction corners keep the resistance of one extraction and
+# scale its capacitance: maximum RC at the slow corner, minimum at the fast.
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+# The scan chain description joins the list through SCAN_VIEW.
+SCAN_VIEW ?=
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _logic.v _slow.spef _fast.spef _slow.lib _fast.lib \
+  _func.sdc _shift.sdc) $(SCAN_VIEW)
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-# $(call view_session,VIEW,SDC,CORNERS)
+# $(call view_session,VIEW,LOG,ENVIRONMENT)
 define view_session
-	@mkdir -p $(VIEWS_DIR) $(LOGS)
-	@echo "views: $(1)"
-	@FLOW_INPUT=$(FLOW_DIR)/5_final.odb FLOW_OUTPUT=$(VIEWS_DIR)/$(TOP) FLOW_TREE_BUILT=1 FLOW_VIEW=$(1) \
-	  FLOW_SDC=$(2) FLOW_CORNERS="$(3)" \
-	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$(1).log) || { tail -30 $(LOGS)/views_$(1).log; exit 1; }
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(LOGS)
+	@echo "views: $(2)"
+	@FLOW_INPUT=$(FLOW_DIR)/5_final.odb FLOW_OUTPUT=$(VIEWS_DIR)/$(TOP) FLOW_WORK=$(VIEWS_WORK) FLOW_VIEW=$(1) $(3) \
+	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$(2).log) || { tail -30 $(LOGS)/views_$(2).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc &: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP)
-	$(call view_session,layout,$(FUNC_SDC),slow)
-$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP) $(SHIFT_SDC)
-	$(call view_session,shift,$(SHIFT_SDC),slow)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/5_final.odb flow/views.tcl $(SETUP)
-	$(call view_session,$*,$(FUNC_SDC),$*)
+# $(call view_check,LOG,COMMAND,VIEWS)
+define view_check
+	@{ $(2); } >$(LOGS)/check_views_$(1).log 2>&1 || { { grep -h "^FAIL" $(LOGS)/check_views_$(1).log || true; } | head -20; \
+	  tail -3 $(LOGS)/check_views_$(1).log; rm -f $(3); echo "views: $(1) failed its check"; exit 1; }
+	@tail -2 $(LOGS)/check_views_$(1).log
+endef
+
+# The view is the file that sign-off reads.
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
+	@mkdir -p $(@D) $(LOGS)
+	cp $< $@
+	$(call view_check,gds,cmp $< $@ && echo "views: $@ is the GDS that sign-off reads",$@)
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v &: $(VIEW_INPUTS) scripts/check_views_netlist.py
+	$(call view_session,netlist,netlist,FLOW_PHYSICAL_CELLS="$(PHYSICAL_ONLY_CELLS)")
+	$(call view_check,netlist,python3 scripts/check_views_netlist.py $(TOP) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v \
+	  $(foreach cell,$(PHYSICAL_ONLY_CELLS),'$(cell)'),$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS) flow/lef_obstructions.py scripts/check_views_abstract.py $(VIEWS_DIR)/$(TOP).gds \
+  $(VIEWS_DIR)/$(TOP)_logic.v $(TECH_LEF) $(LAYER_MAP)
+	$(call view_session,abstract,abstract)
+	@python3 flow/lef_obstructions.py $(VIEWS_WORK)/abstract.lef $(TECH_LEF) $@
+	$(call view_check,abstract,$(KLAYOUT_PYTHON) scripts/check_views_abstract.py $@ $(VIEWS_DIR)/$(TOP).gds \
+	  $(VIEWS_DIR)/$(TOP)_logic.v $(TECH_LEF) $(LAYER_MAP),$@)
+
+# $(call timing_check,SIDE,CORNER)
+timing_check = CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(VIEWS_WORK)/check_$(2) CHECK_TOP=$(TOP) \
+  CHECK_LIBERTY="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+  CHECK_RC_SCALE=$(RC_SCALE_$(2)) CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_$(2).lib \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_views_timing.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS) $(TECH_LEF) $(RCX_RULES) $(VIEWS_DIR)/$(TOP).v scripts/check_views_timing.tcl
+	$(call view_session,parasitics,parasitics_$*,FLOW_CORNER=$* FLOW_RC_SCALE=$(RC_SCALE_$*))
+	@mkdir -p $(VIEWS_WORK)/check_$*
+	$(call view_check,parasitics_$*,$(call timing_check,parasitics,$*),$@)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP).v scripts/check_views_timing.tcl
+	$(call view_session,timing,timing_$*,FLOW_CORNER=$* FLOW_SDC=$(FUNC_SDC))
+	@mkdir -p $(VIEWS_WORK)/check_$*
+	$(call view_check,flat_$*,$(call timing_check,flat,$*),$@)
+	$(call view_check,timing_$*,$(call timing_check,model,$*),$@)
+
+# $(call sdc_check,SIDE,MODE)
+sdc_check = CHECK_SIDE=$(1) CHECK_MODE=$(2) CHECK_WORK=$(VIEWS_WORK) CHECK_TOP=$(TOP) CHECK_LIBERTY="$(SLOW_LIBS)" \
+  CHECK_NETLIST=$(VIEWS_DIR)/$(TOP)_logic.v CHECK_SOURCE_SDC=constraints/$(2).sdc CHECK_VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(2).sdc \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_views_sdc.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_logic.v \
+  scripts/check_views_sdc.tcl
+	$(call view_session,$*,sdc_$*,FLOW_SDC=$<)
+	$(call view_check,sdc_source_$*,$(call sdc_check,source,$*),$@)
+	$(call view_check,sdc_$*,$(call sdc_check,view,$*),$@)
 
 # CHECKS
 EARLY_DEF ?= $(FLOW_DIR)/2_place.def
