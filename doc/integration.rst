@@ -1,86 +1,282 @@
 Integration notes
 =================
 
-Raglan-ELR is handed over as one hard block, ``raglan_elr``, with the views below. Every view is built by ``make views`` from a clean checkout, into ``build/views/``.
+Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
+
+The figures below come from layout run 7. Those marked "sign-off" are from the whole sign-off run of that layout (Whole sign-off runs, Run 7). Those marked "views" were measured on the views that ``make views`` wrote from its final database, rebuilt at ``b809cba`` (Hand-off views, Results). When the layout is rebuilt, each table is updated from the same sources.
+
+Views
+-----
+
+``make views`` writes every view from the final database into ``build/views/``, each in a session of its own and each timing view with a single corner loaded. A view stands only once its check has passed, and a failed check removes it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+     - check
+   * - layout, as sign-off reads it
      - ``raglan_elr.gds``
+     - same bytes as the merged GDS of the flow
    * - abstract
      - ``raglan_elr.lef``
+     - pins, layers and places against the GDS and the netlist, supply straps traced to their nets, blockages over every used layer
+   * - netlist with fill, antenna diodes and all other cells
+     - ``raglan_elr.v``
+     - the same instances as the logic netlist plus the physical-only cells
+   * - logic netlist, without physical-only cells
+     - ``raglan_elr_logic.v``
+     - no fill or diode left, every register a scan flip-flop
+   * - parasitics, slow corner with maximum RC
+     - ``raglan_elr_slow.spef``
+     - every driver annotated, capacitance scaled by 1.12
+   * - parasitics, fast corner with minimum RC
+     - ``raglan_elr_fast.spef``
+     - every driver annotated, capacitance scaled by 0.88
    * - timing, slow corner (1.08 V, 125 C)
      - ``raglan_elr_slow.lib``
+     - every port's arcs and the clock tree against flat timing, within 20 ps
    * - timing, fast corner (1.32 V, -40 C)
      - ``raglan_elr_fast.lib``
-   * - scan-inserted netlist
-     - ``raglan_elr.v``
-   * - parasitics
-     - ``raglan_elr.spef``
-   * - constraints, mission and scan shift
-     - ``raglan_elr_func.sdc``, ``raglan_elr_shift.sdc``
+     - as the slow view
+   * - constraints, mission mode
+     - ``raglan_elr_func.sdc``
+     - the same constraints as the SDC that sign-off reads
+   * - constraints, scan shift
+     - ``raglan_elr_shift.sdc``
+     - as the mission mode
+   * - scan chain description
+     - (written with the scan chains)
+     -
 
-Each timing view is written in a session with only its own corner loaded, so that the fast view carries fast delays.
+The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The netlists are scan-inserted and identical but for the fill and the seven antenna diodes.
 
-Outline and pins
-----------------
+Pins
+----
 
-The die is 2,617.44 x 1,644.30 um (4.30 mm2), a rectangle of 1.59:1, long west to east. The outline is fixed at RTL freeze. The block carries no metal fill, so the kit's density rules were not run on it. Fill belongs to the chip.
+Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge. The LEF carries each pin's antenna areas.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - layer
+     - span (um from the south-west corner)
      - pins
    * - west
      - Metal3
+     - y 708.5 to 954.7
      - ``fe_valid``, ``fe_sample_0``, ``fe_sample_1``, ``fe_blank``, ``fe_gain_step``
    * - east
      - Metal3
-     - ``meas_valid``, ``meas_data``, ``meas_ready``
-   * - north, 200 um span at the centre
+     - y 735.4 to 971.5
+     - ``meas_valid``, ``meas_ready``, ``meas_data``
+   * - north
      - Metal4
-     - ``clk`` (at the centre), ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+     - x 1,301.3 to 1,500.0
+     - ``clk`` (x 1,308.5, the middle of the edge), ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+   * - all
+     - TopMetal1
+     - the whole height
+     - ``VDD``, ``VSS``
 
-Signals use Metal1 to Metal5 only. TopMetal2 is free over the whole block for the chip's grid and wires.
+The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
 
-Power
------
+Clocks
+------
 
-The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, which run north to south, 3.0 um wide, one of each net every 100.8 um. The chip connects them from TopMetal2 straps running east to west. The block's drop was judged with feed points where such straps cross the block's pins, assuming a VDD and a VSS strap of the chip every 201.6 um (the feed points are generated by ``scripts/feed_points.py``). The drop of the chip's grid down to those crossings adds to the block's own, so the 3% allowed on each rail is shared: the block's own drop is given in the README, and the chip's grid may take what is left.
-
-Clocks and ports
-----------------
-
-``clk`` reaches the registers with an insertion delay of at most 3.0 ns at the slow corner, matching the chip tree that the front-end budget assumes. ``pclk`` is asynchronous to it. Port budgets count from the mean clock arrival at the registers, and the registers on each port's path arrive within the skew that sign-off allows of that mean.
+``clk`` and ``pclk`` are asynchronous to each other. The chip's tree sees the block's clock pin with the insertion delays below. The earliest sinks of ``clk`` are the SRAM clocks, which the tree drives about 1 ns ahead of the registers so that the reads meet timing. The port budgets count from the mean arrival at the registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - port group
+   * - clock
+     - period
+     - insertion, slow (ns)
+     - insertion, fast (ns)
+     - mean register arrival, slow and fast (ns)
+   * - ``clk``
+     - 6.666 ns
+     - 1.01 to 2.07
+     - 0.47 to 0.94
+     - 1.95, 0.86
+   * - ``pclk``
+     - 20 ns
+     - 0.36
+     - 0.16 to 0.17
+     - 0.47, 0.20
+
+Insertion delays are the clock tree arcs of the Liberty views (views), earliest to latest sink, without derate and from an ideal edge at the pin. Mean arrivals are sign-off's, with its 5% OCV and the SDC's ``sg13g2_buf_4`` driving the clock pin, which adds about 0.1 ns at the slow corner.
+
+Timing views
+------------
+
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 8.1 ps at the slow corner and 2.1 ps at the fast corner, over 1,006 figures each (views). The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0. Scan shift is timed flat, with the netlist, the SPEF and the shift constraints.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. The outside may use the budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The table gives what the block uses at the slow corner and its hold slack at the fast corner, both with 5% OCV, measured with the mission-mode SDC view on the views (views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
      - clock
-     - input delay
-     - output delay
+     - outside, in and out (ns)
+     - left to the block (ns)
+     - block uses, in and out (ns)
+     - hold slack, in and out (ns)
    * - ``fe_*``
      - ``clk``
-     - 4.33 ns
-     - 4.33 ns
+     - 4.33
+     - 2.14
+     - 1.25, 1.13
+     - 0.14, 0.27
    * - ``meas_*``
      - ``clk``
-     - 3.0 ns
-     - 3.0 ns
+     - 3.0
+     - 3.47
+     - 2.64, 1.70
+     - 0.38, 0.33
    * - ``apb_*``
      - ``pclk``
-     - 8.0 ns
-     - 8.0 ns
+     - 8.0
+     - 11.8
+     - 3.05, 1.16
+     - 0.18, 0.24
+   * - ``scan_in[0..14]``, ``scan_out[0..14]``
+     - ``clk``
+     - 1.67
+     - 4.80
+     - 1.95, 1.27
+     - 0.18, 0.31
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 5.0
+     - 14.8
+     - 0.81, 0.67
+     - 0.18, 0.19
 
-The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths.
+The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. The least hold budget is 0 at every port. In scan shift every port has 10 ns outside of the 40 ns period, each way.
 
-Resets and test
----------------
+Resets
+------
 
-``rst_n`` and ``presetn`` are asynchronous and must each be held low for at least four cycles of both clocks. In scan mode (``scan_mode`` at 1) the reset synchronizers are bypassed and the reset ports drive the registers. There are 16 scan chains (``scan_in[n]`` to ``scan_out[n]``): chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, at 25 MHz. The SRAMs are not in the chains and their BIST ports are tied off inside the block.
+Both resets are active low, asserted asynchronously and released through a two-register synchronizer in their own domain. Each must be held low for at least four cycles of both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - synchronizer
+     - bound from the pin (func)
+   * - ``rst_n``
+     - ``clk``, every unit but the APB slave
+     - ``u_core_reset_sync``
+     - 6.666 ns
+   * - ``presetn``
+     - ``pclk``, the APB slave
+     - ``u_apb_slave.u_reset_sync``
+     - 20 ns
+
+With ``scan_mode`` at 1 the synchronizers are bypassed, and each reset pin drives the resets of its domain's registers directly. The tester then changes the resets only between shifts, within 40 ns of the pin.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are TopMetal1 straps that run north to south over the whole block, from y 7.34 to 1,636.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - first strap (centre)
+     - pitch
+   * - ``VDD``
+     - 26
+     - 3.0 um
+     - x 85.2 um
+     - 100.8 um
+   * - ``VSS``
+     - 26
+     - 3.0 um
+     - x 34.8 um
+     - 100.8 um
+
+The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - allowed drop, block and chip grid together
+     - block's own drop (sign-off)
+     - left to the chip's grid
+   * - ``VDD``
+     - 3% (36 mV at 1.20 V)
+     - 0.10% (1.19 mV)
+     - 2.90%
+   * - ``VSS``
+     - 3%
+     - 0.09%
+     - 2.91%
+
+The drop was judged at the typical corner with the workload's power of 81.5 mW (sign-off).
+
+Scan
+----
+
+There are 16 chains, which shift at 25 MHz with ``scan_en`` at 1. ``scan_mode`` at 1 bypasses the reset synchronizers, in capture as in shift. The clock gates' test enables follow ``scan_en``, so every gate is open while shifting. No chain changes clock, and the SRAMs are not in the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - registers a chain
+   * - 0 to 14
+     - ``clk``
+     - 1,021 or 1,022 (15,324 in all)
+   * - 15
+     - ``pclk``
+     - 90
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all (layout run 7, placement log).
+
+SRAMs
+-----
+
+The eleven SRAMs are inside the block and have no pins of their own at its edge. Their delay, mask and BIST pins are tied inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - tied to
+   * - ``A_DLY``
+     - 1, as the kit's datasheet asks
+   * - ``A_BM``
+     - all ones
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+
+The SRAMs' BIST ports can't be reached from outside the block, and the SRAMs' contents survive both resets.
+
+Not checked
+-----------
+
+- Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
+- The SPEF views come from the router's extraction, whose capacitance reads 3.0% above sign-off's extraction of the same layout at the same corner (views). The timing views follow the SPEF views.
+- The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
+- The reference registers of the SDC views are chosen at the slow corner. Sign-off chooses them at each corner, and picked other registers in run 7. The effect on the budgets was not measured.
+- The timing views were compared with flat timing at one point of their tables (an ideal edge and a load of 10 fF), not over the tables' range.
+- The Liberty area is the cells' area (4,016,702 um2); the LEF gives the outline.
+- LVS treats the SRAMs as black boxes, as the kit ships them.
+- The abstract was not tried in a chip's router.
