@@ -35,7 +35,8 @@ timing, with wires by fanout and ideal clocks, reads -1.40 ns. Rows marked
 aim are the flow's own reading after it began to aim at sign-off, which is
 0.85 to 0.93 ns below sign-off's. Runs 1 to 5 are on the trial RTL (``de65f12``
 for run 1, ``ee46beb`` after), runs 6 and 7 on the RTL of ``5f3ca22``.
-``cda3aec`` rebuilds the layout of run 7 byte for byte.
+``cda3aec`` rebuilds the layout of run 7 byte for byte. The hand-off views
+of run 7 and their checks are recorded under Hand-off views.
 
 runs/signoff.csv holds the main figures of the last recorded whole run. It
 is written by ``signoff run --record`` (run 7 at ``12d1c3c``) and is not
