@@ -157,9 +157,13 @@ $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v &: $(FLOW_
 # The routed DEF is streamed with the cells' and macros' own layouts.
 $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/5_final.def flow/merge_gds.py $(CELL_GDS) $(MACRO_GDS)
 	@echo "$(@F): merging"
+	@rm -f $@
 	@$(KLAYOUT) -zz -rd def_file=$< -rd out=$@ -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
 	  -r flow/merge_gds.py >$(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@# KLayout ends with status 0 when the script stops, so the GDS and the
+	@# script's closing line are looked for too.
+	@test -s $@ && grep -q "^wrote $@ " $(LOGS)/gds.log || { echo "$(@F): not written"; tail -5 $(LOGS)/gds.log; rm -f $@; exit 1; }
 
 # HAND-OFF VIEWS
 # Each view is written from the final database in a session of its own, a
