@@ -245,6 +245,21 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP)_
 	$(call view_check,sdc_source_$*,$(call sdc_check,source,$*),$@)
 	$(call view_check,sdc_$*,$(call sdc_check,view,$*),$@)
 
+# Each chain's ports, clock, length and register order, read from the final DEF.
+# $(call write_scan_chains,DEF,TABLE,LOG)
+define write_scan_chains
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	@SCAN_CHAINS_DEF=$(1) SCAN_CHAINS_OUT=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/scan_chains.tcl \
+	  >$(3) 2>&1 || { grep -v '^\[INFO' $(3) | tail -30; exit 1; }
+	@sed -n '/^chain  scan_in/,/^[0-9]* chains/p' $(3)
+endef
+
+SCAN_CHAINS := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+.PHONY: scan-chains
+scan-chains: $(SCAN_CHAINS)
+$(SCAN_CHAINS): $(FLOW_DIR)/5_final.def scripts/scan_chains.tcl flow/settings/place.tcl
+	$(call write_scan_chains,$<,$@,$(LOGS)/scan_chains.log)
+
 # CHECKS
 EARLY_DEF ?= $(FLOW_DIR)/2_place.def
 EARLY_OUT ?= build/signoff/$(TOP).early
