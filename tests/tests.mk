@@ -9,7 +9,7 @@ TEST_TIMEOUT ?= 600
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-.PHONY: scan-sim xcheck xcheck-netlist xcheck-rtl
+.PHONY: scan-sim scan-capture xcheck xcheck-netlist xcheck-rtl
 
 # $(call need_file,FILE,CHECK)
 define need_file
@@ -39,6 +39,32 @@ scan-sim:
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv >$(TESTS_DIR)/scan_shift.f
 	@sed -n 's/^Scan: chain \([0-9]*\) has \([0-9]*\) registers.*/+chain_length_\1=\2/p' $(SCAN_CHAIN_LOG) >>$(TESTS_DIR)/scan_shift.f
 	$(call checked_sim,$(TESTS_DIR)/scan_shift.f,scan_shift_tb,$(TESTS_DIR)/scan_shift.log,$(SCAN_CLOSING))
+
+# SCAN CAPTURE
+# Every chain is loaded with random bits, clocked once with scan_en low and
+# unloaded. The expected capture comes from the synthesized netlist, which
+# the equivalence checker proves equal to the final one: it takes the same
+# state register by register, the same inputs and the same clock edges. The
+# chain table is read afresh from the final DEF as it stands.
+SYNTH_NETLIST ?= $(NETLIST)
+FINAL_DEF ?= $(FLOW_DIR)/5_final.def
+SCAN_PATTERNS ?= 4
+SCAN_CAPTURE_DIR := $(TESTS_DIR)/scan_capture
+SCAN_CAPTURE_CHAINS ?= $(SCAN_CAPTURE_DIR)/scan_chains.txt
+SCAN_CAPTURE_CLOSING := scan_capture: 16 passed, 0 failed
+
+scan-capture:
+	$(call need_file,$(FINAL_NETLIST),scan-capture)
+	$(call need_file,$(FINAL_DEF),scan-capture)
+	$(call need_file,$(SYNTH_NETLIST),scan-capture)
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	$(call write_scan_chains,$(FINAL_DEF),$(SCAN_CAPTURE_DIR)/scan_chains.txt,$(SCAN_CAPTURE_DIR)/scan_chains.log)
+	$(call need_file,$(SCAN_CAPTURE_CHAINS),scan-capture)
+	@python3 tests/scan_reference.py --top $(TOP) --chains $(SCAN_CAPTURE_CHAINS) --reference $(SYNTH_NETLIST) \
+	  --device $(FINAL_NETLIST) --out $(SCAN_CAPTURE_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) $(SCAN_CAPTURE_DIR)/$(TOP)_reference.v \
+	  +incdir+$(SCAN_CAPTURE_DIR) tb/scan_capture_tb.sv +patterns=$(SCAN_PATTERNS) >$(SCAN_CAPTURE_DIR)/scan_capture.f
+	$(call checked_sim,$(SCAN_CAPTURE_DIR)/scan_capture.f,scan_capture_tb,$(SCAN_CAPTURE_DIR)/scan_capture.log,$(SCAN_CAPTURE_CLOSING))
 
 # RESET FROM UNKNOWN STATE
 RESET_CLOSING := reset_x: 5 passed, 0 failed
