@@ -9,7 +9,7 @@ TEST_TIMEOUT ?= 600
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-.PHONY: scan-sim scan-capture xcheck xcheck-netlist xcheck-rtl
+.PHONY: scan-sim scan-capture throughput xcheck xcheck-netlist xcheck-rtl
 
 # $(call need_file,FILE,CHECK)
 define need_file
@@ -65,6 +65,35 @@ scan-capture:
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) $(SCAN_CAPTURE_DIR)/$(TOP)_reference.v \
 	  +incdir+$(SCAN_CAPTURE_DIR) tb/scan_capture_tb.sv +patterns=$(SCAN_PATTERNS) >$(SCAN_CAPTURE_DIR)/scan_capture.f
 	$(call checked_sim,$(SCAN_CAPTURE_DIR)/scan_capture.f,scan_capture_tb,$(SCAN_CAPTURE_DIR)/scan_capture.log,$(SCAN_CAPTURE_CLOSING))
+
+# THROUGHPUT
+# The workload run of the design's bench, on the RTL and on the final
+# netlist with scan_mode and scan_en low. Its FIGURE lines must agree, and
+# update_cycles x lanes must stay within the specification's update goal.
+bench_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["bench"].get("$(1)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
+BENCH_TOP := $(call bench_key,top)
+BENCH_FILES := $(call bench_key,files)
+BENCH_RUNS := $(call bench_key,plusargs)
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+WORKLOAD_RUN := +test=workload
+UPDATE_GOAL := 105600
+THROUGHPUT_FIGURES := update_cycles lanes update_latency
+THROUGHPUT_DIR := $(TESTS_DIR)/throughput
+# The netlist has no packages, so the bench takes its sizes from the RTL's.
+RTL_PACKAGES := $(filter %_pkg.sv,$(RTL))
+
+throughput:
+	$(call need_file,$(FINAL_NETLIST),throughput)
+	@test -n "$(filter $(WORKLOAD_RUN),$(BENCH_RUNS))" || { echo "throughput: $(DESIGN_JSON) runs no $(WORKLOAD_RUN)"; exit 1; }
+	@mkdir -p $(THROUGHPUT_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH_FILES) \
+	  $(WORKLOAD_RUN) +period_ns=$(BENCH_PERIOD) >$(THROUGHPUT_DIR)/rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL_PACKAGES) $(FINAL_NETLIST) $(BENCH_FILES) \
+	  $(WORKLOAD_RUN) +period_ns=$(BENCH_PERIOD) >$(THROUGHPUT_DIR)/netlist.f
+	$(call checked_sim,$(THROUGHPUT_DIR)/rtl.f,$(BENCH_TOP),$(THROUGHPUT_DIR)/rtl.log,BENCH PASS)
+	$(call checked_sim,$(THROUGHPUT_DIR)/netlist.f,$(BENCH_TOP),$(THROUGHPUT_DIR)/netlist.log,BENCH PASS)
+	@python3 tests/compare_figures.py $(addprefix --figure ,$(THROUGHPUT_FIGURES)) --product update_cycles lanes \
+	  --limit $(UPDATE_GOAL) $(THROUGHPUT_DIR)/rtl.log $(THROUGHPUT_DIR)/netlist.log
 
 # RESET FROM UNKNOWN STATE
 RESET_CLOSING := reset_x: 5 passed, 0 failed
