@@ -335,7 +335,7 @@ check-feed-points: scripts/feed_points.py
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: finish views
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS)
-	$(MAKE) scan-sim xcheck equiv route-gate
+	$(MAKE) scan-sim scan-capture throughput xcheck equiv route-gate
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
