@@ -43,3 +43,7 @@ is written by ``signoff run --record`` (run 7 at ``12d1c3c``) and is not
 edited by hand; each whole run's record check compares with it. Global-route
 overflow counts edges over their full capacity; every edge over the adjusted
 capacity still had free tracks.
+
+The final netlist of run 7 has gate-level checks of its own, for update
+throughput, the scan chains, scan shift and scan capture, recorded in
+Gate-level checks of layout run 7.
