@@ -178,10 +178,8 @@ CORNER_LIBS_fast := $(FAST_LIBS)
 # scale its capacitance: maximum RC at the slow corner, minimum at the fast.
 RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
-# The scan chain description joins the list through SCAN_VIEW.
-SCAN_VIEW ?=
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _logic.v _slow.spef _fast.spef _slow.lib _fast.lib \
-  _func.sdc _shift.sdc) $(SCAN_VIEW)
+  _func.sdc _shift.sdc _scan_chains.txt)
 views: $(VIEW_FILES)
 
 # $(call view_session,VIEW,LOG,ENVIRONMENT)
