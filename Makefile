@@ -46,7 +46,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree picture clean FORCE
 all: finish views picture
 
 synth: $(NETLIST)
@@ -302,6 +302,28 @@ compare-layouts:
 	    for (key in trial) if (!(key in base)) {print "compare-layouts: no base figure for " key; status = 1} \
 	    exit status}' $(COMPARE_OUT)/base.tsv $(COMPARE_OUT)/trial.tsv | tee $(COMPARE_OUT)/table.txt
 
+# Clock arrivals on the routed wires, one session for each corner.
+CLOCK_DEF ?= $(FLOW_DIR)/5_final.def
+CLOCK_CORNERS ?= slow fast
+# The DEF is read as it stands, so that a missing layout fails the check.
+# $(call corner_sessions,SCRIPT,NAME,PATTERN)
+define corner_sessions
+	@test -s $(CLOCK_DEF) || { echo "$(2): $(CLOCK_DEF) is missing"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CHECK_DEF=$(CLOCK_DEF) CHECK_CORNER=$$corner $(call run_pnr,$(1),$(LOGS)/$(2)_$$corner.log) || status=1; \
+	  grep -h "$(3)\|^FAIL\|^Error" $(LOGS)/$(2)_$$corner.log || status=1; \
+	done; exit $$status
+endef
+check-clock-tree:
+	$(call corner_sessions,scripts/check_clock_tree.tcl,clock_tree,^clock tree\|^check_clock_tree)
+
+# Layouts spoiled on purpose from CLOCK_DEF, on which the check must fail.
+build/cases/%.def: tests/cases/%.tcl
+	@mkdir -p $(@D)
+	@CASE_DEF=$(CLOCK_DEF) CASE_OUT=$@ $(call run_pnr,$<,$(@D)/$*.log) || { tail -5 $(@D)/$*.log; exit 1; }
+
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
 picture: doc/layout.png
@@ -333,7 +355,7 @@ check-feed-points: scripts/feed_points.py
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: finish views
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS)
-	$(MAKE) scan-sim scan-capture throughput xcheck equiv route-gate
+	$(MAKE) check-floorplan check-clock-tree check-feed-points scan-sim scan-capture throughput xcheck equiv route-gate
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

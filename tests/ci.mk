@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks with coverage, the flow at full size through
 # detailed routing with its gates, the early constraint check on the placed
-# design, the floorplan and scan targets, the scan, throughput and reset
+# design, the floorplan and scan targets, the clock tree's arrivals on the
+# routed layout, the IR feed points, the scan, throughput and reset
 # simulations of the final netlist, and its equivalence with the RTL. Each
 # step stops the run on a failure that signoff/pending does not list.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -11,9 +12,10 @@ CI_OUT := build/ci
 ci: ci-sources route-gate-cases route-gate
 	$(MAKE) early EARLY_OUT=$(CI_OUT)/early
 	$(MAKE) check-floorplan
+	$(MAKE) check-clock-tree check-feed-points
 	$(MAKE) scan-sim scan-capture throughput xcheck
 	$(MAKE) equiv
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
