@@ -11,7 +11,15 @@ set reports $::env(FLOW_REPORTS)
 # to the tap of its quarter.
 set core_box [$block getCoreArea]
 set port_net [[$block findBTerm $trunk_clock] getNet]
-set sinks [$port_net getITerms]
+set sinks {}
+set sram_clocks {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clocks $iterm
+  } else {
+    lappend sinks $iterm
+  }
+}
 set buffer_master [[ord::get_db] findMaster $trunk_buffer]
 set taps {}
 foreach {stage share driver} $trunk {
@@ -106,6 +114,12 @@ foreach {stage share driver} $trunk {
   [$block findInst clock_trunk_${stage}_buffer] setPlacementStatus FIRM
 }
 
+# The SRAMs' clock pins stay off the trees, which would otherwise choose
+# their skew as timing led them, and are fed once the trees stand.
+foreach iterm $sram_clocks {
+  $iterm disconnect
+}
+
 # TREES
 # Gated clocks get their trees first, so that the trees of the taps and of
 # the APB clock see the gates' own delay and balance against it.
@@ -132,6 +146,69 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $leaf_fanout \
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout \
   -sink_clustering_max_diameter $leaf_diameter -buf_list $tree_buffers
 report_cts -out_file $reports/cts.rpt
+
+# SRAM CLOCKS
+# A buffer beside the tap of its quarter drives each SRAM's clock pin. An
+# SRAM that arrives too early for the band around sram_clock_early before
+# the registers' mean at the slow corner gets delay at its pin, as long as
+# that brings it nearer. The late arrivals of two corners are the slow
+# corner's, and the derates come back with the constraints below.
+set feed_master [[ord::get_db] findMaster $sram_feed_buffer]
+set sram_index 0
+foreach iterm $sram_clocks {
+  set stage [nearest_tap [$iterm getInst]]
+  set feed [odb::dbInst_create $block $feed_master clock_sram_${sram_index}_buffer]
+  $feed setLocation {*}[[$block findInst clock_trunk_${stage}_buffer] getLocation]
+  $feed setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_sram_$sram_index]
+  $net setSigType CLOCK
+  [$feed findITerm A] connect $stage_net($stage)
+  [$feed findITerm X] connect $net
+  $iterm connect $net
+  incr sram_index
+}
+estimate_parasitics -placement
+unset_timing_derate
+
+set sram_names [lmap iterm $sram_clocks { [$iterm getInst] getName }]
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -clock $trunk_clock] {
+  if {[get_name [get_cells -of_objects $pin]] ni $sram_names} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[::tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+foreach iterm $sram_clocks {
+  set pin [sta::db_to_sta_pin $iterm]
+  set early [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+  set delays 0
+  while {$early - $sram_clock_early > $sram_clock_tolerance} {
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $sram_delay_buffer -load_pins $pin \
+      -buffer_name clock_sram_delay -net_name clock_sram_delay]]]
+    estimate_parasitics -placement
+    set delayed [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+    if {abs($delayed - $sram_clock_early) < abs($early - $sram_clock_early)} {
+      set early $delayed
+      incr delays
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $iterm connect $input
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "SRAM clock: %s %.3f ns before the registers' mean of %.3f ns, %d delay buffers" \
+    [[$iterm getInst] getName] $early $register_mean $delays]
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_sram_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+  }
+}
 
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1

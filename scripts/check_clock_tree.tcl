@@ -99,6 +99,7 @@ if {[llength $unrouted]} {
 # FIGURES
 # The mean is that of the registers alone, while insertion delay takes in
 # the SRAMs too.
+set means {}
 foreach clock {clk pclk} {
   set values [dict get $arrivals $clock]
   if {![llength $values]} {
@@ -106,6 +107,7 @@ foreach clock {clk pclk} {
     continue
   }
   set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $mean
   set spread [format "registers %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
   if {$clock eq $trunk_clock} {
     lappend values {*}[dict values $sram_arrivals]
@@ -118,12 +120,19 @@ foreach clock {clk pclk} {
   }
 }
 
-# SRAMS
+# SRAM CLOCKS
+# Each SRAM must arrive the designed time before the registers' mean at the
+# slow corner. The fast corner's figures are there for chip integration.
 if {!$macros || [dict size $sram_arrivals] != $macros} {
   fail "[dict size $sram_arrivals] of $macros SRAMs have a clock arrival"
 }
+set mean [expr {[dict exists $means $trunk_clock] ? [dict get $means $trunk_clock] : 0.0}]
 dict for {sram arrival} $sram_arrivals {
-  puts [format "clock tree: SRAM %s at %.3f ns" $sram $arrival]
+  set early [expr {$mean - $arrival}]
+  puts [format "clock tree: SRAM %s at %.3f ns, %.3f ns before the mean" $sram $arrival $early]
+  if {$corner eq "slow" && abs($early - $sram_clock_early) > $sram_clock_tolerance} {
+    fail [format "%s arrives %.3f ns before the registers' mean, not %.2f +- %.2f ns" $sram $early $sram_clock_early $sram_clock_tolerance]
+  }
 }
 
 if {$faults} {

@@ -28,6 +28,15 @@ set insertion_limit 3.0
 set gate_master sg13g2_slgcp_1
 set gate_output GCLK
 
+# SRAM CLOCKS
+# The SRAMs are clocked this long before the registers' mean at the slow
+# corner, without derates, to cover the 1.02 ns hold of their data inputs
+# and lengthen their 5.2 ns reads. More is out of reach from the taps.
+set sram_clock_early 0.8
+set sram_clock_tolerance 0.1
+set sram_feed_buffer sg13g2_buf_16
+set sram_delay_buffer sg13g2_buf_2
+
 # REPAIR
 set setup_margin 0.0
 set hold_margin 0.1
