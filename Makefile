@@ -46,7 +46,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree picture clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree sram-paths picture clean FORCE
 all: finish views picture
 
 synth: $(NETLIST)
@@ -302,7 +302,8 @@ compare-layouts:
 	    for (key in trial) if (!(key in base)) {print "compare-layouts: no base figure for " key; status = 1} \
 	    exit status}' $(COMPARE_OUT)/base.tsv $(COMPARE_OUT)/trial.tsv | tee $(COMPARE_OUT)/table.txt
 
-# Clock arrivals on the routed wires, one session for each corner.
+# Clock arrivals and the SRAMs' paths on the routed wires, one session for
+# each corner.
 CLOCK_DEF ?= $(FLOW_DIR)/5_final.def
 CLOCK_CORNERS ?= slow fast
 # The DEF is read as it stands, so that a missing layout fails the check.
@@ -318,8 +319,10 @@ define corner_sessions
 endef
 check-clock-tree:
 	$(call corner_sessions,scripts/check_clock_tree.tcl,clock_tree,^clock tree\|^check_clock_tree)
+sram-paths:
+	$(call corner_sessions,scripts/report_sram_paths.tcl,sram_paths,^sram paths)
 
-# Layouts spoiled on purpose from CLOCK_DEF, on which the check must fail.
+# Layouts spoiled on purpose from CLOCK_DEF, on which the two must fail.
 build/cases/%.def: tests/cases/%.tcl
 	@mkdir -p $(@D)
 	@CASE_DEF=$(CLOCK_DEF) CASE_OUT=$@ $(call run_pnr,$<,$(@D)/$*.log) || { tail -5 $(@D)/$*.log; exit 1; }
