@@ -170,16 +170,18 @@ foreach iterm $sram_clocks {
 estimate_parasitics -placement
 unset_timing_derate
 
-set sram_names [lmap iterm $sram_clocks { [$iterm getInst] getName }]
+set sram_pins {}
 set register_arrivals {}
 foreach pin [all_registers -clock_pins -clock $trunk_clock] {
-  if {[get_name [get_cells -of_objects $pin]] ni $sram_names} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend sram_pins $pin
+  } else {
     lappend register_arrivals [get_property $pin arrival_max_rise]
   }
 }
 set register_mean [expr {[::tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-foreach iterm $sram_clocks {
-  set pin [sta::db_to_sta_pin $iterm]
+foreach pin $sram_pins {
+  set iterm [sta::sta_to_db_pin $pin]
   set early [expr {$register_mean - [get_property $pin arrival_max_rise]}]
   set delays 0
   while {$early - $sram_clock_early > $sram_clock_tolerance} {
@@ -201,7 +203,7 @@ foreach iterm $sram_clocks {
     break
   }
   puts [format "SRAM clock: %s %.3f ns before the registers' mean of %.3f ns, %d delay buffers" \
-    [[$iterm getInst] getName] $early $register_mean $delays]
+    [get_full_name [get_cells -of_objects $pin]] $early $register_mean $delays]
 }
 foreach inst [$block getInsts] {
   if {[string match clock_sram_* [$inst getName]]} {

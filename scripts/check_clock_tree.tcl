@@ -8,11 +8,12 @@ proc fail {text} {
 }
 
 # SINKS
-# Every flip-flop's and SRAM's clock pin, as the layout holds them. Each is
-# traced back through buffers, inverters and clock gates to its port, and
-# every net on the way must carry routed wire.
+# Every register and SRAM clock pin of the timing graph, counted against the
+# layout's own flip-flops and SRAMs. Each is traced back through buffers,
+# inverters and clock gates to its port, and every net on the way must carry
+# routed wire.
 set gate_master_object [[ord::get_db] findMaster $gate_master]
-set sinks {}
+set layout_pins 0
 set macros 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $gate_master_object} continue
@@ -20,15 +21,14 @@ foreach inst [$block getInsts] {
     incr macros
   }
   foreach pin {CLK A_CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      lappend sinks $iterm
+    if {[$inst findITerm $pin] ne "NULL"} {
+      incr layout_pins
     }
   }
 }
-set graph_pins [llength [all_registers -clock_pins]]
-if {[llength $sinks] != $graph_pins} {
-  fail "[llength $sinks] clock pins in the layout, but $graph_pins register clock pins in the timing graph"
+set sinks [all_registers -clock_pins]
+if {[llength $sinks] != $layout_pins} {
+  fail "$layout_pins clock pins in the layout, but [llength $sinks] register clock pins in the timing graph"
 }
 
 set unrouted {}
@@ -64,8 +64,9 @@ proc clock_port {net} {
 unset_timing_derate
 set arrivals [dict create clk {} pclk {}]
 set sram_arrivals {}
-foreach iterm $sinks {
-  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     fail "$name is not connected"
@@ -76,7 +77,6 @@ foreach iterm $sinks {
     fail "$name is clocked from '$port', not from clk or pclk"
     continue
   }
-  set pin [sta::db_to_sta_pin $iterm]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   set arrival [get_property $pin arrival_max_rise]
   if {$clocks ne $port || ![string is double -strict $arrival] || abs($arrival) > 100} {
@@ -87,7 +87,7 @@ foreach iterm $sinks {
     if {$port ne $trunk_clock} {
       fail "$name is clocked by $port"
     }
-    dict set sram_arrivals [string map {\\ ""} [[$iterm getInst] getName]] $arrival
+    dict set sram_arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
   } else {
     dict lappend arrivals $port $arrival
   }

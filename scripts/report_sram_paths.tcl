@@ -15,27 +15,32 @@ set groups {read setup max read hold min write setup max write hold min}
 set rows {}
 set worst {}
 set buffered {}
+set macros 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set sram [string map {\\ ""} [$inst getName]]
-  set clock_pin [sta::db_to_sta_pin [$inst findITerm A_CLK]]
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+foreach clock_pin [all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} continue
+  set cell [get_cells -of_objects $clock_pin]
+  set sram [get_full_name $cell]
   set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^A_(ADDR|DIN|BM|WEN|REN|MEN)} [[$iterm getMTerm] getName]]} {
-      lappend inputs [sta::db_to_sta_pin $iterm]
-      set net [$iterm getNet]
-      while {$net ne "NULL"} {
-        set driver ""
-        foreach term [$net getITerms] {
-          if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-          }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || ![regexp {^A_(ADDR|DIN|BM|WEN|REN|MEN)} [get_name $pin]]} continue
+    lappend inputs $pin
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
         }
-        if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL" || [[$driver getMaster] findMTerm X] eq "NULL"
-            || [llength [$driver getITerms]] > 4} break
-        dict set buffered [$driver getName] 1
-        set net [[$driver findITerm A] getNet]
       }
+      if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL" || [[$driver getMaster] findMTerm X] eq "NULL"
+          || [llength [$driver getITerms]] > 4} break
+      dict set buffered [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
     }
   }
   set row [list $sram]
@@ -58,9 +63,10 @@ foreach inst [$block getInsts] {
   }
   lappend rows $row
 }
-if {![llength $rows]} {
-  fail "no SRAM in $::env(CHECK_DEF)"
+if {!$macros || [llength $rows] != $macros} {
+  fail "[llength $rows] of $macros SRAMs are timed"
 }
+set rows [lsort -index 0 $rows]
 puts "sram paths: [dict size $buffered] buffers and delay cells ahead of the SRAM inputs"
 
 # REPORT
