@@ -8,13 +8,14 @@ clock-tree step had only printed it, and the SRAMs' early clock is now
 set by the flow instead of by the tree builder.
 
 The figures compare layout run 7 (``b809cba``, which the flow rebuilds
-byte for byte at 4 threads) with the layout of ``8d79978``, built from
-the clock tree on at 4 threads. Arrivals are the latest rising edges at
-the clock pins on extracted wires, without OCV derates. Slacks of the SRAM
-paths are the flow's extraction with the constraints' derates. Worst setup,
-hold and skew are sign-off's, from ``signoff run --only
-slack,clocks,parasitics`` on the layout of ``8d79978`` and from the whole
-run of layout run 7 (Whole sign-off runs, Run 7).
+byte for byte at 4 threads) with the layout of ``8d79978``, built from the
+clock tree on at 4 threads, which ``de7ed50`` rebuilds byte for byte.
+Arrivals are the latest rising edges at the clock pins on extracted wires,
+without OCV derates. Slacks of the SRAM paths are the flow's extraction
+with the constraints' derates. Worst setup, hold and skew are sign-off's,
+from ``signoff run --only slack,clocks,parasitics`` on the layout of
+``8d79978`` and from the whole run of layout run 7 (Whole sign-off runs,
+Run 7).
 
 Insertion delay
 ---------------
@@ -32,9 +33,9 @@ its band (below). On the layout of ``8d79978``::
   clock tree: clk at the fast corner, 15335 sinks, insertion delay 0.876 ns, registers 0.741 to 0.876 ns, mean 0.792 ns
 
 The check was seen to fail on three bad inputs. The trunk of layout run 7
-was swapped to delay cells by ``make build/cases/slow_trunk.def
-CLOCK_DEF=...`` (tests/cases/slow_trunk.tcl), which keeps the routed
-wires::
+was swapped to delay cells by ``make build/cases/slow_trunk.def``
+(tests/cases/slow_trunk.tcl), with ``CLOCK_DEF`` set to that layout's
+``5_final.def``, which keeps the routed wires::
 
   FAIL insertion delay of clk is 7.868 ns at the slow corner, over 3.0 ns
 
@@ -147,6 +148,10 @@ What failed or went unchecked
   of ``8d79978``. Sign-off's port skew rose from 0.08 to 0.13 ns, on the
   stacker registers that feed the window SRAMs, and it passes. DRC, LVS,
   equivalence and the gate-level simulations were not run on it.
+- ``make sram-paths`` is a report and runs in neither ``make ci`` nor
+  ``make signoff``.
+- The hand-off views and the layout picture were not rebuilt from the new
+  layout.
 - The design review's insertion-delay case still cites the figure that
   the clock-tree step prints, and the README's targets still give layout
   run 7's figures.
