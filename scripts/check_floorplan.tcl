@@ -425,6 +425,67 @@ if {$stage in {place final}} {
   }
 }
 
+# FRONT-END PORT REGISTERS
+# The register on each fe_ port, found through any buffers between, lies
+# within the reach of its pin, measured from the pin's centre to the
+# register's centre along both axes.
+proc port_registers {net input} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {$input ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    set pin [[$term getMTerm] getName]
+    if {[$master findMTerm CLK] ne "NULL" && $pin eq ($input ? "D" : "Q")} {
+      lappend found $inst
+      continue
+    }
+    set output [repeater_output $master]
+    if {$output eq "" || [$master findMTerm A] eq "NULL"} continue
+    set further [$inst findITerm [expr {$input ? $output : "A"}]]
+    if {[$further getNet] ne "NULL"} {
+      lappend found {*}[port_registers [$further getNet] $input]
+    }
+  }
+  return $found
+}
+if {$stage in {place final}} {
+  set port_count 0
+  set register_count 0
+  set farthest {0.0 "" ""}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match $port_register_ports $port]} continue
+    incr port_count
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set registers [expr {[$bterm getNet] eq "NULL" ? {} : [port_registers [$bterm getNet] $input]}]
+    if {![llength $registers]} {
+      fail "port $port reaches no register"
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    foreach inst $registers {
+      incr register_count
+      lassign [macro_box $inst] x1 y1 x2 y2
+      set distance [expr {abs(($x1 + $x2) / 2 - $pin_x) + abs(($y1 + $y2) / 2 - $pin_y)}]
+      if {$distance > [lindex $farthest 0]} {
+        set farthest [list $distance [$inst getName] $port]
+      }
+      if {$distance > $port_register_reach} {
+        fail [format "%s lies %.1f um from its pin %s, over %.0f" [$inst getName] $distance $port $port_register_reach]
+      }
+    }
+  }
+  if {!$port_count} {
+    fail "no port matches $port_register_ports"
+  }
+  lassign $farthest distance name port
+  puts [format "port registers: %d on %d %s ports, the farthest %.1f um from its pin (%s from %s)" \
+    $register_count $port_count $port_register_ports $distance $name $port]
+}
+
 if {$faults} {
   puts "check_floorplan: $faults faults in $::env(CHECK_DEF)"
   exit 1

@@ -2,6 +2,11 @@
 set place_density 0.70
 set place_seed 1
 
+# FRONT-END PORT REGISTERS
+# Registers on the fe_ ports must lie within 50 um of their pins.
+set port_register_ports {fe_*}
+set port_register_reach 50.0
+
 # SCAN CHAINS
 # Chains 0 to 14 take the core domain by location, chain 15 the APB domain.
 set core_clock clk
