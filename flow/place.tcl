@@ -4,6 +4,108 @@ source flow/settings/place.tcl
 source flow/scan.tcl
 set reports $::env(FLOW_REPORTS)
 
+# FRONT-END PORT REGISTERS
+# Each register on an fe_ port is fixed beside its pin before the first
+# placement, in the free place nearest the pin within a strip along the west
+# edge of the core. Placement, repair and the later stages build around it.
+proc port_registers {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  set found {}
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {$input ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && [[$term getMTerm] getName] in {D Q}} {
+          lappend found $inst
+        } elseif {[llength [$master getMTerms]] <= 5 && [$master findMTerm A] ne "NULL"} {
+          foreach pin [expr {$input ? "X Y" : "A"}] {
+            if {[$master findMTerm $pin] ne "NULL"} {
+              lappend next [[$inst findITerm $pin] getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+set strip_end [expr {[$core xMin] + round($port_register_strip * $dbu)}]
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= [$core xMin]} {
+    dict set free $row [$box xMin]
+  }
+}
+
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {![string match $port_register_ports [$bterm getName]]} continue
+  set registers [port_registers $bterm]
+  if {![llength $registers]} {
+    error "Port registers: no register on [$bterm getName]"
+  }
+  set pin [$bterm getBBox]
+  foreach inst $registers {
+    lappend pending [list $inst [$bterm getName] [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  }
+}
+
+set farthest 0.0
+foreach item [lsort -integer -index 3 $pending] {
+  lassign $item inst port pin_x pin_y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  dict for {row x} $free {
+    set box [$row getBBox]
+    if {$x + $width > $strip_end} continue
+    set blocked 0
+    foreach obstacle $obstacles {
+      lassign $obstacle x1 y1 x2 y2
+      if {$x < $x2 && $x + $width > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        set blocked 1
+      }
+    }
+    if {$blocked} continue
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row $x]
+    }
+  }
+  if {![llength $best]} {
+    error "Port registers: no free place in the strip for [$inst getName]"
+  }
+  lassign $best distance row x
+  set reach [expr {double($distance) / $dbu}]
+  if {$reach > $port_register_reach} {
+    error [format "Port registers: %s would lie %.1f um from %s, over %.0f" [$inst getName] $reach $port $port_register_reach]
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  dict set free $row [expr {$x + $width + round($port_register_gap * $dbu)}]
+  set farthest [expr {max($farthest, $reach)}]
+}
+puts [format "Port registers: %d fixed beside the %s pins, the farthest %.1f um from its pin" [llength $pending] $port_register_ports $farthest]
+
 # FIRST PLACEMENT
 # A placement by wire length alone gives the registers' places for the chains.
 flow_global_placement $place_density $place_seed

@@ -3,9 +3,14 @@ set place_density 0.70
 set place_seed 1
 
 # FRONT-END PORT REGISTERS
-# Registers on the fe_ ports must lie within 50 um of their pins.
+# The plan allows the registers on the fe_ ports 50 um to their pins. They
+# are fixed in a strip of 40 um along the west edge of the core, which takes
+# two registers to a row where the pins crowd. Two sites are left free beside
+# each register so that repair can give it a larger drive in place.
 set port_register_ports {fe_*}
 set port_register_reach 50.0
+set port_register_strip 40.0
+set port_register_gap 0.96
 
 # SCAN CHAINS
 # Chains 0 to 14 take the core domain by location, chain 15 the APB domain.
