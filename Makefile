@@ -46,7 +46,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree sram-paths picture clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree sram-paths fe-paths picture clean FORCE
 all: finish views picture
 
 synth: $(NETLIST)
@@ -326,6 +326,17 @@ sram-paths:
 build/cases/%.def: tests/cases/%.tcl
 	@mkdir -p $(@D)
 	@CASE_DEF=$(CLOCK_DEF) CASE_OUT=$@ $(call run_pnr,$<,$(@D)/$*.log) || { tail -5 $(@D)/$*.log; exit 1; }
+
+# The fe_ port paths of the final layout at both corners, timed on wires
+# extracted from its routed DEF.
+FE_PATHS_DEF ?= $(FLOW_DIR)/5_final.def
+FE_PATHS_SDC ?= $(FUNC_SDC)
+FE_PATHS_OUT ?= $(REPORTS)/fe_paths
+fe-paths: $(FE_PATHS_DEF)
+	@mkdir -p $(FE_PATHS_OUT)
+	@status=0; PATHS_DEF=$< PATHS_SDC=$(FE_PATHS_SDC) PATHS_OUT=$(FE_PATHS_OUT) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/fe_paths.tcl >$(FE_PATHS_OUT)/fe_paths.log 2>&1 || status=$$?; \
+	  grep "^FAIL\|^Error\|^fe_paths" $(FE_PATHS_OUT)/fe_paths.log || true; exit $$status
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
