@@ -3,9 +3,9 @@ set place_density 0.70
 set place_seed 1
 
 # FRONT-END PORT REGISTERS
-# The plan allows the registers on the fe_ ports 50 um to their pins. They
-# are fixed in a strip of 40 um along the west edge of the core, which takes
-# two registers to a row where the pins crowd. Two sites are left free beside
+# Registers on the fe_ ports must lie within 50 um of their pins. They are
+# fixed in a strip of 40 um along the west edge of the core, which takes two
+# registers to a row where the pins crowd. Two sites are left free beside
 # each register so that repair can give it a larger drive in place.
 set port_register_ports {fe_*}
 set port_register_reach 50.0
