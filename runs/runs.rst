@@ -28,6 +28,8 @@ CI               de117a6  GDS           -0.78 aim  -385  +0.04      0         0 
 7                2b282b8  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
 7                12d1c3c  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
 CI               cda3aec  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   -        -
+fe ports         5c0b31d  GDS           -0.27 aim  -39   +0.11      0         0    3,044,121   127,253  Front-end port registers at their pins
+fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         -    3,044,121   127,253  Front-end port registers at their pins
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -36,7 +38,9 @@ aim are the flow's own reading after it began to aim at sign-off, which is
 0.85 to 0.93 ns below sign-off's. Runs 1 to 5 are on the trial RTL (``de65f12``
 for run 1, ``ee46beb`` after), runs 6 and 7 on the RTL of ``5f3ca22``.
 ``cda3aec`` rebuilds the layout of run 7 byte for byte. The hand-off views
-of run 7 and their checks are recorded under Hand-off views.
+of run 7 and their checks are recorded under Hand-off views. The fe ports
+rows take the netlist of run 7 with the port registers fixed at their pins,
+and their sign-off row is from its slack and clocks checks alone.
 
 runs/signoff.csv holds the main figures of the last recorded whole run. It
 is written by ``signoff run --record`` (run 7 at ``12d1c3c``) and is not
