@@ -366,9 +366,11 @@ check-feed-points: scripts/feed_points.py
 # SIGN-OFF
 # Every result rebuilt from committed files, the whole sign-off run, and the
 # project's own checks of what sign-off does not judge.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 signoff: finish views
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-clock-tree check-feed-points scan-sim scan-capture throughput xcheck equiv route-gate
 
 clean:
