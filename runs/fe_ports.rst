@@ -175,7 +175,9 @@ Open points
 - We did not find which hold endpoints account for the added hold buffers.
 - The scan shift and four-state reset simulations of the new final netlist
   pass (``scan_shift: 16 passed, 0 failed``, ``reset_x: 5 passed, 0
-  failed``), and the equivalence checker proves it equal to the RTL. Not run
-  on the new layout: the whole sign-off, and DRC and LVS of the GDS.
+  failed``), and the equivalence checker proves it equal to the RTL.
+  Sign-off's placement and electrical checks pass on it as well (``signoff
+  run --only placement,electrical``). Not run on the new layout: the whole
+  sign-off, and DRC and LVS of the GDS.
 - ``make fe-paths`` is not part of ``make ci``. It takes about 5 minutes,
   most of it in extraction and in reading the SPEF twice.
