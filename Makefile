@@ -266,7 +266,11 @@ early: $(EARLY_DEF)
 
 CHECK_STAGES ?= floorplan place final
 check_def = $(FLOW_DIR)/$(if $(filter floorplan,$(1)),1_floorplan,$(if $(filter place,$(1)),2_place,5_final)).def
-check-floorplan: $(foreach stage,$(CHECK_STAGES),$(call check_def,$(stage)))
+# The layouts are read as they stand and never made here, so that a missing
+# one fails the check and a run at another thread count does not rebuild them.
+check-floorplan:
+	@for def in $(foreach stage,$(CHECK_STAGES),$(call check_def,$(stage))); do \
+	  test -s $$def || { echo "check-floorplan: $$def is missing"; exit 1; }; done
 	@status=0; \
 	for stage in $(CHECK_STAGES); do \
 	  CHECK_STAGE=$$stage CHECK_DEF=$(FLOW_DIR)/$$(case $$stage in floorplan) echo 1_floorplan;; place) echo 2_place;; *) echo 5_final;; esac).def \
