@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding below was fixed in the plan except R12, whose reason is given. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
 
 First review
 ------------
@@ -69,7 +69,7 @@ First review
      - moderate
      - From a pin in the north span the farthest sinks are 2.7 mm away, and a tree of 200 um buffer spacing reaches about 3.3 ns of insertion delay.
      - Clock pin at the centre of the north edge, a trunk of large buffers every 0.5 mm, then a tree of fanout 8, about 2.3 ns.
-     - Clock-tree run with the insertion-delay script at the slow corner. Layout run 7 gives 1.93 ns after the clock-tree stage and 1.95 ns at sign-off. Passes.
+     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. The closure layout (run 8) gives 2.161 ns at the slow corner and 1.022 ns at the fast one. Passes.
    * - R12
      - minor
      - The ceiling allows 200,000 cells, but this machine signs off about 150,000 at 130 nm, and LANES had nothing below 8.
@@ -118,3 +118,101 @@ Second review
      - Nothing said what happens to a record when the FIFO is full, and the correlator's results can not stall.
      - An update starts only with a reserved FIFO entry. Without one the station stays pending with its window intact and counts skipped groups.
      - ``stations``: ``meas_ready`` held low until the FIFO is full and beyond. Passes.
+
+Closure findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - K1
+     - minor
+     - The frozen outline was a note in a comment only. A later flow could have moved the die without any check failing.
+     - The die area is a goal of the specification's limits, 4,290,000 to 4,304,000 um2.
+     - Sign-off's goals check in every whole run. Passes (closure run).
+   * - K2
+     - minor
+     - The frozen core of 2,597.76 x 1,625.40 um was rounded up with ``ceil``, and its quotients by the site and row are whole numbers only to within floating-point error, so the built core gained a site and a row. The outline rested on rounding error.
+     - The frozen core is the one built (2,598.24 x 1,629.18 um), snapped with a tolerance. The plan and the settings say where the figure came from.
+     - The floorplan of the same netlist gives the same DIEAREA and rows, and every DEF of run 7 came out byte for byte (The flow's timing reading against sign-off's). Passes.
+   * - K3
+     - serious
+     - Sign-off's rtl check failed on 4,688 lane registers. Its view of the RTL turns each one-bit unpacked copy array into a vector with element *i* at bit ``COPIES-1-i``, so it paired lane group *g* with the copy that feeds group 3-*g*.
+     - The copies are packed vectors, numbered alike by every reader. Same function and registers.
+     - The check alone on run 7 and on the recoded RTL, and the bench and ``make equiv`` (Sign-off's rtl check on the correlator's lane-control copies). Passes, 623 points resting on its random runs with a note.
+   * - K4
+     - moderate
+     - The route gate passed any negative setup slack while ``route_setup`` was listed, so a regression of several nanoseconds would have landed.
+     - A listed key carries a bound as the row's second word, and the gate passes a failing figure only up to it.
+     - ``make route-gate-cases`` in CI fails the gate on a miss beyond its bound and on a key without one. Passes.
+   * - K5
+     - moderate
+     - The flow read setup 0.85 to 0.93 ns below sign-off on every layout since run 6, because its aim counts late data 1.15 times and adds a coupling push that sign-off does not apply.
+     - The repair margin and sign-off's reading are named settings. The final stage prints sign-off's reading, which the route gate judges, and the ``route_setup`` row is gone.
+     - Correlation on run 7 at placement, after the tree, at global route and routed: +0.825/+0.123 ns against sign-off's +0.833/+0.092 ns (The flow's timing reading against sign-off's). Passes.
+   * - K6
+     - minor
+     - The clean-sample broadcast from the cross-rate unit to the stackers was taken as the worst path.
+     - In sign-off's reading the ``meas_ready`` port path is the worst, so the RTL keeps one broadcast.
+     - Sign-off's slack check on run 7 and in the closure run. No change.
+   * - K7
+     - minor
+     - CI did not run coverage, though the RTL is frozen.
+     - Coverage is one of CI's sign-off checks.
+     - ``make ci``. Passes.
+   * - K8
+     - moderate
+     - The 3.0 ns insertion-delay limit was only printed by the clock-tree stage, on estimated wires.
+     - ``make check-clock-tree`` reads the routed layout at the slow and fast corners and fails over the limit.
+     - It failed on run 7 with its trunk made of delay cells (7.868 ns) and on an unrouted tree (Clock tree). Passes on the closure layout.
+   * - K9
+     - moderate
+     - The tree builder clocked the SRAMs early by its own choice, 0.64 to 0.83 ns before the registers' mean at the slow corner, which helped the reads and spent the same time on the SRAM inputs.
+     - The SRAM clock pins are fed after the trees at a designed 0.8 ns before the mean, derived in the plan, and checked within 0.1 ns.
+     - ``make check-clock-tree`` (band) and ``make sram-paths`` (read and write setup and hold at both corners) in the closure run. Passes.
+   * - K10
+     - moderate
+     - The plan puts the front-end port registers within 50 um of their pins, but placement did not hold them there. In run 7, 31 of 37 lay 53 to 278 um away.
+     - Placement fixes them beside their west pins before the first global placement.
+     - The floorplan check measures each register's distance on the placed and final layouts and failed on run 7; ``make fe-paths`` reports the fe_ paths at both corners (Front-end port registers at their pins). Passes.
+   * - K11
+     - minor
+     - Every window and replica net leaves its pair's channel by a mouth, which made the long nets of run 2 and the 20% slew and load margins.
+     - Trial with the inner macro of each pair facing the core. It lost on every global-route figure, so the channel arrangement stays.
+     - ``make compare-layouts`` at placement and global route (Floorplan trial: inner macros facing the core). Not adopted.
+   * - K12
+     - serious
+     - No whole run had signed off, and none had started from a clean checkout.
+     - ``make signoff`` from a clean checkout, with the project's own checks after it.
+     - Closure run (Whole sign-off runs, Closure run).
+   * - K13
+     - moderate
+     - The timing views were written with the flow's aim kept in the final database, from the flow's quick extraction, several views in one session, with a SPEF at the slow corner only, and the abstract left open areas and covered its own pins.
+     - Each view is written in a session of its own with one corner, without the aim or the SDC's drivers, on its corner's SPEF, and the abstract blocks every used layer with a cut-out at each pin.
+     - ``make views`` checks each view before it stands: Liberty against flat timing within 20 ps, the abstract against the GDS, SPEF, SDC and netlists (Hand-off views). Passes.
+   * - K14
+     - moderate
+     - Update throughput was measured on the RTL alone.
+     - The workload run is repeated on the final netlist and its figure lines compared.
+     - ``make throughput`` in CI and after sign-off (Gate-level checks of layout run 7). Passes.
+   * - K15
+     - moderate
+     - The scan chains were only flushed, so a chain that shifts but captures the wrong function would pass.
+     - A capture test loads all 16 chains, clocks once with ``scan_en`` low and unloads, against the synthesized netlist clocked alike.
+     - ``make scan-capture``, seen to fail on a swapped gate and a tied scan input. Passes.
+   * - K16
+     - minor
+     - Three mutants survived with no legal stimulus known.
+     - Each is shown from the RTL to be beyond any input that the interface allows. The APB reset run was made harsher.
+     - Mutation run of the fourth section (Mutation and coverage runs). Survivors 14, 17 and 31 stay listed.
+   * - K17
+     - minor
+     - The GDS merge stops on a cell without layout, but KLayout then exits with status 0, so the stage could pass with a stale or missing GDS.
+     - The rule removes the old GDS first and needs the new file and the script's closing line.
+     - The merge without the SRAMs' GDS fails. Passes.
