@@ -373,9 +373,10 @@ check-feed-points: scripts/feed_points.py
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-signoff: finish views
+# Sign-off reads no view, so the views and their checks follow its run.
+signoff: finish
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan check-clock-tree check-feed-points scan-sim scan-capture throughput xcheck equiv route-gate
+	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-sim scan-capture throughput xcheck equiv route-gate
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
