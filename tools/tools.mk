@@ -19,6 +19,8 @@ run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(
 # The tool's own commands and options, behind the flow_* procs that the
 # layout scripts call.
 PNR_HOOKS = tools/pnr_hooks.tcl
+# Hooks of the view sessions alone, outside the layout stages' inputs.
+VIEW_HOOKS = tools/view_hooks.tcl
 
 # SIMULATION
 SIM_TOOL ?= poppy
