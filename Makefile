@@ -170,7 +170,7 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/5_final.def flow/merge_gds.py $(CELL_GDS) $(
 # timing view with one corner alone, and is checked before it counts as
 # written: a failed check removes it.
 VIEWS_WORK := $(FLOW_DIR)/views
-VIEW_INPUTS := $(FLOW_DIR)/5_final.odb flow/views.tcl $(PNR_HOOKS)
+VIEW_INPUTS := $(FLOW_DIR)/5_final.odb flow/views.tcl $(PNR_HOOKS) $(VIEW_HOOKS)
 PHYSICAL_ONLY_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
 CORNER_LIBS_slow := $(SLOW_LIBS)
 CORNER_LIBS_fast := $(FAST_LIBS)
@@ -186,7 +186,7 @@ views: $(VIEW_FILES)
 define view_session
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(LOGS)
 	@echo "views: $(2)"
-	@FLOW_INPUT=$(FLOW_DIR)/5_final.odb FLOW_OUTPUT=$(VIEWS_DIR)/$(TOP) FLOW_WORK=$(VIEWS_WORK) FLOW_VIEW=$(1) $(3) \
+	@FLOW_INPUT=$(FLOW_DIR)/5_final.odb FLOW_OUTPUT=$(VIEWS_DIR)/$(TOP) FLOW_WORK=$(VIEWS_WORK) FLOW_VIEW=$(1) FLOW_VIEW_HOOKS=$(VIEW_HOOKS) $(3) \
 	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$(2).log) || { tail -30 $(LOGS)/views_$(2).log; exit 1; }
 endef
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_HOOKS)
+source $::env(FLOW_VIEW_HOOKS)
 set view $::env(FLOW_VIEW)
 set out $::env(FLOW_OUTPUT)
 set work $::env(FLOW_WORK)
@@ -94,6 +95,9 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $work/timing_$corner.sdc
     set_propagated_clock [all_clocks]
+    # A gate's inputs that carry one signal are timed one by one, as the chip's
+    # flat timing and sign-off time them.
+    flow_time_inputs_apart
     write_timing_model -scene $corner -library_name $::env(FLOW_TOP)_$corner ${out}_$corner.lib
   }
 

@@ -168,3 +168,22 @@ Not checked
   script was not changed here.
 - The views rule was run with the layout stages taken as built
   (``make -o``), because the base build's stamps hold 8 threads.
+
+Closure layout
+--------------
+
+On the closure layout the slow timing view failed its check on two figures
+of ``apb_psel``::
+
+  FAIL apb_psel fall min: model 0.542 ns, flat 0.582 ns, off by -0.039 ns
+  slow: 1006 figures compared, worst difference -0.0395 ns (apb_psel fall min)
+
+The flat path runs from ``apb_psel`` through an AND gate into an
+``sg13g2_a22oi_1`` that takes the same signal on two inputs. The router's
+timer times such inputs as switching together by default and gave the
+gate's rising edge 0.075 ns, where OpenSTA, which the flat check and
+sign-off use, gives 0.108 ns one input at a time. The timing sessions now
+time the inputs one by one, through a hook of the view sessions alone, so
+that the layout's stages are untouched. ``make views`` on the same database
+then passed every check, the models within 2.8 ps of flat timing at the slow
+corner and 1.6 ps at the fast one.
