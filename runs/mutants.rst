@@ -119,3 +119,28 @@ These points stay open:
 - The reasons for all three survivors are arguments from the RTL, not proofs by a tool.
 - The bench writes notch coefficients only between samples, so a write during a sample is not checked at all.
 - The new writes ran only with seed 1, on the RTL and not on the netlists. At 20 ns eleven of the nineteen abandoned register writes took effect, in the simulator and in Verilator alike.
+
+Draw of the recoded RTL
+-----------------------
+
+The lane-control copies of the correlator became packed vectors for the rtl
+check (Sign-off's rtl check on the correlator's lane-control copies), and the
+control-logic draw moved with them: mutant 107 is set aside by rule and
+redrawn, and a new survivor, 111, comes in. In CI's run at ``6328623``
+(``--only lock,design,bench,coverage,mutants``, 8 jobs, 760 s for the
+mutants) the design's bench alone catches 26 of 30 over all modules and
+18 of 20 in control logic, against bars of 26 and 14::
+
+  note: survivor 111 (control): rtl/elr_interferer.sv:275: '!ram_write' stuck at 1 in 'ram_enable && !ram_write', in the logic of u_cross_rate.g_interferer[0].u_interferer.capture_pending
+
+The mutant sets ``capture_pending`` after replica writes as well as reads,
+so ``replica_read_data`` also loads the SRAM's output in the cycle after a
+write. The SRAM drives ``A_REN`` with ``~write``, and the kit's model updates
+``A_DOUT`` only on a read or on a write with ``A_REN`` high, so after a write
+the output still holds the word of the last read. Every read is captured in
+the cycle after it, so ``replica_read_data`` already holds that word, and
+loading it again changes nothing. Only a write before the first read after
+power-up loads a different value, the SRAM's undefined output in place of
+the register's undefined start, and every use of ``replica_read_data``
+follows a read. No input sequence can tell the mutant from the design. This
+is an argument from the RTL and the kit's model, not a proof by a tool.
