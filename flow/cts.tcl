@@ -34,6 +34,7 @@ foreach {stage share driver} $trunk {
   [$inst findITerm X] connect $net
   [$inst findITerm A] connect [expr {$driver eq "port" ? $port_net : [$block findNet clock_trunk_$driver]}]
   set stage_net($stage) $net
+  set stage_driver($stage) $driver
   if {[string match tap_* $stage]} {
     lappend taps $stage $x $y
   }
@@ -153,7 +154,23 @@ report_cts -out_file $reports/cts.rpt
 # the registers' mean at the slow corner gets delay at its pin, as long as
 # that brings it nearer. The late arrivals of two corners are the slow
 # corner's, and the derates come back with the constraints below.
+# A tap whose tree leaves too little room under the fanout limit for its
+# SRAMs' buffers hands them to the trunk net that feeds the tap, one buffer
+# earlier.
 set feed_master [[ord::get_db] findMaster $sram_feed_buffer]
+set quarter_srams {}
+foreach iterm $sram_clocks {
+  dict lappend quarter_srams [nearest_tap [$iterm getInst]] $iterm
+}
+dict for {stage iterms} $quarter_srams {
+  set tree_loads [llength [lsearch -all -inline -not [lmap load [$stage_net($stage) getITerms] {$load isInputSignal}] 0]]
+  set feed_net($stage) $stage_net($stage)
+  if {$tree_loads + [llength $iterms] > $leaf_fanout} {
+    set feed_net($stage) $stage_net($stage_driver($stage))
+    puts [format "SRAM clock: tap %s drives %d tree buffers, so its %d SRAM buffers hang on clock_trunk_%s" \
+      $stage $tree_loads [llength $iterms] $stage_driver($stage)]
+  }
+}
 set sram_index 0
 foreach iterm $sram_clocks {
   set stage [nearest_tap [$iterm getInst]]
@@ -162,7 +179,12 @@ foreach iterm $sram_clocks {
   $feed setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_sram_$sram_index]
   $net setSigType CLOCK
-  [$feed findITerm A] connect $stage_net($stage)
+  # The trunk's inner nets are kept from repair, so they are freed for the
+  # connection alone.
+  set kept [$feed_net($stage) isDoNotTouch]
+  $feed_net($stage) setDoNotTouch 0
+  [$feed findITerm A] connect $feed_net($stage)
+  $feed_net($stage) setDoNotTouch $kept
   [$feed findITerm X] connect $net
   $iterm connect $net
   incr sram_index
