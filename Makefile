@@ -142,12 +142,12 @@ $(FLOW_DIR)/4_2_route.odb $(FLOW_DIR)/4_2_route.def &: $(FLOW_DIR)/4_2_route.sta
 	$(call pnr_stage,route,$(FLOW_DIR)/4_1_groute.odb,1,FLOW_ROUTE_STEP=detail)
 
 # A timing repair round on the routed database, for use as ROUTED=4_3_eco.
-$(FLOW_DIR)/4_3_eco.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/eco.tcl flow/settings/route.tcl FORCE
+$(FLOW_DIR)/4_3_eco.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/4_3_eco.odb $(FLOW_DIR)/4_3_eco.def &: $(FLOW_DIR)/4_3_eco.stamp
 	$(call pnr_stage,eco,$(FLOW_DIR)/4_2_route.odb,1)
 
-ROUTED ?= 4_2_route
+ROUTED ?= 4_3_eco
 $(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/$(ROUTED).odb $(SETUP) flow/finish.tcl flow/settings/route.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v &: $(FLOW_DIR)/5_final.stamp

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -11,6 +12,36 @@ report_worst_slack -min
 # REPAIR
 # Only new and resized cells move, and only their nets are routed again.
 global_route -start_incremental
+
+# SRAM INPUTS ON LONG WIRES
+# Sign-off's extraction reads the far end of a long wire slower than the
+# flow's: a window SRAM's address pin at the end of 0.19 pF of wire read
+# 0.16 ns of slew here and 0.387 ns at sign-off's fast corner, over the
+# SRAM's 0.38 ns. Each SRAM input on a net with more wire than
+# sram_input_wire_pf gets a buffer beside the pin.
+set sram_inputs_split 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property [get_nets -of_objects $pin] wire_capacitance] <= $sram_input_wire_pf} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name sram_input_split -net_name sram_input_split
+    incr sram_inputs_split
+  }
+}
+puts "ECO: $sram_inputs_split SRAM inputs on long wires got a buffer beside the pin"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -21,7 +21,7 @@ ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
 
 route-gate: $(FLOW_DIR)/5_final.odb
-	$(call run_route_gate,$(LOGS)/4_2_route.log,$(LOGS)/5_final.log,signoff/pending)
+	$(call run_route_gate,$(LOGS)/$(ROUTED).log,$(LOGS)/5_final.log,signoff/pending)
 
 # The gate must fail on a setup miss beyond its listed bound and on a listed
 # key without a bound.
