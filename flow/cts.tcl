@@ -149,45 +149,58 @@ clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout \
 report_cts -out_file $reports/cts.rpt
 
 # SRAM CLOCKS
-# A buffer beside the tap of its quarter drives each SRAM's clock pin. An
-# SRAM that arrives too early for the band around sram_clock_early before
-# the registers' mean at the slow corner gets delay at its pin, as long as
-# that brings it nearer. The late arrivals of two corners are the slow
-# corner's, and the derates come back with the constraints below.
-# A tap whose tree leaves too little room under the fanout limit for its
-# SRAMs' buffers hands them to the trunk net that feeds the tap, one buffer
-# earlier.
+# A buffer beside the tap of its quarter drives the clock pins of each pair
+# of SRAMs, whose pins face each other across the pair's channel. One
+# buffer for each SRAM left a tap with more loads than Liberty's fanout
+# limit, and handing them to the trunk net above slowed the whole quarter's
+# tree. An SRAM that arrives too early for the band around sram_clock_early
+# before the registers' mean at the slow corner gets delay at its pin, as
+# long as that brings it nearer. The late arrivals of two corners are the
+# slow corner's, and the derates come back with the constraints below.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
 set feed_master [[ord::get_db] findMaster $sram_feed_buffer]
-set quarter_srams {}
-foreach iterm $sram_clocks {
-  dict lappend quarter_srams [nearest_tap [$iterm getInst]] $iterm
-}
-dict for {stage iterms} $quarter_srams {
-  set tree_loads [llength [lsearch -all -inline -not [lmap load [$stage_net($stage) getITerms] {$load isInputSignal}] 0]]
-  set feed_net($stage) $stage_net($stage)
-  if {$tree_loads + [llength $iterms] > $leaf_fanout} {
-    set feed_net($stage) $stage_net($stage_driver($stage))
-    puts [format "SRAM clock: tap %s drives %d tree buffers, so its %d SRAM buffers hang on clock_trunk_%s" \
-      $stage $tree_loads [llength $iterms] $stage_driver($stage)]
-  }
-}
-set sram_index 0
+set feed_groups {}
 foreach iterm $sram_clocks {
   set stage [nearest_tap [$iterm getInst]]
-  set feed [odb::dbInst_create $block $feed_master clock_sram_${sram_index}_buffer]
-  $feed setLocation {*}[[$block findInst clock_trunk_${stage}_buffer] getLocation]
-  $feed setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_sram_$sram_index]
-  $net setSigType CLOCK
-  # The trunk's inner nets are kept from repair, so they are freed for the
-  # connection alone.
-  set kept [$feed_net($stage) isDoNotTouch]
-  $feed_net($stage) setDoNotTouch 0
-  [$feed findITerm A] connect $feed_net($stage)
-  $feed_net($stage) setDoNotTouch $kept
-  [$feed findITerm X] connect $net
-  $iterm connect $net
-  incr sram_index
+  lassign [pin_location $iterm] x y
+  set joined 0
+  set groups [expr {[dict exists $feed_groups $stage] ? [dict get $feed_groups $stage] : {}}]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [pin_location [lindex $groups $index 0]] group_x group_y
+    if {abs($x - $group_x) + abs($y - $group_y) <= $sram_pair_reach * $dbu} {
+      lset groups $index [concat [lindex $groups $index] [list $iterm]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $iterm]
+  }
+  dict set feed_groups $stage $groups
+}
+set sram_index 0
+dict for {stage groups} $feed_groups {
+  set tree_loads [llength [lsearch -all -inline -not [lmap load [$stage_net($stage) getITerms] {$load isInputSignal}] 0]]
+  if {$tree_loads + [llength $groups] > $leaf_fanout} {
+    error "SRAM clock: tap $stage drives $tree_loads tree buffers and [llength $groups] SRAM buffers, over $leaf_fanout"
+  }
+  foreach group $groups {
+    set feed [odb::dbInst_create $block $feed_master clock_sram_${sram_index}_buffer]
+    $feed setLocation {*}[[$block findInst clock_trunk_${stage}_buffer] getLocation]
+    $feed setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_sram_$sram_index]
+    $net setSigType CLOCK
+    [$feed findITerm A] connect $stage_net($stage)
+    [$feed findITerm X] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    puts [format "SRAM clock: tap %s, buffer %d drives %d SRAMs" $stage $sram_index [llength $group]]
+    incr sram_index
+  }
 }
 estimate_parasitics -placement
 unset_timing_derate

@@ -151,3 +151,54 @@ mutants caught 27 of 30 and 20 of 20 with the deep-stack run (26 and 19 by
 the design's own bench, which is what binds at a release). The record check
 compares the next whole run with the file written here.
 
+
+Closure
+-------
+
+The closure layout (run 8) takes the RTL of ``47396bc``, whose lane-control
+copies are packed vectors, with the project's own checks of the clock tree,
+the port registers, the scan chains and the views. Each attempt started from
+a clean checkout, ``make signoff`` with an empty ``build/``, and the flow at
+8 threads.
+
+The first attempt (``e673b51``) stopped before sign-off, when the slow timing
+view failed its check on ``apb_psel`` (Hand-off views, Closure layout). Sign-off
+reads no view, so ``make signoff`` now runs sign-off first and writes the
+views after it.
+
+The second attempt (``f14967f``, same layout) ran sign-off with ``--record``.
+Every check that finished passed but one::
+
+  FAIL  electrical   13 of 19 items passed, 479 s
+        fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_trunk_tap_nw_buffer/X 9 (at most 8)
+
+The clock-tree step had hung one feed buffer for each SRAM on the tap of its
+quarter after the tree builder had finished, and the north-west tap drove
+five tree buffers and four SRAM buffers. The run was stopped during DRC and
+the mutants; lock, design, size, structure, placement, grid, antenna,
+crossings, bench, equiv, coverage, parasitics, slack, corners, constrained,
+clocks, exceptions, sdc, macros, power, rtl, lvs, routing, gatesim and ir
+had passed.
+
+Two layouts followed, each judged by ``signoff run --only`` on the same
+build before a third attempt:
+
+- ``159191e`` hung a full tap's SRAM buffers on the trunk net above it.
+  Electrical then failed on one SRAM address pin at the fast corner (0.387
+  ns of slew against 0.38 ns), at the end of 0.19 pF of wire that the flow
+  read at 0.16 ns. ``6607b6e`` added an ECO stage on the routed database,
+  which buffers every SRAM input on a net of over 0.1 pF of wire beside its
+  pin (13 nets), and electrical and slack passed. Clocks failed instead::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.52752 ns (at most 0.5), g_station[0].u_stacker_slice.stack_data[56]$_DFFE_PP_/CLK at 2.479, mean 1.952; 3 of 745 port registers over
+
+  The four SRAM buffers on the trunk net had loaded it and made the whole
+  north-west quarter late.
+- The third attempt at ``6607b6e`` asked for ``--record --release`` in one
+  run, which sign-off refuses::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The SRAMs of a pair now share one feed buffer on their tap, since their
+clock pins face each other across the pair's channel, and a tap over the
+fanout limit stops the step.

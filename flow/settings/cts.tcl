@@ -35,6 +35,8 @@ set gate_output GCLK
 set sram_clock_early 0.8
 set sram_clock_tolerance 0.1
 set sram_feed_buffer sg13g2_buf_16
+# Clock pins of one pair's SRAMs lie about 140 um apart, across its channel.
+set sram_pair_reach 200
 set sram_delay_buffer sg13g2_buf_2
 
 # REPAIR
