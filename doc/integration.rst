@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-The figures below come from layout run 7. Those marked "sign-off" are from the whole sign-off run of that layout (Whole sign-off runs, Run 7). Those marked "views" were measured on the views that ``make views`` wrote from its final database, rebuilt at ``b809cba`` (Hand-off views, Results). When the layout is rebuilt, each table is updated from the same sources.
+The figures below come from the closure layout, run 8, built from ``7270b60``, except where a table names layout run 7. Those marked "sign-off" are from sign-off's checks of that layout (Whole sign-off runs, Closure). Those marked "views" were measured on the views that ``make views`` wrote from its final database (Hand-off views). The port budgets were measured on the views of layout run 7 and were not measured again on run 8.
 
 Views
 -----
@@ -47,10 +47,10 @@ Views
      - ``raglan_elr_shift.sdc``
      - as the mission mode
    * - scan chain description
-     - (written with the scan chains)
-     -
+     - ``raglan_elr_scan_chains.txt``
+     - traced from ``scan_in`` to ``scan_out`` on the final layout: every scan register on one chain, no clock change without a lockup latch
 
-The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The netlists are scan-inserted and identical but for the fill and the seven antenna diodes.
+The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The netlists are scan-inserted and identical but for the fill, taps and antenna diodes.
 
 Pins
 ----
@@ -86,7 +86,7 @@ The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. The chip's tree sees the block's clock pin with the insertion delays below. The earliest sinks of ``clk`` are the SRAM clocks, which the tree drives about 1 ns ahead of the registers so that the reads meet timing. The port budgets count from the mean arrival at the registers.
+``clk`` and ``pclk`` are asynchronous to each other. The chip's tree sees the block's clock pin with the insertion delays below. The earliest sinks of ``clk`` are the SRAM clocks, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). The port budgets count from the mean arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -98,26 +98,26 @@ Clocks
      - mean register arrival, slow and fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 1.01 to 2.07
-     - 0.47 to 0.94
-     - 1.95, 0.86
+     - 0.98 to 2.31
+     - 0.44 to 1.14
+     - 1.92, 0.85
    * - ``pclk``
      - 20 ns
-     - 0.36
-     - 0.16 to 0.17
-     - 0.47, 0.20
+     - 0.21 to 0.23
+     - 0.10 to 0.11
+     - 0.37, 0.16
 
 Insertion delays are the clock tree arcs of the Liberty views (views), earliest to latest sink, without derate and from an ideal edge at the pin. Mean arrivals are sign-off's, with its 5% OCV and the SDC's ``sg13g2_buf_4`` driving the clock pin, which adds about 0.1 ns at the slow corner.
 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 8.1 ps at the slow corner and 2.1 ps at the fast corner, over 1,006 figures each (views). The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0. Scan shift is timed flat, with the netlist, the SPEF and the shift constraints.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 3.3 ps at the slow corner and 1.9 ps at the fast corner, over 1,006 figures each (views, run 8). The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0. Scan shift is timed flat, with the netlist, the SPEF and the shift constraints.
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the registers. The outside may use the budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The table gives what the block uses at the slow corner and its hold slack at the fast corner, both with 5% OCV, measured with the mission-mode SDC view on the views (views).
+Budgets count from the mean clock arrival at the registers. The outside may use the budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The table gives what the block uses at the slow corner and its hold slack at the fast corner, both with 5% OCV, measured with the mission-mode SDC view on the views of layout run 7 (views).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ There are 16 chains, which shift at 25 MHz with ``scan_en`` at 1. ``scan_mode`` 
      - ``pclk``
      - 90
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all (layout run 7, placement log).
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt`` (run 8).
 
 SRAMs
 -----

@@ -155,3 +155,49 @@ What failed or went unchecked
 - The design review's insertion-delay case still cites the figure that
   the clock-tree step prints, and the README's targets still give layout
   run 7's figures.
+
+Closure layout
+--------------
+
+The first closure run showed that one feed buffer for each SRAM, hung on
+its tap after the trees were built, left the north-west tap driving five
+tree buffers and four SRAM buffers, over Liberty's fanout of 8, which
+sign-off's electrical check failed. Handing those buffers to the trunk net
+above the tap made the whole north-west quarter late and broke the port
+skew instead (Whole sign-off runs, Closure). The two SRAMs of a pair now
+share one feed buffer on their tap, since their clock pins face each other
+across the pair's channel, so a tap takes at most two SRAM buffers, and a
+tap over the limit stops the step. No SRAM needed a delay buffer.
+
+On the closure layout (run 8, ``7270b60``, 8 threads)::
+
+  clock tree: clk at the slow corner, 15335 sinks, insertion delay 2.070 ns, registers 1.631 to 2.070 ns, mean 1.792 ns
+  check_clock_tree: slow corner passes in build/flow/5_final.def
+  clock tree: clk at the fast corner, 15335 sinks, insertion delay 0.990 ns, registers 0.714 to 0.990 ns, mean 0.790 ns
+  sram paths: 606 buffers and delay cells ahead of the SRAM inputs
+
+=================================  ==============  =============
+Figure                             Run 8           Limit
+=================================  ==============  =============
+Insertion delay, slow              2.070 ns        3.0 ns
+Insertion delay, fast              0.990 ns
+SRAMs before the mean, slow        0.764 to 0.827  0.7 to 0.9 ns
+SRAMs before the mean, fast        0.336 to 0.359
+SRAM read setup, slow              +0.942 ns       0
+SRAM read hold, slow               +3.980 ns       0
+SRAM write setup, slow             +2.562 ns       0
+SRAM write hold, slow              +0.266 ns       0
+SRAM read setup, fast              +4.484 ns       0
+SRAM read hold, fast               +1.351 ns       0
+SRAM write setup, fast             +4.798 ns       0
+SRAM write hold, fast              +0.133 ns       0
+Clock latency, sign-off            1.918 ns        3.0 ns
+Clock skew, sign-off               0.643 ns
+Port skew, sign-off                0.366 ns        0.5 ns
+Clock slew, typical, sign-off      68 ps           150 ps
+=================================  ==============  =============
+
+Sign-off's figures are from its checks of the same layout (Whole sign-off
+runs, Closure). Its clock skew covers every register of ``clk``, the port
+registers of the west edge included, which stand fixed at the core's edge
+far from the quarter taps.

@@ -181,3 +181,30 @@ Open points
   sign-off, and DRC and LVS of the GDS.
 - ``make fe-paths`` is not part of ``make ci``. It takes about 5 minutes,
   most of it in extraction and in reading the SPEF twice.
+
+Closure layout
+--------------
+
+On the closure layout (run 8, ``7270b60``, 8 threads) the registers stay
+beside their pins and every port path has margin at both corners::
+
+  port registers: 37 on 37 fe_* ports, the farthest 44.9 um from its pin (u_fe_port.fe_blank\[0\]$_DFF_PP0_ from fe_blank[0])
+  fe_paths: slow setup margin +0.987 ns, worst at fe_sample_1[8]
+  fe_paths: slow hold margin +0.492 ns, worst at fe_sample_0[11]
+  fe_paths: fast setup margin +1.652 ns, worst at fe_sample_1[8]
+  fe_paths: fast hold margin +0.181 ns, worst at fe_sample_0[11]
+
+=====================  ==========  ==========
+Worst margin (ns)      In          Out
+=====================  ==========  ==========
+Setup, slow            +0.987      +1.144
+Hold, slow             +0.492      +0.693
+Setup, fast            +1.652      +1.740
+Hold, fast             +0.181      +0.248
+=====================  ==========  ==========
+
+"In" is the worst of the 33 paths from an ``fe_*`` input to its register,
+"out" the worst of the 4 paths from a flag register to its output. The
+margins are what remains on the block's side of the 4.33 ns budgets, counted
+from the registers' mean clock arrival. Sign-off's port skew on the same
+layout is 0.366 ns at the slow corner, against its bound of 0.5 ns.

@@ -30,6 +30,10 @@ CI               de117a6  GDS           -0.78 aim  -385  +0.04      0         0 
 CI               cda3aec  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   -        -
 fe ports         5c0b31d  GDS           -0.27 aim  -39   +0.11      0         0    3,044,121   127,253  Front-end port registers at their pins
 fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         -    3,044,121   127,253  Front-end port registers at their pins
+8                7270b60  placement     -0.32 aim  -118  -          -         -    2,830,539   -        Whole sign-off runs
+8                7270b60  GDS           -0.16 aim  -21   +0.11      0         0    3,035,032   125,876  Whole sign-off runs
+8                7270b60  GDS, reading  +0.828     0     +0.124     0         0    3,035,032   125,876  Whole sign-off runs
+8                7270b60  sign-off      +0.825     0     +0.078     0         0    3,035,032   125,876  Whole sign-off runs
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -42,9 +46,20 @@ of run 7 and their checks are recorded under Hand-off views. The fe ports
 rows take the netlist of run 7 with the port registers fixed at their pins,
 and their sign-off row is from its slack and clocks checks alone.
 
-runs/signoff.csv holds the main figures of the last recorded whole run. It
-is written by ``signoff run --record`` (run 7 at ``12d1c3c``) and is not
-edited by hand; each whole run's record check compares with it. Global-route
+Run 8 is the closure layout: the RTL of ``47396bc`` with the SRAMs' clock
+latency set by the flow, the port registers fixed at their pins and an ECO
+stage on the routed database. Its "GDS, reading" row is the flow's timing
+under sign-off's reading, which the route gate judges, and its sign-off row
+comes from ``signoff run --only`` of the checks that give the record's
+figures (The flow's timing reading against sign-off's; Whole sign-off runs,
+Closure). The floorplan trial with the inner macros facing the core is
+recorded apart (Floorplan trial: inner macros facing the core).
+
+runs/signoff.csv holds the main figures of the last recorded run. It is
+written by ``signoff run --record`` (run 8 at ``7270b60``, with ``--only``
+of the checks that give those figures, because sign-off refuses
+``--record`` in a release run) and is not edited by hand; each whole run's
+record check compares with it. Global-route
 overflow counts edges over their full capacity; every edge over the adjusted
 capacity still had free tracks.
 
