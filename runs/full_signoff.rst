@@ -48,7 +48,7 @@ Failed
         fail registers: 4688 of 15414 registers' next states differ from the
         RTL: u_correlator.g_lane[0].u_lane.accumulator[0], ... and 4683 more
 
-Every differing register is in the correlator lanes: 768 chain, 720 shadow and 640 each of result, product, carry-save sum and carry, and accumulator bits, with 648 more left undecided in the stacker slices. The lanes are the registers behind the clock gates that the clock-tree step copied (69 copies), and the equivalence checker proves the same final netlist equal to the RTL only once such copies are allowed to power up alike (``make equiv``). We take the copied gates as the likely cause, not yet shown. The next step is a layout whose tree builder does not copy clock gates, or, if the check still fails there, a closer look at which lane registers differ. The miss stands in signoff/pending. A closer reading since then finds the cause in how the check names the lane-control copies' elements, not in the copied gates (rtl_check.rst).
+Every differing register is in the correlator lanes: 768 chain, 720 shadow and 640 each of result, product, carry-save sum and carry, and accumulator bits, with 648 more left undecided in the stacker slices. The lanes are the registers behind the clock gates that the clock-tree step copied (69 copies), and the equivalence checker proves the same final netlist equal to the RTL only once such copies are allowed to power up alike (``make equiv``). We take the copied gates as the likely cause, not yet shown. The next step is a layout whose tree builder does not copy clock gates, or, if the check still fails there, a closer look at which lane registers differ. The miss stands in signoff/pending. A closer reading since then finds the cause in how the check names the lane-control copies' elements, not in the copied gates (Sign-off's rtl check on the correlator's lane-control copies).
 
 Not finished
 ~~~~~~~~~~~~
@@ -102,7 +102,7 @@ minutes, 84 of them in DRC.
   open: rtl; not applicable: frozen, rebuilt, levels, faults
 
 The rtl check fails on the same 4,688 lane registers as in run 6, which
-rtl_check.rst traces to the check's numbering of the lane-control copies.
+the record of sign-off's rtl check traces to the check's numbering of the lane-control copies.
 It stands in signoff/pending as a tool fault, with the equivalence proof
 (``make equiv``) in its place. The record check had no row to compare with,
 because runs/signoff.csv did not exist yet. A second whole run with
@@ -136,7 +136,7 @@ Run 7 with --record
 
 The second whole run (``signoff run --record``, ``--out
 build/signoff/raglan_elr_record``, 8 cores) took the same layout at
-``12d1c3c``, which adds the deep-stack run as an extra bench (mutants.rst).
+``12d1c3c``, which adds the deep-stack run as an extra bench (Mutation and coverage runs).
 It ran for 87 minutes, 86 of them in DRC, and wrote the 17 main figures
 to runs/signoff.csv::
 

@@ -127,7 +127,7 @@ on the placed and the final layout of run 7::
 ``scan_en`` is constant in both modes, so the tree is not timed. The repairs
 no longer spend cells on the chain, and the flow's own reading of the
 routed layout moved from -0.68 ns to -0.13 ns. Sign-off's figures are from
-the whole run of run 7 (full_signoff.rst).
+the whole run of run 7 (Whole sign-off runs).
 
 =====================  =========  =========  ==========
 Figure                 Run 6      Run 7      Limit

@@ -1,7 +1,7 @@
 Sign-off's rtl check on the correlator's lane-control copies
 ============================================================
 
-The whole sign-off run of layout run 6 (full_signoff.rst) failed its rtl
+The whole sign-off run of layout run 6 (Whole sign-off runs) failed its rtl
 check on 4,688 of 15,414 registers, all in the correlator lanes. That record
 took the clock-tree step's copied clock gates as the likely cause. A closer
 reading does not bear that out, and points at how the check names the RTL's

@@ -9,24 +9,24 @@ without fill, macros included.
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 Run              Commit   Stage         WNS (ns)   TNS   Hold (ns)  Overflow  DRC  Area (um2)  Cells    Record
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
-trial synthesis  de65f12  synthesis     0.00 est   0     -          -         -    2,464,821   101,218  trial_synthesis.rst
-1                05fb890  placement     +0.37      0     -          -         -    2,760,762   111,929  place_timing.rst
-1                05fb890  global route  +0.15      0     +0.10      0         -    2,889,726   116,334  place_timing.rst
-1                05fb890  GDS           +0.48      0     +0.09      0         0    2,889,726   116,334  place_timing.rst
-1                05fb890  sign-off      +0.291     0     +0.014     -         0    2,889,726   116,334  layout_signoff.rst
-2                5f1355e  sign-off      +0.015     0     +0.041     0         0    2,893,121   116,572  layout_signoff.rst
-3                6266afb  sign-off      +0.090     0     +0.050     0         0    2,927,776   -        layout_signoff.rst
-5                33c12bc  sign-off      +0.590     0     +0.098     0         0    3,032,616   126,962  layout_signoff.rst
-6                33c12bc  placement     -0.38 aim  -170  -          -         -    2,813,367   117,341  layout_signoff.rst
-6                33c12bc  GDS           -0.68 aim  -322  +0.07      0         0    3,021,570   126,995  layout_signoff.rst
-6                33c12bc  sign-off      +0.250     0     +0.046     0         0    3,021,570   126,995  layout_signoff.rst
-6                de117a6  whole run     +0.250     0     +0.046     0         0    3,021,570   126,995  full_signoff.rst
+trial synthesis  de65f12  synthesis     0.00 est   0     -          -         -    2,464,821   101,218  Trial synthesis at 16 lanes
+1                05fb890  placement     +0.37      0     -          -         -    2,760,762   111,929  Placement timing of the first full layout
+1                05fb890  global route  +0.15      0     +0.10      0         -    2,889,726   116,334  Placement timing of the first full layout
+1                05fb890  GDS           +0.48      0     +0.09      0         0    2,889,726   116,334  Placement timing of the first full layout
+1                05fb890  sign-off      +0.291     0     +0.014     -         0    2,889,726   116,334  Sign-off of the first layouts
+2                5f1355e  sign-off      +0.015     0     +0.041     0         0    2,893,121   116,572  Sign-off of the first layouts
+3                6266afb  sign-off      +0.090     0     +0.050     0         0    2,927,776   -        Sign-off of the first layouts
+5                33c12bc  sign-off      +0.590     0     +0.098     0         0    3,032,616   126,962  Sign-off of the first layouts
+6                33c12bc  placement     -0.38 aim  -170  -          -         -    2,813,367   117,341  Sign-off of the first layouts
+6                33c12bc  GDS           -0.68 aim  -322  +0.07      0         0    3,021,570   126,995  Sign-off of the first layouts
+6                33c12bc  sign-off      +0.250     0     +0.046     0         0    3,021,570   126,995  Sign-off of the first layouts
+6                de117a6  whole run     +0.250     0     +0.046     0         0    3,021,570   126,995  Whole sign-off runs
 CI               de117a6  GDS           -0.78 aim  -385  +0.04      0         0    3,050,751   -        -
-7                2b282b8  placement     -0.34 aim  -128  -          -         -    2,817,290   117,559  layout_signoff.rst
-7                2b282b8  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   125,935  layout_signoff.rst
-7                2b282b8  sign-off      +0.833     0     +0.092     0         0    3,027,397   125,935  layout_signoff.rst
-7                2b282b8  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
-7                12d1c3c  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  full_signoff.rst
+7                2b282b8  placement     -0.34 aim  -128  -          -         -    2,817,290   117,559  Sign-off of the first layouts
+7                2b282b8  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   125,935  Sign-off of the first layouts
+7                2b282b8  sign-off      +0.833     0     +0.092     0         0    3,027,397   125,935  Sign-off of the first layouts
+7                2b282b8  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  Whole sign-off runs
+7                12d1c3c  whole run     +0.833     0     +0.092     0         0    3,027,397   125,935  Whole sign-off runs
 CI               cda3aec  GDS           -0.13 aim  -2    +0.11      0         0    3,027,397   -        -
 fe ports         5c0b31d  GDS           -0.27 aim  -39   +0.11      0         0    3,044,121   127,253  Front-end port registers at their pins
 fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         -    3,044,121   127,253  Front-end port registers at their pins
