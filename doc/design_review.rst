@@ -180,7 +180,7 @@ Closure findings
      - moderate
      - The plan puts the front-end port registers within 50 um of their pins, but placement did not hold them there. In run 7, 31 of 37 lay 53 to 278 um away.
      - Placement fixes them beside their west pins before the first global placement.
-     - The floorplan check measures each register's distance on the placed and final layouts and failed on run 7; ``make fe-paths`` reports the fe_ paths at both corners (Front-end port registers at their pins). Passes.
+     - The floorplan check measures each register's distance on the placed and final layouts and failed on run 7; ``make fe-paths`` reports the ``fe_*`` paths at both corners (Front-end port registers at their pins). Passes.
    * - K11
      - minor
      - Every window and replica net leaves its pair's channel by a mouth, which made the long nets of run 2 and the 20% slew and load margins.

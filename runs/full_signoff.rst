@@ -202,3 +202,88 @@ build before a third attempt:
 The SRAMs of a pair now share one feed buffer on their tap, since their
 clock pins face each other across the pair's channel, and a tap over the
 fanout limit stops the step.
+
+The fourth attempt took ``89274b9``, whose layout is that of ``7270b60``,
+from a clean checkout with an empty ``build/``, at 8 threads::
+
+  make signoff THREADS=8 SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/raglan_elr.release
+
+Sign-off refuses ``--record`` in a release run, so runs/signoff.csv was
+written before it, by ``signoff run --only`` with ``--record`` of the checks
+that give the record's figures, on the same layout built in the working
+copy at 8 threads (byte for byte the flow of the clean checkout). The
+release run then compared its figures with that file and passed. It is both
+the closure run and the release run: the release bars are the stricter,
+since they count the design's own bench alone for coverage and mutants and
+fail any open item. It took 22 minutes::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  bench        10 of 10 items passed, 39 s
+  PASS  placement    3 of 3 items passed, 72 s
+  PASS  structure    7 of 7 items passed, 73 s
+  PASS  grid         7 of 7 items passed, 113 s
+  PASS  crossings    8 of 8 items passed, 119 s
+  PASS  antenna      1 of 1 items passed, 127 s
+  PASS  coverage     3 of 3 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 182 s
+  PASS  parasitics   3 of 3 items passed, 244 s
+  PASS  electrical   19 of 19 items passed, 244 s
+  PASS  slack        39 of 39 items passed, 247 s
+  PASS  corners      12 of 12 items passed, 247 s
+  PASS  macros       11 of 11 items passed, 250 s
+  PASS  constrained  19 of 19 items passed, 410 s
+  PASS  clocks       16 of 16 items passed, 411 s
+  PASS  exceptions   3 of 3 items passed, 411 s
+  PASS  sdc          21 of 21 items passed, 411 s
+  PASS  power        4 of 4 items passed, 767 s
+  PASS  lvs          11 of 11 items passed, 843 s
+  PASS  rtl          7 of 7 items passed, 853 s
+  PASS  gatesim      12 of 12 items passed, 953 s
+  PASS  routing      6 of 6 items passed, 1040 s
+  PASS  drc          3 of 3 items passed, 1163 s
+  PASS  ir           2 of 2 items passed, 1202 s
+  PASS  mutants      2 of 2 items passed, 1335 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+
+  SIGNOFF PASS raglan_elr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In a release of over 10,000 cells sign-off runs the kit's DRC deck without
+its extra rules, so this run did not run them (0 markers in 590 rules). They
+last ran, clean, in the whole run of layout run 7. Density was not checked,
+because the block carries no fill. LVS takes the kit's SRAMs as black boxes.
+The rtl check rests 103 of its 49,095 compare points, all in the
+interferers' and notch products, on its random runs, with 0 differences.
+
+=======================  ======================  ========
+Figure                   Closure, run 8          Limit
+=======================  ======================  ========
+Setup slack, slow        +0.825 ns               0
+Hold slack, fast         +0.078 ns               0
+Clock latency, slow      1.918 ns                3.0 ns
+Clock skew               0.643 ns
+Port skew, slow          0.366 ns                0.5 ns
+Clock slew, typical      68 ps                   150 ps
+Static IR drop           0.091% VDD, 0.084% VSS  3%
+Power, workload          81.4 mW
+Placed cells             125,876
+Utilization              71.7%
+Wire length              6.97 m
+Coverage, design bench   98.6% lines, 97.7%      90%
+                         branches
+Mutants, design bench    26 of 30, 18 of 20      26, 14
+Die area                 4,303,857 um2           4,290,000 to 4,304,000
+=======================  ======================  ========
+
+The mutants that survive the design's bench are 14, 17 and 31, and 28 of
+the all-modules draw (a group count bit that only a stack of more than 16
+groups sets), and in control logic 98 (the window scaling's negative
+saturation, which needs 32 groups) and 111. The extra deep-stack bench
+catches 28 and 98 but does not count at a release. The others are shown
+from the RTL to be beyond any legal input (Mutation and coverage runs).

@@ -221,3 +221,26 @@ Weaknesses and what went unchecked
   include it.
 - ``make views`` does not write the scan chain view yet, so the hand-off
   folder lacks it until the target is wired in.
+
+Closure layout
+--------------
+
+The same checks ran on the final netlist of the closure layout (run 8,
+``7270b60``), after the release run of sign-off in ``make signoff`` from a
+clean checkout (Whole sign-off runs, Closure)::
+
+  figure                   rtl     netlist
+  update_cycles           6237        6237
+  build/tests/throughput/netlist.log: update_cycles x lanes = 99792, limit 105600
+  compare_figures: 0 faults
+  scan_shift: 16 passed, 0 failed
+  61656 bits compared, 9061 of them changed by the capture
+  scan_capture: 16 passed, 0 failed
+  16 chains, 15414 registers of 15414 scan registers; longest 1022, shortest 90 (11.36 to 1)
+
+The chains have the lengths of run 7: chains 0 to 14 on ``clk`` with 1,021
+or 1,022 registers, chain 15 on ``pclk`` with 90, no lockup latch and no
+inverting hop. The scan shift shifts 3,070 cycles of random bits at 40 ns
+(seed 1) through all 16 chains and checks 33,706 bits. Sign-off's gatesim
+check passed on the synthesized and final netlists of this layout (12 of
+12 items).
