@@ -189,8 +189,8 @@ Closure findings
    * - K12
      - serious
      - No whole run had signed off, and none had started from a clean checkout.
-     - ``make signoff`` from a clean checkout, with the project's own checks after it.
-     - Closure run (Whole sign-off runs, Closure run).
+     - ``make signoff`` from a clean checkout, with the views and the project's own checks after it. The first attempts failed on a clock-tree fanout, an SRAM pin's slew and the port skew, each mended in the flow.
+     - Closure run at ``89274b9`` under the release bars: SIGNOFF PASS, and every project check passed (Whole sign-off runs, Closure).
    * - K13
      - moderate
      - The timing views were written with the flow's aim kept in the final database, from the flow's quick extraction, several views in one session, with a SPEF at the slow corner only, and the abstract left open areas and covered its own pins.
