@@ -164,8 +164,10 @@ Not checked
   die's.
 - The GDS merge ends with ``raise SystemExit`` and a message when a cell
   lacks its layout, and KLayout exits with status 0 on such an exit (seen
-  with a two-line script), so the GDS stage would not stop there. The merge
-  script was not changed here.
+  with a two-line script), so the GDS stage would not stop there. The
+  Makefile's GDS rule now removes the old GDS first and fails unless the new
+  one is written with the script's closing line; the merge without the
+  SRAMs' GDS then failed.
 - The views rule was run with the layout stages taken as built
   (``make -o``), because the base build's stamps hold 8 threads.
 
@@ -187,3 +189,7 @@ time the inputs one by one, through a hook of the view sessions alone, so
 that the layout's stages are untouched. ``make views`` on the same database
 then passed every check, the models within 2.8 ps of flat timing at the slow
 corner and 1.6 ps at the fast one.
+
+In the release run's ``make signoff`` (``89274b9``, run 8) every view passed
+its check: the models within 3.3 ps of flat timing at the slow corner and
+1.9 ps at the fast one, over 1,006 figures each.
