@@ -104,7 +104,7 @@ View                            Checked against
 What is open
 ------------
 
-- Density rules and the DRC deck's extra rules were not run on this layout.
+- Density rules were not run, since the block has no fill. The release run left out the DRC deck's extra rules; the plain whole run that followed on the same layout (``b881c1e``) ran them, 862 rules without a marker (Whole sign-off runs, Closure).
 - Mutants 14, 17, 31 and 111 survive the design's bench and are shown from
   the RTL to be beyond any legal input; 28 and 98 need stacks that only the
   deep-stack bench reaches, which does not count at a release (Mutation and
