@@ -54,9 +54,11 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # CROSSINGS BETWEEN CLK AND PCLK
-# The functional handshake paths still exist while shifting, although no
-# register loads them. They keep a bound of one shift period and no hold
-# check, as the two clock ports are driven apart.
+# The tester pulses both clock ports together while shifting, and scan_en
+# at 1 has every register load its scan input; no chain changes clock. The
+# paths between the domains end only at functional data inputs, which the
+# scan multiplexers ignore, so no register captures them while shifting:
+# they keep a bound of one shift period and no hold check.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -30,6 +30,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -45,8 +49,8 @@ reason = "APB reset, asserted at once and released through its reset synchronize
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in scan mode the reset synchronizers are bypassed and the ports drive the registers' resets; the tester holds them steady while shifting"
+modes = ["shift", "capture"]
+reason = "in scan mode the reset synchronizers are bypassed and the ports drive the registers' resets; the tester holds them steady while shifting and through a capture, and changes them only between patterns"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +85,7 @@ output_ns = [0.0, 1.67]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
