@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is the closure layout, run 8, at ``89274b9`` (layout built from
-``7270b60``, RTL of ``47396bc``), tagged ``v1.0``. It was built from a clean
+``7270b60``, RTL of ``47396bc``). A release is named by its commit. It was built from a clean
 checkout with an empty ``build/`` at 8 threads and judged by one sign-off
 run with the release bars, which ended SIGNOFF PASS with 30 checks passed
 and frozen, rebuilt, levels and faults not applicable (Whole sign-off runs,
@@ -63,11 +63,15 @@ Port skew, slow          0.366 ns                0.5 ns
 Static IR drop           0.091% VDD, 0.084% VSS  3%
 Power, workload          81.4 mW
 Placed cells             125,876
-Logic cells synthesized  97,300                  200,000
+Logic cells synthesized  97,300 (1)             200,000
 Die                      2,617.44 x 1,644.30 um  4,290,000 to
                                                  4,304,000 um2
 Update throughput        99,792 cycles           105,600
 =======================  ======================  ======================
+
+(1) Sign-off's size check counts the synthesized netlist's cells with
+buffers and ties aside (logic_cells, 97,300); its record's synth_cells
+counts all of them (100,660).
 
 Views
 -----
