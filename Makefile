@@ -45,6 +45,7 @@ REPORTS := $(FLOW_DIR)/reports
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
 
 .PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree sram-paths fe-paths picture clean FORCE
 all: finish views picture
@@ -100,13 +101,17 @@ export FLOW_FAST_LIBS = $(FAST_LIBS)
 export FLOW_RC = $(RC_SCRIPT)
 export FLOW_RCX_RULES = $(RCX_RULES)
 export FLOW_SDC = $(FUNC_SDC)
+# The scan modes are timed and repaired from placement on. The pin placer of
+# the floorplan weighs port paths by their timing, and the pins stay where
+# the functional mode alone puts them.
+export FLOW_TEST_SDCS = shift $(SHIFT_SDC) capture $(CAPTURE_SDC)
 export FLOW_DONT_USE = $(PNR_DONT_USE)
 export FLOW_REPORTS = $(REPORTS)
 export FLOW_HOOKS = $(PNR_HOOKS)
 export THREADS
 
 PNR_STAMP = $(PNR_VERSION) $(call run_pnr,STAGE,LOG) $(PNR_DONT_USE)
-SETUP := flow/setup.tcl flow/settings/timing.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+SETUP := flow/setup.tcl flow/settings/timing.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
 # $(call pnr_stage,SCRIPT,INPUT,TREE_BUILT[,MORE_ENVIRONMENT])
 define pnr_stage
@@ -120,7 +125,7 @@ endef
 $(FLOW_DIR)/1_floorplan.stamp: $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/settings/floorplan.tcl $(MACRO_LEFS) FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.stamp
-	$(call pnr_stage,floorplan,$(NETLIST),0)
+	$(call pnr_stage,floorplan,$(NETLIST),0,FLOW_TEST_SDCS=)
 
 $(FLOW_DIR)/2_place.stamp: $(FLOW_DIR)/1_floorplan.odb $(SETUP) flow/place.tcl flow/scan.tcl flow/settings/place.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
@@ -148,7 +153,7 @@ $(FLOW_DIR)/4_3_eco.odb $(FLOW_DIR)/4_3_eco.def &: $(FLOW_DIR)/4_3_eco.stamp
 	$(call pnr_stage,eco,$(FLOW_DIR)/4_2_route.odb,1)
 
 ROUTED ?= 4_3_eco
-$(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/$(ROUTED).odb $(SETUP) flow/finish.tcl flow/settings/route.tcl FORCE
+$(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/$(ROUTED).odb $(SETUP) flow/finish.tcl flow/reading.tcl flow/settings/route.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v &: $(FLOW_DIR)/5_final.stamp
 	$(call pnr_stage,finish,$(FLOW_DIR)/$(ROUTED).odb,1)
@@ -386,14 +391,16 @@ include tests/equiv.mk
 
 # TIMING READING
 # The worst setup and hold of a stage's database under the flow's aim and
-# under sign-off's reading, each given as SHARE:COUPLING.
+# under sign-off's reading, each given as SHARE:COUPLING, on the flow's own
+# parasitics or on sign-off's (READING_PARASITICS = flow or signoff).
 READING_STAGE ?= final
 READING_AIMS ?= 1.15:2 1.01:1
+READING_PARASITICS ?= signoff
 reading_db = $(FLOW_DIR)/$(if $(filter place,$(1)),2_place,$(if $(filter cts,$(1)),3_cts,$(if $(filter groute,$(1)),4_1_groute,5_final))).odb
 .PHONY: timing-reading
 timing-reading:
 	@FLOW_INPUT=$(call reading_db,$(READING_STAGE)) FLOW_TREE_BUILT=$(if $(filter place,$(READING_STAGE)),0,1) \
-	  READING_STAGE=$(READING_STAGE) READING_AIMS="$(READING_AIMS)" \
-	  $(call run_pnr,scripts/timing_reading.tcl,$(LOGS)/timing_reading_$(READING_STAGE).log) \
-	  || { tail -20 $(LOGS)/timing_reading_$(READING_STAGE).log; exit 1; }
-	@grep "^Timing reading:" $(LOGS)/timing_reading_$(READING_STAGE).log
+	  READING_STAGE=$(READING_STAGE) READING_AIMS="$(READING_AIMS)" READING_PARASITICS=$(READING_PARASITICS) \
+	  $(call run_pnr,scripts/timing_reading.tcl,$(LOGS)/timing_reading_$(READING_STAGE)_$(READING_PARASITICS).log) \
+	  || { tail -20 $(LOGS)/timing_reading_$(READING_STAGE)_$(READING_PARASITICS).log; exit 1; }
+	@grep "^Timing reading:" $(LOGS)/timing_reading_$(READING_STAGE)_$(READING_PARASITICS).log

@@ -250,7 +250,10 @@ foreach inst [$block getInsts] {
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+foreach {mode sdc} $test_modes {
+  read_sdc -mode $mode $sdc
+}
+propagate_clocks
 flow_aim_at_signoff $repair_share $repair_coupling
 estimate_parasitics -placement
 

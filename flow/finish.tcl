@@ -28,8 +28,9 @@ write_verilog $::env(FLOW_OUTPUT).v
 
 # SIGN-OFF READING
 # The route gate judges timing as sign-off reads it, without the repair
-# margin; the database keeps the repair aim.
+# margin and on sign-off's parasitics; the database keeps the repair aim.
+source flow/reading.tcl
 flow_aim_at_signoff $signoff_share $signoff_coupling
-flow_extract
+read_signoff_parasitics $reports/reading [session_scenes]
 puts [format "Sign-off reading: worst setup slack %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts [format "Sign-off reading: worst hold slack %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]

@@ -31,9 +31,30 @@ if {[file extension $input] ne ".odb"} {
 # Behind the tree the port budgets follow the registers' mean clock arrival,
 # which the constraints find themselves once this is set.
 set ::clock_tree_built [expr {$::env(FLOW_TREE_BUILT) eq "1"}]
+set_mode func
 read_sdc $::env(FLOW_SDC)
+
+# TEST MODES
+# Sign-off times the scan modes too, so each gets a scene at both corners and
+# every repair sees its paths. Hold on the scan enable network is timed in
+# capture alone.
+set test_modes [expr {[info exists ::env(FLOW_TEST_SDCS)] ? $::env(FLOW_TEST_SDCS) : ""}]
+foreach {mode sdc} $test_modes {
+  read_sdc -mode $mode $sdc
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(FLOW_[string toupper $corner]_LIBS)
+  }
+}
+proc propagate_clocks {} {
+  global test_modes
+  foreach mode [concat func [dict keys $test_modes]] {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
 if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+  propagate_clocks
 }
 
 # Timing, repairs and reports aim at what sign-off reads, with the repair

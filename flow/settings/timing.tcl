@@ -7,9 +7,12 @@ set repair_share 1.15
 set repair_coupling 2
 
 # SIGN-OFF READING
-# Sign-off reads late data at its tables with no coupling push. With these
-# factors the flow's reading of run 7's routed layout came within 0.01 ns of
-# sign-off's setup slack and 0.03 ns of its hold slack, and the route gate
-# judges this reading.
+# Sign-off reads late data at its tables with no coupling push, on one
+# extraction of the routed metal whose capacitance it scales for each corner.
+# With these factors and sign-off's parasitics (flow/reading.tcl) the flow's
+# reading of layout run 8 came within 0.08 ns of sign-off's setup slack, on
+# the safe side, and 3 ps of its hold slack. The route gate judges this
+# reading.
 set signoff_share 1.01
 set signoff_coupling 1
+set signoff_capacitance {slow 1.12 fast 0.88}
