@@ -233,6 +233,15 @@ Scan
 
 There are 16 chains, which shift at 25 MHz with ``scan_en`` at 1. ``scan_mode`` at 1 bypasses the reset synchronizers, in capture as in shift. The clock gates' test enables follow ``scan_en``, so every gate is open while shifting. No chain changes clock, and the SRAMs are not in the chains.
 
+The tester must follow this procedure, which the block's three modes (``func``, ``shift`` and ``capture``) are timed for:
+
+- ``scan_mode`` is held at 1 through a test, and ``rst_n`` and ``presetn`` are held inactive from the first shift to the last unload. They may change only between patterns.
+- While shifting, both clock ports run at 25 MHz with their rising edges together, and ``scan_en`` is 1.
+- For a capture, ``scan_en`` falls after the last shift pulse, at least one period before the first capture pulse. ``clk`` then gets its capture pulse, and ``pclk`` gets its own one period (40 ns) later. Either pulse may be left out, but the two must never come together, because the synchronizer and handshake registers between the domains would then race. ``scan_en`` rises after the last capture pulse, at least one period before the next shift pulse.
+- Every input, ``scan_en`` included, changes between a clock edge and 10 ns after it. Every output has settled 10 ns before the next edge, and the tester strobes it after that.
+
+The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns. The bench's capture test (``make scan-capture``) pulses the clocks in this order.
+
 .. list-table::
    :header-rows: 1
 
