@@ -342,6 +342,31 @@ fe-paths: $(FE_PATHS_DEF)
 	  $(OPENROAD) -no_init -no_splash -exit scripts/fe_paths.tcl >$(FE_PATHS_OUT)/fe_paths.log 2>&1 || status=$$?; \
 	  grep "^FAIL\|^Error\|^fe_paths" $(FE_PATHS_OUT)/fe_paths.log || true; exit $$status
 
+# SCAN ENABLE
+# The scan_en network of the final layout in scan capture, one session for
+# each corner. The layout is read as it stands, so that a missing one fails
+# the check and nothing is rebuilt.
+SCAN_ENABLE_DEF ?= $(FLOW_DIR)/5_final.def
+SCAN_ENABLE_SDC ?= constraints/capture.sdc
+SCAN_ENABLE_OUT ?= $(REPORTS)/scan_enable
+SCAN_ENABLE_CORNERS ?= slow fast
+SCAN_ENABLE_TIMEOUT ?= 900
+.PHONY: scan-enable
+scan-enable:
+	$(call need_file,$(SCAN_ENABLE_DEF),scan-enable)
+	$(call need_file,$(SCAN_ENABLE_SDC),scan-enable)
+	@mkdir -p $(SCAN_ENABLE_OUT)
+	@status=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  case $$corner in slow) scale=$(RC_SCALE_slow);; fast) scale=$(RC_SCALE_fast);; *) scale=;; esac; \
+	  session=0; SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_RC_SCALE=$$scale SCAN_ENABLE_DEF=$(SCAN_ENABLE_DEF) \
+	  SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT) timeout $(SCAN_ENABLE_TIMEOUT) \
+	    $(call run_pnr,scripts/scan_enable.tcl,$(SCAN_ENABLE_OUT)/$$corner.log) || session=$$?; \
+	  grep -h "^scan_enable\|^FAIL\|^Error" $(SCAN_ENABLE_OUT)/$$corner.log || status=1; \
+	  if [ $$session -eq 124 ]; then echo "scan-enable: the $$corner session stopped after $(SCAN_ENABLE_TIMEOUT) s"; fi; \
+	  if [ $$session -ne 0 ]; then echo "scan-enable: the $$corner session ended with status $$session"; status=1; fi; \
+	done; exit $$status
+
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
 picture: doc/layout.png
