@@ -342,6 +342,28 @@ fe-paths: $(FE_PATHS_DEF)
 	  $(OPENROAD) -no_init -no_splash -exit scripts/fe_paths.tcl >$(FE_PATHS_OUT)/fe_paths.log 2>&1 || status=$$?; \
 	  grep "^FAIL\|^Error\|^fe_paths" $(FE_PATHS_OUT)/fe_paths.log || true; exit $$status
 
+# PORT TABLE
+# Every port of the hand-off views timed against the mission constraints, one
+# session for each corner. The views are read as they stand and never made
+# here, so that a missing view fails the table instead of starting the flow.
+PORT_TABLE_VIEWS ?= $(VIEWS_DIR)
+PORT_TABLE_SDC ?= $(FUNC_SDC)
+PORT_TABLE_OUT ?= build/reports/port_table
+# $(call port_session,CORNER)
+port_session = PORT_CORNER=$(1) PORT_TOP=$(TOP) PORT_OUT=$(PORT_TABLE_OUT) PORT_LIBERTY="$(CORNER_LIBS_$(1))" \
+  PORT_NETLIST=$(PORT_TABLE_VIEWS)/$(TOP).v PORT_SPEF=$(PORT_TABLE_VIEWS)/$(TOP)_$(1).spef PORT_RC_SCALE=$(RC_SCALE_$(1)) \
+  PORT_SDC=$(PORT_TABLE_SDC) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_table.tcl
+.PHONY: port-table
+port-table:
+	@rm -rf $(PORT_TABLE_OUT)
+	@mkdir -p $(PORT_TABLE_OUT)
+	@status=0; \
+	$(foreach corner,slow fast,$(call port_session,$(corner)) >$(PORT_TABLE_OUT)/$(corner).log 2>&1 || status=1; \
+	  grep -h "^port table\|^FAIL\|^Error" $(PORT_TABLE_OUT)/$(corner).log \
+	    || { echo "FAIL port table: the $(corner) session printed nothing"; status=1; };) \
+	python3 scripts/port_table.py $(PORT_TABLE_OUT) $(PORT_TABLE_VIEWS) $(PORT_TABLE_SDC) slow fast || status=1; \
+	exit $$status
+
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
 picture: doc/layout.png
