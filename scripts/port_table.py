@@ -240,7 +240,7 @@ def main():
         table = read_corner(folder, corner)
         if table is not None:
             tables[corner] = table
-    if len(tables) == len(corners):
+    if len(tables) == len(corners) and not faults:
         check(corners, tables)
     if faults:
         print(f"port table: {len(faults)} faults, no table written")
