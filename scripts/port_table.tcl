@@ -191,6 +191,22 @@ foreach port [lsort -dictionary [dict keys $objects]] {
   lappend rows [join [list $port $direction $port_kind $clock $limit {*}$figures] \t]
 }
 
+# CLOCK PINS
+# The earliest and latest register and SRAM clock pin without derates, with
+# the constraints' driver at the clock port, which the clock tree arcs of the
+# Liberty views leave out.
+unset_timing_derate
+foreach clock [all_clocks] {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+  set arrivals [lsearch -all -inline -not -exact $arrivals ""]
+  if {![llength $arrivals]} {
+    fail "no clock pin of [get_name $clock] has an arrival"
+    continue
+  }
+  puts [format "port table: %s %s clock pins %.3f to %.3f ns without derates, %d pins" $corner [get_name $clock] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
 # TABLE
 set table [open $out/$corner.tsv w]
 puts $table [join {port direction kind clock budget setup setup_far hold hold_far} \t]
@@ -200,6 +216,7 @@ dict for {name reference} $references {
 }
 puts $table [expr {$faults ? "#failed\t$faults" : "#passed\t[llength $rows]"}]
 close $table
+
 if {$faults} {
   puts "port table: $corner corner has $faults faults"
   exit 1
