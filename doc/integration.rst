@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-The figures below come from the closure layout, run 8, built from ``7270b60``, except where a table names layout run 7. Those marked "sign-off" are from sign-off's checks of that layout (Whole sign-off runs, Closure). Those marked "views" were measured on the views that ``make views`` wrote from its final database (Hand-off views). The port budgets were measured on the views of layout run 7 and were not measured again on run 8.
+The figures below come from the closure layout, run 8, built from ``7270b60``. Those marked "sign-off" are from sign-off's checks of that layout (Whole sign-off runs, Closure). Those marked "views" were measured on the views that ``make views`` wrote from its final database (Hand-off views). The port budgets were timed on the release 1.0 views of run 8 by ``make port-table``.
 
 Views
 -----
@@ -86,28 +86,38 @@ The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. The chip's tree sees the block's clock pin with the insertion delays below. The earliest sinks of ``clk`` are the SRAM clocks, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). The port budgets count from the mean arrival at the registers.
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 8. The check times one corner a session on the router's extraction of the routed DEF, without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period
-     - insertion, slow (ns)
-     - insertion, fast (ns)
-     - mean register arrival, slow and fast (ns)
+     - insertion delay, slow (ns)
+     - insertion delay, fast (ns)
+     - earliest to latest sink, slow (ns)
+     - earliest to latest sink, fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 0.98 to 2.31
-     - 0.44 to 1.14
-     - 1.92, 0.85
+     - 2.070
+     - 0.990
+     - 0.965 to 2.070
+     - 0.431 to 0.990
    * - ``pclk``
      - 20 ns
-     - 0.21 to 0.23
-     - 0.10 to 0.11
-     - 0.37, 0.16
+     - 0.359
+     - 0.156
+     - 0.357 to 0.359
+     - 0.154 to 0.156
 
-Insertion delays are the clock tree arcs of the Liberty views (views), earliest to latest sink, without derate and from an ideal edge at the pin. Mean arrivals are sign-off's, with its 5% OCV and the SDC's ``sg13g2_buf_4`` driving the clock pin, which adds about 0.1 ns at the slow corner.
+The sink ranges are from the same check's log, and the earliest ``clk`` sink at each corner is an SRAM (Clock tree, Closure layout).
+
+The chip's timing reads the clock tree arcs of the Liberty views instead. These were timed on the SPEF views from an ideal edge at the pin and without derate. At the first entry of their tables the rising-edge arcs run from 0.983 to 2.312 ns for ``clk`` and from 0.213 to 0.220 ns for ``pclk`` at the slow corner, and from 0.436 to 1.137 ns and 0.099 to 0.107 ns at the fast corner. They differ from the check's figures for two reasons:
+
+- The check includes the SDC's driver at the clock pin. With that driver on the SPEF views, ``make port-table`` reads the clock pins from 1.042 to 2.371 ns for ``clk`` and 0.365 to 0.372 ns for ``pclk`` at the slow corner, so the driver adds 0.06 ns to ``clk`` and 0.15 ns to ``pclk``.
+- The router's extraction that the check reads gives the long ``clk`` wires less delay than the SPEF views do. With the same driver and no derate, the latest ``clk`` pin at the slow corner is 2.070 ns in the check and 2.371 ns on the views, and the registers' mean is 1.792 ns in the check and 1.916 ns on the views.
+
+The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
 Timing views
 ------------
@@ -117,49 +127,369 @@ Each Liberty view is written with its own corner and SPEF alone, without the flo
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the registers. The outside may use the budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The table gives what the block uses at the slow corner and its hold slack at the fast corner, both with 5% OCV, measured with the mission-mode SDC view on the views of layout run 7 (views).
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the release 1.0 views of layout run 8 (``7270b60``), which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
+
+The tightest ports are ``meas_ready``, with +0.811 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +0.990 ns against 4.33 ns. The least hold slack is +0.156 ns, on the APB read data at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
+
+The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
+
+.. Generated by make port-table (scripts/port_table.tcl, scripts/port_table.py)
+   from the views in build/views and constraints/func.sdc. Do not edit.
+
+Front end, west edge
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - port
+     - dir
      - clock
-     - outside, in and out (ns)
-     - left to the block (ns)
-     - block uses, in and out (ns)
-     - hold slack, in and out (ns)
-   * - ``fe_*``
-     - ``clk``
+     - outside budget (ns)
+     - setup slack, slow (ns)
+     - setup slack, fast (ns)
+     - hold slack, slow (ns)
+     - hold slack, fast (ns)
+     - outside may use (ns)
+   * - ``fe_blank[1:0]``
+     - out
+     - clk
      - 4.33
-     - 2.14
-     - 1.25, 1.13
-     - 0.14, 0.27
-   * - ``meas_*``
-     - ``clk``
-     - 3.0
-     - 3.47
-     - 2.64, 1.70
-     - 0.38, 0.33
-   * - ``apb_*``
-     - ``pclk``
-     - 8.0
-     - 11.8
-     - 3.05, 1.16
-     - 0.18, 0.24
-   * - ``scan_in[0..14]``, ``scan_out[0..14]``
-     - ``clk``
-     - 1.67
-     - 4.80
-     - 1.95, 1.27
-     - 0.18, 0.31
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - ``pclk``
-     - 5.0
-     - 14.8
-     - 0.81, 0.67
-     - 0.18, 0.19
+     - +1.095
+     - +1.749
+     - +0.729
+     - +0.242
+     - 5.43
+   * - ``fe_gain_step[1:0]``
+     - out
+     - clk
+     - 4.33
+     - +1.124
+     - +1.756
+     - +0.737
+     - +0.245
+     - 5.45
+   * - ``fe_sample_0[15:0]``
+     - in
+     - clk
+     - 4.33
+     - +1.019
+     - +1.655
+     - +0.470
+     - +0.189
+     - 5.35
+   * - ``fe_sample_1[15:0]``
+     - in
+     - clk
+     - 4.33
+     - +0.990
+     - +1.647
+     - +0.474
+     - +0.191
+     - 5.32
+   * - ``fe_valid``
+     - in
+     - clk
+     - 4.33
+     - +1.030
+     - +1.658
+     - +0.488
+     - +0.196
+     - 5.36
 
-The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. The least hold budget is 0 at every port. In scan shift every port has 10 ns outside of the 40 ns period, each way.
+Timing-block link, east edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - outside budget (ns)
+     - setup slack, slow (ns)
+     - setup slack, fast (ns)
+     - hold slack, slow (ns)
+     - hold slack, fast (ns)
+     - outside may use (ns)
+   * - ``meas_data[95:0]``
+     - out
+     - clk
+     - 3.00
+     - +1.561
+     - +2.759
+     - +0.765
+     - +0.271
+     - 4.56
+   * - ``meas_ready``
+     - in
+     - clk
+     - 3.00
+     - +0.811
+     - +2.341
+     - +0.786
+     - +0.285
+     - 3.81
+   * - ``meas_valid``
+     - out
+     - clk
+     - 3.00
+     - +2.148
+     - +2.978
+     - +1.083
+     - +0.372
+     - 5.15
+
+APB, north edge
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - outside budget (ns)
+     - setup slack, slow (ns)
+     - setup slack, fast (ns)
+     - hold slack, slow (ns)
+     - hold slack, fast (ns)
+     - outside may use (ns)
+   * - ``apb_paddr[15:2]``
+     - in
+     - pclk
+     - 8.00
+     - +10.826
+     - +11.417
+     - +0.501
+     - +0.174
+     - 18.83
+   * - ``apb_paddr[1:0]``
+     - in
+     - pclk
+     - 8.00
+     - not read inside the block
+     -
+     -
+     -
+     -
+   * - ``apb_penable``
+     - in
+     - pclk
+     - 8.00
+     - not read inside the block
+     -
+     -
+     -
+     -
+   * - ``apb_prdata[31:0]``
+     - out
+     - pclk
+     - 8.00
+     - +11.079
+     - +11.513
+     - +0.454
+     - +0.156
+     - 19.08
+   * - ``apb_pready``
+     - out
+     - pclk
+     - 8.00
+     - +11.203
+     - +11.562
+     - +0.479
+     - +0.161
+     - 19.20
+   * - ``apb_psel``
+     - in
+     - pclk
+     - 8.00
+     - +9.768
+     - +11.005
+     - +0.737
+     - +0.263
+     - 17.77
+   * - ``apb_pslverr``
+     - out
+     - pclk
+     - 8.00
+     - +11.197
+     - +11.558
+     - +0.489
+     - +0.166
+     - 19.20
+   * - ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - 8.00
+     - +10.814
+     - +11.415
+     - +0.478
+     - +0.167
+     - 18.81
+   * - ``apb_pwrite``
+     - in
+     - pclk
+     - 8.00
+     - +10.859
+     - +11.430
+     - +0.632
+     - +0.222
+     - 18.86
+
+Scan chains, north edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - outside budget (ns)
+     - setup slack, slow (ns)
+     - setup slack, fast (ns)
+     - hold slack, slow (ns)
+     - hold slack, fast (ns)
+     - outside may use (ns)
+   * - ``scan_in[14:0]``
+     - in
+     - clk
+     - 1.67
+     - +2.683
+     - +4.030
+     - +0.539
+     - +0.162
+     - 4.35
+   * - ``scan_in[15]``
+     - in
+     - pclk
+     - 5.00
+     - +14.075
+     - +14.503
+     - +0.442
+     - +0.159
+     - 19.08
+   * - ``scan_out[14:0]``
+     - out
+     - clk
+     - 1.67
+     - +3.327
+     - +4.203
+     - +0.752
+     - +0.259
+     - 5.00
+   * - ``scan_out[15]``
+     - out
+     - pclk
+     - 5.00
+     - +14.193
+     - +14.552
+     - +0.496
+     - +0.175
+     - 19.19
+
+Clocks, resets and test controls, north edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - outside budget (ns)
+     - setup slack, slow (ns)
+     - setup slack, fast (ns)
+     - hold slack, slow (ns)
+     - hold slack, fast (ns)
+     - outside may use (ns)
+   * - ``clk``
+     - in
+     - clock source
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``pclk``
+     - in
+     - clock source
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``presetn``
+     - in
+     - none
+     - 20.000 from the pin
+     - +19.589
+     - +19.840
+     - none (asynchronous)
+     - none (asynchronous)
+     -
+   * - ``rst_n``
+     - in
+     - none
+     - 6.666 from the pin
+     - +6.249
+     - +6.505
+     - none (asynchronous)
+     - none (asynchronous)
+     -
+   * - ``scan_en``
+     - in
+     - held at 0
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_mode``
+     - in
+     - held at 0
+     -
+     -
+     -
+     -
+     -
+     -
+
+Reference arrivals
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers' mean arrival (ns)
+     - reference register
+     - its arrival (ns)
+   * - ``clk``
+     - slow
+     - 1.916
+     - ``g_station[3].u_stacker_slice.spacing[12]$_DFF_PP0_/CLK``
+     - 1.916
+   * - ``pclk``
+     - slow
+     - 0.370
+     - ``u_apb_slave.request_data[18]$_DFFE_PP_/CLK``
+     - 0.370
+   * - ``clk``
+     - fast
+     - 0.848
+     - ``u_loop_unit.g_station[6].ecd_held[16]$_DFF_PP0_/CLK``
+     - 0.848
+   * - ``pclk``
+     - fast
+     - 0.161
+     - ``u_apb_slave.request_address[3]$_DFFE_PP_/CLK``
+     - 0.161
 
 Resets
 ------
@@ -275,7 +605,7 @@ Not checked
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
 - The SPEF views come from the router's extraction, whose capacitance reads 3.0% above sign-off's extraction of the same layout at the same corner (views). The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
-- The reference registers of the SDC views are chosen at the slow corner. Sign-off chooses them at each corner, and picked other registers in run 7. The effect on the budgets was not measured.
+- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and at the fast corner of run 8 they chose other registers for both clocks. The budgets were not timed at the fast corner with the SDC views' own reference registers.
 - The timing views were compared with flat timing at one point of their tables (an ideal edge and a load of 10 fF), not over the tables' range.
 - The Liberty area is the cells' area (4,016,702 um2); the LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
