@@ -69,7 +69,7 @@ First review
      - moderate
      - From a pin in the north span the farthest sinks are 2.7 mm away, and a tree of 200 um buffer spacing reaches about 3.3 ns of insertion delay.
      - Clock pin at the centre of the north edge, a trunk of large buffers every 0.5 mm, then a tree of fanout 8, about 2.3 ns.
-     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. The closure layout (run 8) gives 2.161 ns at the slow corner and 1.022 ns at the fast one. Passes.
+     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. The closure layout (run 8) gives 2.070 ns at the slow corner and 0.990 ns at the fast one. Passes.
    * - R12
      - minor
      - The ceiling allows 200,000 cells, but this machine signs off about 150,000 at 130 nm, and LANES had nothing below 8.

@@ -48,8 +48,8 @@ And layout run 7 itself, against the SRAM band::
 
   FAIL u_cross_rate.g_interferer[0].u_interferer.u_replica_ram.u_macro arrives 0.635 ns before the registers' mean, not 0.80 +- 0.10 ns
 
-The fast corner's insertion delay of 0.876 ns is the figure that chip
-integration balances against.
+The fast corner's insertion delay has no limit and is printed for chip
+integration (Integration notes, Clocks).
 
 SRAM clock latency
 ------------------
@@ -152,9 +152,10 @@ What failed or went unchecked
   ``make signoff``.
 - The hand-off views and the layout picture were not rebuilt from the new
   layout.
-- The design review's insertion-delay case still cites the figure that
-  the clock-tree step prints, and the README's targets still give layout
-  run 7's figures.
+- At this run the design review's insertion-delay case still cited the
+  figure that the clock-tree step prints, and the README's targets gave
+  layout run 7's figures. Both now give the closure layout's figures from
+  this check (below).
 
 Closure layout
 --------------
@@ -191,7 +192,7 @@ SRAM read setup, fast              +4.484 ns       0
 SRAM read hold, fast               +1.351 ns       0
 SRAM write setup, fast             +4.798 ns       0
 SRAM write hold, fast              +0.133 ns       0
-Clock latency, sign-off            1.918 ns        3.0 ns
+Mean register arrival, sign-off    1.918 ns        3.0 ns
 Clock skew, sign-off               0.643 ns
 Port skew, sign-off                0.366 ns        0.5 ns
 Clock slew, typical, sign-off      68 ps           150 ps
@@ -201,3 +202,13 @@ Sign-off's figures are from its checks of the same layout (Whole sign-off
 runs, Closure). Its clock skew covers every register of ``clk``, the port
 registers of the west edge included, which stand fixed at the core's edge
 far from the quarter taps.
+
+The block's insertion delay is this check's figure for the delivered
+layout, 2.070 ns at the slow corner and 0.990 ns at the fast corner, and the
+README, the design review (R11) and the integration notes give it so.
+Sign-off's clock latency is another figure, the registers' mean arrival
+with OCV on its own extraction. That mean is 1.918 ns, against 1.792 ns in
+this check's log, because the router's extraction that the check reads gives
+the long clock wires less delay. The integration notes set the check's
+figures beside the Liberty views' clock tree arcs, which are later for the
+same reason (Integration notes, Clocks).
