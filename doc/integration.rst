@@ -86,7 +86,7 @@ The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 8. The check times one corner a session on the router's extraction of the routed DEF, without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 8. The check times one corner a session on the router's quick extraction of the routed DEF, without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The sink ranges are from the same check's log, and the earliest ``clk`` sink at 
 The chip's timing reads the clock tree arcs of the Liberty views instead. These were timed on the SPEF views from an ideal edge at the pin and without derate. At the first entry of their tables the rising-edge arcs run from 0.983 to 2.312 ns for ``clk`` and from 0.213 to 0.220 ns for ``pclk`` at the slow corner, and from 0.436 to 1.137 ns and 0.099 to 0.107 ns at the fast corner. They differ from the check's figures for two reasons:
 
 - The check includes the SDC's driver at the clock pin. With that driver on the SPEF views, ``make port-table`` reads the clock pins from 1.042 to 2.371 ns for ``clk`` and 0.365 to 0.372 ns for ``pclk`` at the slow corner, so the driver adds 0.06 ns to ``clk`` and 0.15 ns to ``pclk``.
-- The router's extraction that the check reads gives the long ``clk`` wires less delay than the SPEF views do. With the same driver and no derate, the latest ``clk`` pin at the slow corner is 2.070 ns in the check and 2.371 ns on the views, and the registers' mean is 1.792 ns in the check and 1.916 ns on the views.
+- The check reads the router's quick extraction, which gives the long ``clk`` wires less delay than the SPEF views at either corner. With the same driver and no derate, the latest ``clk`` pin is 2.070 ns in the check and 2.371 ns on the views at the slow corner, and 0.990 ns and 1.157 ns at the fast corner. The registers' mean at the slow corner is 1.792 ns in the check and 1.916 ns on the views.
 
 The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
@@ -127,7 +127,7 @@ Each Liberty view is written with its own corner and SPEF alone, without the flo
 Port budgets
 ------------
 
-Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the release 1.0 views of layout run 8 (``7270b60``), which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` at ``649f358`` on the release 1.0 views of layout run 8 (``7270b60``), which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
 
 The tightest ports are ``meas_ready``, with +0.811 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +0.990 ns against 4.33 ns. The least hold slack is +0.156 ns, on the APB read data at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
 

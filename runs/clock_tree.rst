@@ -208,7 +208,7 @@ layout, 2.070 ns at the slow corner and 0.990 ns at the fast corner, and the
 README, the design review (R11) and the integration notes give it so.
 Sign-off's clock latency is another figure, the registers' mean arrival
 with OCV on its own extraction. That mean is 1.918 ns, against 1.792 ns in
-this check's log, because the router's extraction that the check reads gives
-the long clock wires less delay. The integration notes set the check's
+this check's log, because the router's quick extraction that the check
+reads gives the long clock wires less delay. The integration notes set the check's
 figures beside the Liberty views' clock tree arcs, which are later for the
 same reason (Integration notes, Clocks).
