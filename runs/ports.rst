@@ -156,7 +156,7 @@ What failed or went unchecked
 - The SDC views fix their reference registers at the slow corner, while the
   table, like sign-off, chooses them at each corner, and at the fast corner
   it chose other registers for both clocks. The script needs the
-  constraints' mean-arrival helper, so it can't time the SDC views
+  constraints' mean-arrival procedure, so it can't time the SDC views
   themselves, and the effect at the fast corner was not measured.
 - The table gives the worst bit of each bus. Every bit's figures stay in the
   corner tables of the build folder only.

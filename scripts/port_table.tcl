@@ -35,7 +35,7 @@ read_spef $::env(PORT_SPEF)
 
 # CONSTRAINTS
 # The budgets count from the registers' mean arrival, which the constraints'
-# helper measures only once the tree is marked as built. The SPEF is read
+# procedure measures only once the tree is marked as built. The SPEF is read
 # again afterwards, because the port loads set by the constraints are timed
 # without parasitics until it is.
 set ::clock_tree_built 1
@@ -51,7 +51,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 
 # REFERENCE ARRIVALS
-# The register each clock's budgets count from, as the helper chose it.
+# The register each clock's budgets count from, as that procedure chose it.
 set references {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
