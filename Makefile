@@ -342,6 +342,34 @@ fe-paths: $(FE_PATHS_DEF)
 	  $(OPENROAD) -no_init -no_splash -exit scripts/fe_paths.tcl >$(FE_PATHS_OUT)/fe_paths.log 2>&1 || status=$$?; \
 	  grep "^FAIL\|^Error\|^fe_paths" $(FE_PATHS_OUT)/fe_paths.log || true; exit $$status
 
+# SRAM CONES
+# Logic that scan can't observe or set because the SRAMs are outside the
+# chains, counted on the final netlist as it stands.
+SRAM_CONES_NETLIST ?= $(FINAL_NETLIST)
+SRAM_CONES_OUT ?= $(REPORTS)/sram_cones
+SRAM_CONES_CASES := tests/cases/sram_cones
+SRAM_CONES_SMALL := sram_cones: 1 SRAMs, input cones 2 gates and buffers with 2 tie cells, X cones 1 scan registers with 1 gates and buffers
+sram_cones = python3 scripts/sram_cones.py $(addprefix --liberty ,$(SLOW_LIBS))
+.PHONY: sram-cones sram-cones-cases
+sram-cones:
+	$(call need_file,$(SRAM_CONES_NETLIST),sram-cones)
+	@mkdir -p $(SRAM_CONES_OUT)
+	@$(sram_cones) --top $(TOP) --list $(SRAM_CONES_OUT)/cells.tsv $(SRAM_CONES_NETLIST) | tee $(SRAM_CONES_OUT)/report.txt
+
+# The small case must give its known counts, and the truncated netlist, the
+# unknown cell and the netlist without SRAMs must each fail.
+sram-cones-cases:
+	@mkdir -p $(TESTS_DIR)/sram_cones
+	@$(sram_cones) $(SRAM_CONES_CASES)/small.v >$(TESTS_DIR)/sram_cones/small.log
+	@grep -qx '$(SRAM_CONES_SMALL)' $(TESTS_DIR)/sram_cones/small.log || { echo "sram-cones: small case miscounted"; exit 1; }
+	@head -n 41 $(SRAM_CONES_CASES)/small.v >$(TESTS_DIR)/sram_cones/truncated.v
+	@for case in $(TESTS_DIR)/sram_cones/truncated.v $(SRAM_CONES_CASES)/unknown_cell.v $(SRAM_CONES_CASES)/no_sram.v; do \
+	  log=$(TESTS_DIR)/sram_cones/$$(basename $$case .v).log; \
+	  if $(sram_cones) $$case >$$log; then echo "sram-cones: passed $$case, which it must fail"; exit 1; fi; \
+	  grep '^FAIL' $$log || { echo "sram-cones: $$case ended without a FAIL line"; exit 1; }; \
+	done
+	@echo "sram-cones: counts the small case and fails the three bad ones"
+
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
 picture: doc/layout.png
