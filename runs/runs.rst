@@ -66,3 +66,6 @@ capacity still had free tracks.
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in
 Gate-level checks of layout run 7.
+
+The logic that scan can't reach past the SRAMs is counted on the final
+netlist of run 8 in SRAM cones under scan.
