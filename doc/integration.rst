@@ -248,6 +248,43 @@ There are 16 chains, which shift at 25 MHz with ``scan_en`` at 1. ``scan_mode`` 
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt`` (run 8).
 
+SRAMs and scan coverage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs are not in the chains. A pattern generator therefore sees every ``A_DOUT`` bit as unknown, and the capture registers beside each macro capture an unknown value unless the SRAM has been initialised. Logic whose every path ends at an SRAM input (address, data, enables, bit mask or clock) can't be observed at capture. The SRAM arrays themselves are reached only through the mission-mode function.
+
+``make sram-cones`` estimates both cones from the final netlist and the kit's Liberty pin directions. The figures are from layout run 8 (``7270b60``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - in the block
+     - only feeding SRAM inputs
+     - fed only from SRAM outputs
+   * - scan registers
+     - 15,414
+     - 50, by their functional fanout
+     - 608 (3.94%)
+   * - gates
+     - 71,404
+     - 64 (0.09%)
+     - 0
+   * - buffers and inverters
+     - 36,817
+     - 816 (2.22%)
+     - 28 (0.08%)
+   * - tie cells
+     - 1,980
+     - 1,978
+     - 0
+
+The 64 gates are the window SRAMs' address select, and most of the buffers are hold and repair buffers that the layout put on SRAM inputs. The 50 registers are shifted and captured like the others, and only their branches to the SRAMs go unobserved. The 608 registers are the capture registers of every ``A_DOUT`` bit. Their captured values must be masked, but the logic after them is loaded by shift and tested as usual.
+
+Counted as cell pins with two stuck-at faults each, 4,594 of 431,499 sites (1.06%) lie in these cones, or 0.61% without the tie cells. A pattern generator run on the block should be expected to report about that share as untestable. The estimate is structural. It ignores the constants of capture mode, fault collapsing, and a pattern generator's ability to write and then read an SRAM (SRAM cones under scan).
+
+The design is unchanged in this release. An SRAM bypass for scan, which would make the SRAM inputs observable and the capture registers controllable in scan mode, would be a later change with a design review of its own.
+
 SRAMs
 -----
 
