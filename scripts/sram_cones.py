@@ -28,7 +28,6 @@ class Cell:
         self.nextstate = {}
         self.groups = set()
         self.flags = set()
-        self.clocked_on = ""
         self.next_state = ""
 
 
@@ -76,11 +75,8 @@ def read_liberty(path, cells):
                     cell.nextstate[pin] = value
                 elif key == "bus_type":
                     cell.bus_types[pin] = value
-            elif cell and depth == 3 and kind == "ff":
-                if key == "clocked_on":
-                    cell.clocked_on = value
-                elif key == "next_state":
-                    cell.next_state = value
+            elif cell and depth == 3 and kind == "ff" and key == "next_state":
+                cell.next_state = value
         closing = line.count("}") - line.count("{")
         for _ in range(closing):
             if not stack:
@@ -678,6 +674,9 @@ def main():
     except (Failure, OSError) as error:
         print(f"FAIL sram_cones: {error}")
         sys.exit(1)
+    except Exception as error:
+        print(f"FAIL sram_cones: {type(error).__name__} {error}")
+        raise
 
 
 if __name__ == "__main__":
