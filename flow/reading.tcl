@@ -73,19 +73,3 @@ proc session_scenes {} {
   }
   return $scenes
 }
-
-# Estimates, with the wire values' capacitance scaled for each scene's corner.
-proc scale_wire_values {scenes} {
-  global signoff_capacitance
-  set source [open $::env(FLOW_RC)]
-  set lines [split [read $source] \n]
-  close $source
-  dict for {scene corner} $scenes {
-    set scale [dict get $signoff_capacitance $corner]
-    foreach line $lines {
-      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s(.*)-capacitance\s+(\S+)\s*$} $line -> command options farads]} {
-        $command {*}$options -capacitance [expr {$farads * $scale}] -corner $scene
-      }
-    }
-  }
-}
