@@ -456,7 +456,7 @@ SIGNOFF_FLAGS ?=
 # Sign-off reads no view, so the views and their checks follow its run.
 signoff: finish
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-sim scan-capture throughput xcheck equiv route-gate
+	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-enable sram-cones port-table scan-sim scan-capture throughput xcheck equiv route-gate
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
