@@ -44,7 +44,7 @@
   "model": "model/elr_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc", "constraints/capture.sdc"]},
   "goal": {"figure": "update_throughput", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
