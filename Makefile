@@ -179,7 +179,7 @@ CORNER_LIBS_fast := $(FAST_LIBS)
 RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _logic.v _slow.spef _fast.spef _slow.lib _fast.lib \
-  _func.sdc _shift.sdc _scan_chains.txt)
+  _func.sdc _shift.sdc _capture.sdc _scan_chains.txt)
 views: $(VIEW_FILES)
 
 # $(call view_session,VIEW,LOG,ENVIRONMENT)

@@ -102,7 +102,8 @@ switch $view {
   }
 
   func -
-  shift {
+  shift -
+  capture {
     # CONSTRAINTS BY MODE
     # The port budgets' reference registers are chosen at the slow corner.
     read_corner_libraries slow
