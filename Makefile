@@ -215,11 +215,20 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS) flow/lef_obstructions.py scripts/check_v
 	$(call view_check,abstract,$(KLAYOUT_PYTHON) scripts/check_views_abstract.py $@ $(VIEWS_DIR)/$(TOP).gds \
 	  $(VIEWS_DIR)/$(TOP)_logic.v $(TECH_LEF) $(LAYER_MAP),$@)
 
-# $(call timing_check,SIDE,CORNER)
+# The timing views are compared with flat timing at each input slew (ns, on
+# every input) and output load (pF, on every output), from an ideal edge and
+# sign-off's port load of 10 fF to what a chip would put on these ports.
+VIEW_CHECK_SLEWS := 0.0 0.3 1.0
+VIEW_CHECK_LOADS := 0.010 0.060 0.200
+
+# $(call timing_check,SIDE,CORNER[,LOAD])
 timing_check = CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(VIEWS_WORK)/check_$(2) CHECK_TOP=$(TOP) \
   CHECK_LIBERTY="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
   CHECK_RC_SCALE=$(RC_SCALE_$(2)) CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_$(2).lib \
+  CHECK_SLEWS="$(VIEW_CHECK_SLEWS)" CHECK_LOADS="$(VIEW_CHECK_LOADS)" CHECK_LOAD=$(3) \
   $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_views_timing.tcl
+# Flat timing takes a session for each load.
+flat_timing_check = for load in $(VIEW_CHECK_LOADS); do $(call timing_check,flat,$(1),$$load) || exit 1; done
 
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS) $(TECH_LEF) $(RCX_RULES) $(VIEWS_DIR)/$(TOP).v scripts/check_views_timing.tcl
 	$(call view_session,parasitics,parasitics_$*,FLOW_CORNER=$* FLOW_RC_SCALE=$(RC_SCALE_$*))
@@ -229,7 +238,7 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEW_INPUTS) $(TECH_LEF) $(RCX_RULES) $(VIEWS_DIR)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(FUNC_SDC) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP).v scripts/check_views_timing.tcl
 	$(call view_session,timing,timing_$*,FLOW_CORNER=$* FLOW_SDC=$(FUNC_SDC))
 	@mkdir -p $(VIEWS_WORK)/check_$*
-	$(call view_check,flat_$*,$(call timing_check,flat,$*),$@)
+	$(call view_check,flat_$*,$(call flat_timing_check,$*),$@)
 	$(call view_check,timing_$*,$(call timing_check,model,$*),$@)
 
 # $(call sdc_check,SIDE,MODE)

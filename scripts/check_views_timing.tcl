@@ -19,8 +19,19 @@ proc finish {} {
   exit 0
 }
 set inputs [concat $::env(CHECK_LIBERTY) $::env(CHECK_NETLIST) $::env(CHECK_SPEF)]
+set slews $::env(CHECK_SLEWS)
+set loads $::env(CHECK_LOADS)
+proc point_name {slew load} {
+  format "%.1f ns %.0f fF" $slew [expr {$load * 1000}]
+}
+proc flat_table {load} {
+  format "%s/flat_%.0ffF.tsv" $::work [expr {$load * 1000}]
+}
 if {$side eq "model"} {
-  lappend inputs $::env(CHECK_MODEL) $work/flat.tsv $work/wrapper.v
+  lappend inputs $::env(CHECK_MODEL) $work/wrapper.v
+  foreach load $loads {
+    lappend inputs [flat_table $load]
+  }
 }
 foreach path $inputs {
   if {![file exists $path] || [file size $path] == 0} {
@@ -96,9 +107,8 @@ if {$side ne "model"} {
 }
 
 # CONSTRAINTS
-# Both sides get ideal ports, zero port delays, a load of 10 fF and the 5%
-# OCV derates, as the chip applies them to every cell. Each port is timed
-# against the clock of its own domain.
+# Both sides get zero port delays and the 5% OCV derates, as the chip applies
+# them to every cell. Each port is timed against the clock of its own domain.
 foreach {clock period} {clk 6.666 pclk 20.0} {
   create_clock -name $clock -period $period [get_ports $clock]
 }
@@ -106,8 +116,6 @@ set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group pclk
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_input_transition 0 [all_inputs]
-set_load 0.010 [all_outputs]
 foreach delay {max min} early_late {late early} {
   set_timing_derate -$early_late -cell_delay $derate($delay)
   set_timing_derate -$early_late -net_delay $derate($delay)
@@ -135,113 +143,223 @@ proc worst_slack {args} {
   }
   return [format %.4f $slack]
 }
-set figures {}
-foreach port $data_inputs {
-  foreach edge {rise fall} {
-    foreach delay {max min} {
-      dict set figures "$port $edge $delay" [worst_slack -${edge}_from [get_ports $port] -path_delay $delay]
-    }
-  }
-}
-foreach port $data_outputs {
-  foreach edge {rise fall} {
-    foreach delay {max min} {
-      dict set figures "$port $edge $delay" [worst_slack -${edge}_to [get_ports $port] -path_delay $delay]
-    }
-  }
-}
 
 # INSERTION DELAY
 # The flat side's earliest and latest clock pin, against the model's clock
-# tree arcs at an ideal clock edge, derated as the chip derates them.
-foreach clock {clk pclk} {
-  if {$side eq "flat"} {
-    with_output_to_variable latency [list report_clock_latency -clock $clock -digits 4]
-    foreach edge {rise fall} {
-      set pattern [string map [list @ $edge] {@ -> @\n.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency}]
-      if {[regexp $pattern $latency -> early late]} {
-        dict set figures "$clock $edge insertion min" [format %.4f $early]
-        dict set figures "$clock $edge insertion max" [format %.4f $late]
-      } else {
-        fail "no $edge latency of $clock from report_clock_latency"
+# tree arcs at the clock's slew, derated as the chip derates them.
+if {$side eq "model"} {
+  set handle [open $::env(CHECK_MODEL)]
+  set model_text [read $handle]
+  close $handle
+  set templates {}
+  foreach {- name index} [regexp -all -inline {lu_table_template\((\w+)\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\);\s*\}} $model_text] {
+    dict set templates $name [split $index ,]
+  }
+}
+
+# Linear in the slew between index values and beyond the last two, as the
+# timer reads a table.
+proc table_value {template values slew} {
+  set values [split $values ,]
+  if {$template eq "scalar" && [llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  if {![dict exists $::templates $template]} {
+    return "-"
+  }
+  set indexes [dict get $::templates $template]
+  if {[llength $indexes] != [llength $values] || [llength $indexes] < 2} {
+    return "-"
+  }
+  set i 0
+  while {$i < [llength $indexes] - 2 && $slew > [lindex $indexes [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $indexes $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc insertion_figures {slew} {
+  set figures {}
+  foreach clock {clk pclk} {
+    if {$::side eq "flat"} {
+      with_output_to_variable latency [list report_clock_latency -clock $clock -digits 4]
+      foreach edge {rise fall} {
+        set pattern [string map [list @ $edge] {@ -> @\n.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency}]
+        if {[regexp $pattern $latency -> early late]} {
+          dict set figures "$clock $edge insertion min" [format %.4f $early]
+          dict set figures "$clock $edge insertion max" [format %.4f $late]
+        } else {
+          fail "no $edge latency of $clock from report_clock_latency"
+        }
       }
+      continue
     }
-  } else {
-    set handle [open $::env(CHECK_MODEL)]
-    set text [read $handle]
-    close $handle
     set pattern [string map [list @ $clock] {pin\("@"\) \{(.*?)\n    \}}]
-    if {![regexp $pattern $text -> pin]} {
+    if {![regexp $pattern $::model_text -> pin]} {
       fail "no pin $clock in the model"
       continue
     }
     foreach delay {min max} {
       foreach edge {rise fall} {
-        set pattern [string map [list @delay $delay @edge $edge] {timing_type : @delay_clock_tree_path;.*?cell_@edge\(\w+\) \{\s*values\("([-0-9.]+)[,"]}]
-        if {[regexp $pattern $pin -> value]} {
-          dict set figures "$clock $edge insertion $delay" [format %.4f [expr {$value * $derate($delay)}]]
-        } else {
-          dict set figures "$clock $edge insertion $delay" "-"
+        set pattern [string map [list @delay $delay @edge $edge] {timing_type : @delay_clock_tree_path;.*?cell_@edge\((\w+)\) \{\s*values\("([^"]+)"\)}]
+        set value "-"
+        if {[regexp $pattern $pin -> template values]} {
+          set value [table_value $template $values $slew]
         }
+        if {$value ne "-"} {
+          set value [format %.4f [expr {$value * $::derate($delay)}]]
+        }
+        dict set figures "$clock $edge insertion $delay" $value
       }
     }
   }
+  return $figures
 }
 
-set table [open $work/$side.tsv w]
-dict for {key value} $figures {
-  puts $table "$key\t$value"
+# TABLE POINTS
+# Every input, the clocks included, takes each slew in turn and every output
+# each load. The flat side times one load a session, because once the timer
+# has reduced a net's parasitics, a later set_load on its port is not seen in
+# full (in OpenSTA 3.1.0 a load of 10 fF set after 60 fF gave exactly the
+# 60 fF figures). Slews may change within a session, and the model, which
+# has no parasitics, takes every load in one.
+if {$side eq "flat"} {
+  set loads [list $::env(CHECK_LOAD)]
+  set table [open [flat_table $::env(CHECK_LOAD)] w]
+} else {
+  set table [open $work/model.tsv w]
+}
+set count 0
+foreach load $loads {
+  set_load $load [all_outputs]
+  foreach slew $slews {
+    set_input_transition $slew [all_inputs]
+    set insertion [insertion_figures $slew]
+    set point [point_name $slew $load]
+    set figures $insertion
+    foreach port $data_inputs {
+      foreach edge {rise fall} {
+        foreach delay {max min} {
+          dict set figures "$port $edge $delay" [worst_slack -${edge}_from [get_ports $port] -path_delay $delay]
+        }
+      }
+    }
+    foreach port $data_outputs {
+      foreach edge {rise fall} {
+        foreach delay {max min} {
+          dict set figures "$port $edge $delay" [worst_slack -${edge}_to [get_ports $port] -path_delay $delay]
+        }
+      }
+    }
+    dict for {key value} $figures {
+      puts $table "$point\t$key\t$value"
+    }
+    incr count [dict size $figures]
+    foreach clock {clk pclk} {
+      puts [format "$corner, %s: %s insertion %s to %s ns" $point $clock [dict get $figures "$clock rise insertion min"] \
+        [dict get $figures "$clock rise insertion max"]]
+    }
+  }
 }
 close $table
-puts "$side: [dict size $figures] figures in $work/$side.tsv"
-foreach clock {clk pclk} {
-  puts [format "$corner: %s insertion %s to %s ns" $clock [dict get $figures "$clock rise insertion min"] \
-    [dict get $figures "$clock rise insertion max"]]
-}
+puts "$side: $count figures at [expr {[llength $slews] * [llength $loads]}] points"
 if {$side eq "flat"} {
   finish
 }
 
 # COMPARISON
+# Each point's worst difference is given apart for the inputs' setup and hold
+# arcs, the clock-to-output arcs and the clock tree arcs.
+proc read_figures {path} {
+  set figures {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 3} {
+      fail "$path: unreadable line: $line"
+      continue
+    }
+    lassign $fields point key value
+    dict set figures $point $key $value
+  }
+  close $handle
+  return $figures
+}
 set flat {}
-set handle [open $work/flat.tsv]
-while {[gets $handle line] >= 0} {
-  lassign [split $line \t] key value
-  dict set flat $key $value
+foreach load $loads {
+  set flat [dict merge $flat [read_figures [flat_table $load]]]
 }
-close $handle
-set compared 0
-set worst 0.0
-set worst_key ""
-dict for {key value} $figures {
-  if {![dict exists $flat $key]} {
-    fail "$key: not in the flat figures"
-    continue
-  }
-  set flat_value [dict get $flat $key]
-  if {$flat_value eq "-" && $value eq "-"} {
-    continue
-  }
-  if {$flat_value eq "-" || $value eq "-"} {
-    fail "$key: flat $flat_value, model $value"
-    continue
-  }
-  incr compared
-  set difference [expr {$value - $flat_value}]
-  if {abs($difference) > abs($worst)} {
-    set worst $difference
-    set worst_key $key
-  }
-  if {abs($difference) > $tolerance} {
-    fail [format "%s: model %.3f ns, flat %.3f ns, off by %+.3f ns" $key $value $flat_value $difference]
+set model [read_figures $work/model.tsv]
+set outputs {}
+foreach port $data_outputs {
+  dict set outputs $port 1
+}
+set total 0
+set lines {}
+set overall 0.0
+set overall_key "-"
+foreach load $loads {
+  foreach slew $slews {
+    set point [point_name $slew $load]
+    if {![dict exists $flat $point]} {
+      fail "$point: no flat figures"
+      continue
+    }
+    set flat_figures [dict get $flat $point]
+    set model_figures [dict get $model $point]
+    if {[dict size $flat_figures] != [dict size $model_figures]} {
+      fail "$point: the flat side has [dict size $flat_figures] figures, the model [dict size $model_figures]"
+    }
+    set compared 0
+    foreach class {inputs outputs clocks} {
+      set worst($class) 0.0
+      set worst_key($class) "-"
+    }
+    dict for {key value} $model_figures {
+      if {![dict exists $flat_figures $key]} {
+        fail "$point, $key: not in the flat figures"
+        continue
+      }
+      set flat_value [dict get $flat_figures $key]
+      if {$flat_value eq "-" && $value eq "-"} {
+        continue
+      }
+      if {$flat_value eq "-" || $value eq "-"} {
+        fail "$point, $key: flat $flat_value, model $value"
+        continue
+      }
+      incr compared
+      set port [lindex $key 0]
+      set class [expr {[string match "* insertion *" $key] ? "clocks" : [dict exists $outputs $port] ? "outputs" : "inputs"}]
+      set difference [expr {$value - $flat_value}]
+      if {abs($difference) > abs($overall)} {
+        set overall $difference
+        set overall_key "$point, $key"
+      }
+      if {abs($difference) > abs($worst($class))} {
+        set worst($class) $difference
+        set worst_key($class) $key
+      }
+      if {abs($difference) > $tolerance} {
+        fail [format "%s, %s: model %.3f ns, flat %.3f ns, off by %+.3f ns" $point $key $value $flat_value $difference]
+      }
+    }
+    if {$compared == 0} {
+      fail "$point: no figure compared"
+    }
+    incr total $compared
+    set line [format "%-14s %5d" $point $compared]
+    foreach class {inputs outputs clocks} {
+      append line [format "  %+.4f %-24s" $worst($class) $worst_key($class)]
+    }
+    lappend lines $line
   }
 }
-if {[dict size $flat] != [dict size $figures]} {
-  fail "the flat side has [dict size $flat] figures, the model [dict size $figures]"
+puts "$corner: point           figures  worst of inputs                  worst of outputs                 worst of clock tree"
+foreach line $lines {
+  puts "$corner: $line"
 }
-if {$compared == 0} {
-  fail "no figure compared"
-} else {
-  puts [format "$corner: %d figures compared, worst difference %+.4f ns (%s)" $compared $worst $worst_key]
-}
+puts [format "$corner: %d figures compared at %d points, worst difference %+.4f ns (%s)" $total [llength $lines] $overall $overall_key]
 finish
