@@ -36,7 +36,7 @@ Views
      - every driver annotated, capacitance scaled by 0.88
    * - timing, slow corner (1.08 V, 125 C)
      - ``raglan_elr_slow.lib``
-     - every port's arcs and the clock tree against flat timing, within 20 ps
+     - every port's arcs and the clock tree against flat timing at nine slew and load points, within 20 ps
    * - timing, fast corner (1.32 V, -40 C)
      - ``raglan_elr_fast.lib``
      - as the slow view
@@ -45,6 +45,9 @@ Views
      - the same constraints as the SDC that sign-off reads
    * - constraints, scan shift
      - ``raglan_elr_shift.sdc``
+     - as the mission mode
+   * - constraints, scan capture
+     - ``raglan_elr_capture.sdc``
      - as the mission mode
    * - scan chain description
      - ``raglan_elr_scan_chains.txt``
@@ -112,7 +115,22 @@ Insertion delays are the clock tree arcs of the Liberty views (views), earliest 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 3.3 ps at the slow corner and 1.9 ps at the fast corner, over 1,006 figures each (views, run 8). The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0. Scan shift is timed flat, with the netlist, the SPEF and the shift constraints.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 6.8 ps at the slow corner and 7.3 ps at the fast corner (views, run 8, release 1.1). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, over 1,006 figures at each point. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+
+Scan shift and capture timing
+-----------------------------
+
+The Liberty views hold the mission mode alone, so the chip times scan shift and scan capture with the block flat. For each mode and corner it reads:
+
+- the final netlist, ``raglan_elr.v``,
+- the corner's SPEF, ``raglan_elr_slow.spef`` or ``raglan_elr_fast.spef``,
+- the mode's SDC view, ``raglan_elr_shift.sdc`` or ``raglan_elr_capture.sdc``.
+
+Both modes run ``clk`` and ``pclk`` at 25 MHz with ``scan_mode`` at 1. Shift holds ``scan_en`` at 1. Capture leaves ``scan_en`` free and times its network from the port against both clocks, with a quarter of the period outside the block, as at every other port.
+
+The capture constraints bound each path between ``clk`` and ``pclk`` to one period and give it no hold check. This is safe only under the tester's capture procedure, described under Scan test, in which ``clk`` gives its capture pulse first and ``pclk`` one period later, or either clock pulses alone. The two clocks must never pulse together in capture.
+
+The fast corner mixes two temperatures. The kit ships the SRAMs' fast view only at 1.32 V and -55 C, so the SRAMs are timed at -55 C while the cells are timed at -40 C. The fast Liberty view, flat timing at the fast corner and sign-off's fast corner all carry this mix.
 
 Port budgets
 ------------
@@ -276,7 +294,7 @@ Not checked
 - The SPEF views come from the router's extraction, whose capacitance reads 3.0% above sign-off's extraction of the same layout at the same corner (views). The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
 - The reference registers of the SDC views are chosen at the slow corner. Sign-off chooses them at each corner, and picked other registers in run 7. The effect on the budgets was not measured.
-- The timing views were compared with flat timing at one point of their tables (an ideal edge and a load of 10 fF), not over the tables' range.
+- The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.
 - The Liberty area is the cells' area (4,016,702 um2); the LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
 - The abstract was not tried in a chip's router.
