@@ -193,3 +193,120 @@ corner and 1.6 ps at the fast one.
 In the release run's ``make signoff`` (``89274b9``, run 8) every view passed
 its check: the models within 3.3 ps of flat timing at the slow corner and
 1.9 ps at the fast one, over 1,006 figures each.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the scan capture mode, and with it a third SDC view,
+``raglan_elr_capture.sdc``, written and checked as the other two are. The
+timing check now compares the Liberty views with flat timing at nine points
+of their tables instead of one: every input, the clocks included, takes a
+slew of 0, 0.3 and 1 ns, and every output a load of 10, 60 and 200 fF. The
+middle and far points lie between the tables' index values, so the model's
+interpolation is judged as well. The clock tree arcs are read from the
+model's tables at the same slews.
+
+We ran ``make views`` of ``d11d22e`` with 8 threads on a copy of the release
+build of layout run 8 (``7270b60``), with the layout stages' stamps checked
+unchanged first. Every view passed its check, and every view but the new one
+came out byte for byte as in the release run. The whole set took 19 minutes,
+against about 5 before, because flat timing now takes 8 minutes a corner.
+
+Worst difference of the model from flat timing, in ps, at each point:
+
+=========  ======  ============  =============  ============  =============
+Slew (ns)  Load    Inputs, slow  Outputs, slow  Inputs, fast  Outputs, fast
+=========  ======  ============  =============  ============  =============
+0          10 fF   -0.8          -3.3           -1.6          -1.9
+0.3        10 fF   +2.3          -2.9           -1.8          -1.6
+1.0        10 fF   -1.3          -3.0           -1.5          -1.8
+0          60 fF   -0.8          -3.9           -1.6          -1.7
+0.3        60 fF   +2.3          -3.5           -1.8          -1.4
+1.0        60 fF   -1.3          -3.5           -1.5          -1.6
+0          200 fF  -0.8          -6.4           -1.6          +7.0
+0.3        200 fF  +2.3          -6.8           -1.8          +7.3
+1.0        200 fF  -1.3          -6.8           -1.5          +7.1
+=========  ======  ============  =============  ============  =============
+
+The clock tree arcs agree within 0.6 ps at every point. The worst figures
+at 200 fF are on the scan and APB outputs::
+
+  slow: 9054 figures compared at 9 points, worst difference -0.0068 ns (1.0 ns 200 fF, scan_out[11] fall min)
+  fast: 9054 figures compared at 9 points, worst difference +0.0073 ns (0.3 ns 200 fF, apb_prdata[3] fall max)
+
+===============================  ===========  ====================
+Figure                           Release 1.0  Release 1.1
+===============================  ===========  ====================
+SDC views                        func, shift  func, shift, capture
+Table points compared            1            9
+Figures compared at each corner  1,006        9,054
+Liberty against flat, slow       -3.3 ps      -6.8 ps
+Liberty against flat, fast       -1.9 ps      +7.3 ps
+``make views``, 8 threads        about 5 min  19 min
+===============================  ===========  ====================
+
+Flat timing takes one session for each load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first version timed all nine points in one flat session and failed 3,100
+figures at the slow corner, all of them outputs, up to 0.29 ns. At the
+ideal point, where the one-point check had passed, ``meas_data[83]`` read a
+slack of 3.6545 ns, with no port load in its net's 11.3 fF, against
+3.5958 ns when the load was set before the first timing. Once OpenSTA has
+timed the design, a ``set_load`` on a port with parasitics is not seen in
+full: a load of 10 fF set after 60 fF gave exactly the 60 fF figures. The
+flat side now sets its load before anything is timed, one session a load,
+and changes only the slew within a session. Four output slacks from
+sessions that set a slew of 1 ns before the first timing equal the new
+tables at 60 and 200 fF to 0.1 ps. The model, which has no parasitics,
+takes all loads in one session and agreed with those fresh sessions within
+4 ps.
+
+How the new checks fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bad input was given to the check as its rule runs it, at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - Liberty, one point (release 1.0)
+     - slow view with 40 ps added to ``apb_psel``'s setup and hold tables wherever neither edge is ideal
+     - passed, worst -3.3 ps
+   * - Liberty, nine points
+     - the same view
+     - 24 faults, such as ``0.3 ns 10 fF, apb_psel rise max: model 18.188 ns, flat 18.229 ns, off by -0.041 ns``
+   * - Liberty, one point (release 1.0)
+     - slow view with 40 ps added to ``meas_data[88]``'s delay tables at 180 and 300 fF
+     - passed, worst -3.3 ps
+   * - Liberty, nine points
+     - the same view
+     - 12 faults, all at 200 fF, worst -43 ps
+   * - Liberty, nine points
+     - flat table of 200 fF missing
+     - ``flat_200fF.tsv is missing``
+   * - Liberty, nine points
+     - flat table of 60 fF with a line cut short and one removed
+     - 5 faults: an unreadable line, two counts that differ, two figures missing
+   * - SDC, capture
+     - shift view as the capture view
+     - 5 faults: the four input delays of ``scan_en`` only in capture.sdc, ``set_case_analysis 1`` on ``scan_en`` only in the view
+
+Not checked
+~~~~~~~~~~~
+
+- Each point gives every input the same slew, clocks and data alike. A
+  sharp clock with slow data, or the reverse, was not compared, nor slews
+  above 1 ns or loads above 200 fF.
+- Both sides are timed by OpenSTA, so a fault that the timer itself makes
+  in both is not seen.
+- The capture SDC view is checked against constraints/capture.sdc line by
+  line. It was not timed here, and no Liberty view models shift or capture.
+- ``make views`` ran with the layout taken from the release build, and at 8
+  threads because that build's stamps hold 8. The merged GDS of that build
+  was given a new date, so that the GDS rule, whose script is newer in this
+  checkout, would not merge it again.
