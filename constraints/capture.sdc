@@ -2,7 +2,7 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 # The tester runs both clock ports at 25 MHz in scan capture, as in shift. Its
-# capture procedure (Integration notes, section Scan test) gives clk its
+# capture procedure (Integration notes, section Scan) gives clk its
 # capture pulse first and pclk its pulse one period later, or either pulse
 # alone; the two clocks never pulse together in capture.
 create_clock -name clk -period 40.0 [get_ports clk]
