@@ -4,16 +4,19 @@ import pathlib
 import re
 import sys
 
-# key: (log, pattern, meaning, direction). A "most" figure passes at or below
-# zero, a "least" figure at or above it. The final stage prints its timing as
-# sign-off reads the layout (flow/finish.tcl).
+# key: (log, pattern, meaning, direction, threshold). A "most" figure passes
+# at or below its threshold, a "least" figure at or above it. The final stage
+# prints its timing as sign-off reads the layout (flow/finish.tcl).
+# The reading's hold came out up to 3 ps better than sign-off's (layout run 8:
+# 0.081 against 0.078 ns), so the hold gate asks for that much.
+HOLD_GAP = 0.003
 GATES = {
-    "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", "most"),
-    "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", "most"),
-    "route_wiring": ("final", r"check_wiring: (\d+) faults", "opens and unrouted nets", "most"),
-    "route_check_drc": ("final", r"check_drc: (\d+) violations", "DRC violations on the final database", "most"),
-    "route_setup": ("final", r"^Sign-off reading: worst setup slack (-?[\d.]+)", "setup slack at the slow corner as sign-off reads it, ns", "least"),
-    "route_hold": ("final", r"^Sign-off reading: worst hold slack (-?[\d.]+)", "hold slack at the fast corner as sign-off reads it, ns", "least"),
+    "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", "most", 0),
+    "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", "most", 0),
+    "route_wiring": ("final", r"check_wiring: (\d+) faults", "opens and unrouted nets", "most", 0),
+    "route_check_drc": ("final", r"check_drc: (\d+) violations", "DRC violations on the final database", "most", 0),
+    "route_setup": ("final", r"^Sign-off reading: worst setup slack (-?[\d.]+)", "worst setup slack of every mode and corner as sign-off reads it, ns", "least", 0),
+    "route_hold": ("final", r"^Sign-off reading: worst hold slack (-?[\d.]+)", f"worst hold slack of every mode and corner as sign-off reads it, ns, at least {HOLD_GAP:g}", "least", HOLD_GAP),
 }
 
 
@@ -55,12 +58,12 @@ def main():
 
     failed = 0
     opened = 0
-    for key, (log, pattern, meaning, direction) in GATES.items():
+    for key, (log, pattern, meaning, direction, threshold) in GATES.items():
         value = last_match(logs[log], pattern)
         if value is None:
             print(f"{key:16} FAIL  no figure for {meaning} in the {log} log")
             failed += 1
-        elif within(value, 0, direction):
+        elif within(value, threshold, direction):
             print(f"{key:16} pass  {value:g} {meaning}")
         elif key not in listed:
             print(f"{key:16} FAIL  {value:g} {meaning}")
