@@ -144,3 +144,55 @@ power-up loads a different value, the SRAM's undefined output in place of
 the register's undefined start, and every use of ``replica_read_data``
 follows a read. No input sequence can tell the mutant from the design. This
 is an argument from the RTL and the kit's model, not a proof by a tool.
+
+Other clock ratios
+------------------
+
+The design's bench drove ``pclk`` at 20 ns, three ``clk`` periods and 2 ps, with its first rising edge fixed at 3.1 ns. The APB-to-core crossing therefore ran at one ratio, and survivor 14 lived on that ratio alone (Fourth run). The specification gives ``pclk`` as asynchronous to ``clk``, so any starting phase is a legal input to the crossing. Other ratios stand in for a clock tolerance, which the specification does not state.
+
+The bench now draws the first rising edge of ``pclk`` from the simulator's seed, anywhere in the first ``pclk`` period to the picosecond, and prints it (``pclk 16.700 ns, first rising edge at 0.640 ns``). ``+pclk_phase_ns`` sets it instead. The draw is made in either case, because the simulator gives all processes one stream of ``$urandom``, and a run repeated with its printed phase then takes the same random stimulus. With seed 1 the six runs at 20 ns start at 9.840 ns instead of 3.1 ns, and ``core_reset`` makes 846 replica accesses instead of 829. Four runs were added to the design's bench, so they also run in CI's source checks and in the gate-level runs:
+
+==================================  =========  ==================  =======
+run                                 ``pclk``   first edge, seed 1  seconds
+==================================  =========  ==================  =======
+``+test=apb_reset +pclk_ns=16.7``   16.7 ns    0.640 ns            1.32
+``+test=apb_reset +pclk_ns=18``     18 ns      3.840 ns            1.27
+``+test=apb_reset +pclk_ns=21.3``   21.3 ns    4.740 ns            1.16
+``+test=workload +pclk_ns=16.7``    16.7 ns    0.640 ns            4.64
+==================================  =========  ==================  =======
+
+The seconds are those of sign-off's bench build at ``dbb9a89``, run one after another with seed 1 on a machine at a load of 11. The ten runs took 23.6 s together and the first six 15.2 s, so the bench adds 8.4 s and stays within its 40 s. Only ``apb_reset`` and ``workload`` were added, because they carry most of the APB traffic and ``apb_reset`` also the transfers that presetn abandons. ``workload`` was added once, at the fastest ``pclk``, because it is the longest run on the netlists.
+
+Before the runs were added, a copy of the slave outside the repository with survivor 14's change (``if (start)`` read as ``if (1'b1)``) ran ``apb_reset`` at four periods from seeds 1 to 6. It fails at 16.7 and 18 ns from all twelve starting phases and passes at 20 and 21.3 ns, where the core copies the holding registers before the next ``pclk`` edge. The RTL passes all 24 of these runs, ``workload`` at the four periods from seeds 1 to 3, and the other four runs at the four periods from seed 1.
+
+The new runs were then taken through sign-off's checks, each with its own output folder and four jobs::
+
+   signoff run signoff/raglan_elr.toml --only design,bench --out build/signoff_bench_after -j 4
+   signoff run signoff/raglan_elr.toml --only mutants --out build/signoff_mutants -j 4
+   signoff run signoff/raglan_elr.toml --only coverage --out build/signoff_coverage -j 4
+
+Survivor 14 now dies in the first new run, which is also how the new runs were seen to fail::
+
+   pclk 16.700 ns, first rising edge at 0.640 ns
+   ERROR at 356445 ns: 0x02d0 holds 0xffffdff4 after an abandoned write, neither 0x00001002 nor 0x0000200b
+
+Before is the same checks on an export of ``c724695``, the tree without the new runs, and after is ``dbb9a89``. The draw is the same in both, and only mutant 14 changed its verdict. Each cell gives the design's bench alone, then with ``deep_stack``. The bench seconds of both columns come from the one series at ``dbb9a89`` above:
+
+=================  ==================================  ==================================  =====
+draw or measure    before (``c724695``)                after (``dbb9a89``)                 bar
+=================  ==================================  ==================================  =====
+all modules        26 of 30, 27 of 30 (2 replaced)     27 of 30, 28 of 30 (2 replaced)     26
+control logic      18 of 20, 19 of 20 (2 replaced)     18 of 20, 19 of 20 (2 replaced)     14
+lines              98.6%, 98.9% (1,175 of 1,188)       98.6%, 98.9% (1,175 of 1,188)       90%
+branches           97.7%, 98.1% (464 of 473)           97.7%, 98.1% (464 of 473)           90%
+bench runs         6 runs, 15.2 s                      10 runs, 23.6 s                     40 s
+=================  ==================================  ==================================  =====
+
+The mutants check took 750 s before and 776 s after. Survivors 17, 31 and 111 stay, with their reasons above. Survivor 28 and control survivor 98 are still caught only by ``deep_stack``. Coverage did not move, because the new runs reach no line or branch that the first six miss.
+
+Sign-off's gate-level runs were taken on copies of the closure layout's netlists (layout run 8, ``7270b60``) with the bench of ``dbb9a89``. All ten runs passed on both netlists from every start, 80 simulations in all. Seeds 1, 2 and 3 give three starting phases of each run, for example 3.840, 0.292 and 4.800 ns at 18 ns. The four new runs took 506 s of simulation against 850 s for the first six, so the check grows by about 60%, and it took 564 s with four jobs. The power check, run on the same copies, takes its activity from ``+test=workload`` at 20 ns and not from the new run at 16.7 ns, and gives 81.39 mW as in the release run. The project's throughput simulation (``make throughput``) also runs ``+test=workload``, in the simulator with its own seed 1, which gives a phase of 3.751 ns. It passed with equal figures on the RTL and the closure layout's netlist.
+
+These points stay open:
+
+- The specification states no clock tolerance. The bench shows the crossing at 16.7, 18, 20 and 21.3 ns, not at every ratio.
+- Sign-off's bench and mutants run with seed 1 alone, so there each new run meets the crossing from one starting phase.
