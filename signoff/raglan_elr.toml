@@ -1,6 +1,11 @@
 include = ["signoff/raglan_elr.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
+# Two bench runs carry the workload, at pclk 20 and 16.7 ns; power takes the
+# one at the interface's 20 ns.
+[power]
+workload = "test=workload"
+
 [files]
 synth = "build/synth/raglan_elr.v"
 def = "build/flow/5_final.def"
