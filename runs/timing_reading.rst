@@ -78,3 +78,90 @@ byte for byte as run 7 (8 threads), and its final log gives::
   Sign-off reading: worst hold slack 0.123
   route_setup      pass  0.825 setup slack at the slow corner as sign-off reads it, ns
   route_hold       pass  0.123 hold slack at the fast corner as sign-off reads it, ns
+
+Hold reading of release 1.0
+---------------------------
+
+On the release 1.0 layout (run 8) the flow read hold at +0.124 ns where
+sign-off read +0.078 ns, 46 ps on the unsafe side, although the settings
+said the two agreed within 0.03 ns. The cause is the parasitics. Read with
+sign-off's own SPEF files in the router's timer under the same aim, the
+worst hold path came out at +0.0777 ns, sign-off's figure to the
+picosecond, so neither the timer, the derates nor the coupling factor
+accounts for the gap. The flow extracts the routed metal once and times
+both corners on it, while sign-off scales the capacitance of its one
+extraction by 1.12 at the slow corner and 0.88 at the fast one. The flow's
+wire values also set the via resistance ten times below the technology
+LEF's (2 against 20 ohms for Via1 to Via4), which sign-off uses. On the
+worst path the flow read the capture clock's last leaf buffer 45 ps faster
+than sign-off at nearly the same load (24.0 against 22.8 fF), so the
+resistance of that net, most likely its vias, makes most of the 46 ps.
+
+Fix
+~~~
+
+- flow/reading.tcl gives the routed reading sign-off's parasitics: the kit
+  via resistances restored from the technology LEF, one extraction written
+  as SPEF, and one copy for each corner with the capacitance unit scaled
+  (``signoff_capacitance`` in flow/settings/timing.tcl), read into every
+  scene of that corner. The finish stage prints its ``Sign-off reading``
+  lines from it, and the clock-tree and SRAM-path checks read the layout
+  through it too (scripts/read_layout.tcl).
+- The repairs keep the flow's own extraction and margins, so the layout
+  does not change for the reading.
+- Estimates at placement, after the tree and at global route follow the
+  router's extraction rules, which carry one capacitance for both corners.
+  Setting wire values for a corner ends the estimate by rules, so these
+  stages are read as they are, and their gap to the routed figure is a
+  forecast, not a reading error.
+- The route gate judges the corrected reading. The reading of run 8 still
+  came out 3 ps above sign-off's hold, so its hold gate asks for 3 ps
+  (tools/route_gate.py), and ``make route-gate-cases`` fails a log with
+  +0.002 ns.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+``make timing-reading READING_STAGE=STAGE READING_PARASITICS=flow|signoff
+READING_AIMS="1.15:2 1.01:1"`` on each stage's database. Run 8 is the
+release 1.0 layout (``7270b60``), read by the scripts of ``4c54e92``. Run 9
+is the release 1.1 layout, built by the flow of ``4c05615`` (which times
+the scan modes in every stage from placement on, Scan capture timing in
+the release 1.1 record), read by the same scripts. Figures are worst setup
+/ worst hold in ns over every mode and corner of the session.
+
+=======  ======================  =================  =================  =================
+Run      Stage and parasitics    1.15, coupling 2   1.01, coupling 1   Sign-off
+=======  ======================  =================  =================  =================
+8        place, estimates        -0.326 / -0.669    +0.465 / -0.649    not read
+8        cts, estimates          -0.291 / +0.058    +0.735 / +0.099    not read
+8        groute, estimates       -0.887 / +0.066    +0.679 / +0.104    not read
+8        routed, flow's          -0.156 / +0.107    +0.828 / +0.124    +0.825 / +0.078
+8        routed, sign-off's      -0.454 / +0.034    +0.728 / +0.081    +0.825 / +0.078
+9        place, estimates        -0.293 / -0.669    +0.494 / -0.647    not read
+9        cts, estimates          -0.157 / +0.094    +0.904 / +0.109    not read
+9        groute, estimates       -0.356 / +0.027    +0.690 / +0.111    not read
+9        routed, flow's          -0.083 / +0.113    +0.657 / +0.125    +0.563 / +0.114
+9        routed, sign-off's      -0.281 / +0.087    +0.563 / +0.114    +0.563 / +0.114
+=======  ======================  =================  =================  =================
+
+Hold at placement is read with ideal clocks, before the tree. The routed
+reading under sign-off's aim (1.01, coupling 1) with sign-off's parasitics
+is the one that the finish stage prints and the gate judges. Its gap to
+sign-off:
+
+=======  ================  ================  ================  ================
+Run      Setup, before     Setup, after      Hold, before      Hold, after
+=======  ================  ================  ================  ================
+8        +0.003            -0.097            +0.046            +0.003
+9        +0.094            +0.000            +0.011            +0.000
+=======  ================  ================  ================  ================
+
+A positive gap is a reading above sign-off's, on the unsafe side. The
+setup reading of run 8 is 0.097 ns below sign-off's, on the safe side: its
+worst path is the ``meas_ready`` port path, where the share of 1.01 adds
+57 ps and the router's handling of the port's clock the rest. Run 9's
+figures are sign-off's ``--only`` timing run of the trial build of
+``4c05615`` (setup +0.5628, hold +0.1136 ns); the release 1.1 build is the
+same layout (release 1.1 record).
+
