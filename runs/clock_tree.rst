@@ -203,12 +203,37 @@ runs, Closure). Its clock skew covers every register of ``clk``, the port
 registers of the west edge included, which stand fixed at the core's edge
 far from the quarter taps.
 
-The block's insertion delay is this check's figure for the delivered
-layout, 2.070 ns at the slow corner and 0.990 ns at the fast corner, and the
-README, the design review (R11) and the integration notes give it so.
-Sign-off's clock latency is another figure, the registers' mean arrival
-with OCV on its own extraction. That mean is 1.918 ns, against 1.792 ns in
-this check's log, because the router's quick extraction that the check
-reads gives the long clock wires less delay. The integration notes set the check's
-figures beside the Liberty views' clock tree arcs, which are later for the
-same reason (Integration notes, Clocks).
+Release 1.1: the check on sign-off's parasitics
+-----------------------------------------------
+
+The check read the router's quick extraction, with one capacitance for
+both corners and the flow's via resistances, ten times below the kit's. On
+run 8 it gave 2.070 ns at the slow corner, while the SPEF views, which
+follow sign-off's parasitics, put the latest ``clk`` pin at 2.371 ns with
+the same driver. Two figures for one thing were then in the documents.
+
+The check now reads the layout through flow/reading.tcl, as sign-off
+extracts it: the kit's via resistances, one extraction, and the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one. On run 8 it
+then gave 2.371 ns and 1.157 ns, the SPEF views' figures to the picosecond,
+and a registers' mean of 1.917 ns against sign-off's 1.918 ns.
+
+==============================  ==============  ==============  ==============
+``make check-clock-tree``       Run 8, before   Run 8, after    Run 9
+==============================  ==============  ==============  ==============
+``clk`` insertion, slow         2.070 ns        2.371 ns        2.224 ns
+``clk`` insertion, fast         0.990 ns        1.157 ns        0.980 ns
+``clk`` registers' mean, slow   1.792 ns        1.917 ns        1.890 ns
+``clk`` registers' mean, fast   0.790 ns        0.848 ns        0.836 ns
+``pclk`` insertion, slow        0.359 ns        0.372 ns        0.360 ns
+``pclk`` insertion, fast        0.156 ns        0.163 ns        0.157 ns
+SRAMs before the mean, slow     0.764 to 0.827  0.809 to 0.875  0.801 to 0.837
+==============================  ==============  ==============  ==============
+
+Run 9 is the release 1.1 layout, built from a clean checkout of ``d92f212``
+at 8 threads. The check passes on both layouts: every insertion delay is
+under 3.0 ns, and every SRAM lies within the band of 0.7 to 0.9 ns before
+the registers' mean at the slow corner. The block's insertion delay is this
+check's figure for the delivered layout, 2.224 ns at the slow corner and
+0.980 ns at the fast corner, and the README, the design review (R11) and
+the integration notes give it so.
