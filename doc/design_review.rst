@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, and a fourth from reading release 1.0 as a chip team receives it. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
 
 First review
 ------------
@@ -69,7 +69,7 @@ First review
      - moderate
      - From a pin in the north span the farthest sinks are 2.7 mm away, and a tree of 200 um buffer spacing reaches about 3.3 ns of insertion delay.
      - Clock pin at the centre of the north edge, a trunk of large buffers every 0.5 mm, then a tree of fanout 8, about 2.3 ns.
-     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. The closure layout (run 8) gives 2.070 ns at the slow corner and 0.990 ns at the fast one. Passes.
+     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. It reads the layout with sign-off's parasitics. Layout run 9 (release 1.1) gives 2.224 ns at the slow corner and 0.980 ns at the fast one. Passes.
    * - R12
      - minor
      - The ceiling allows 200,000 cells, but this machine signs off about 150,000 at 130 nm, and LANES had nothing below 8.
@@ -216,3 +216,57 @@ Closure findings
      - The GDS merge stops on a cell without layout, but KLayout then exits with status 0, so the stage could pass with a stale or missing GDS.
      - The rule removes the old GDS first and needs the new file and the script's closing line.
      - The merge without the SRAMs' GDS fails. Passes.
+
+Release 1.0 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - H1
+     - serious
+     - No mode timed scan capture, and the shift constraints dropped hold between ``clk`` and ``pclk`` as if the tester drove the clocks apart, while it pulses them together. At the fast corner ``clk``'s registers see their clock about 0.7 ns after ``pclk``'s, so a capture pulsed on both clocks at once races at the handshake and synchronizer registers. ``scan_en`` was constant in both modes, so its tree to every scan register and clock gate was never timed.
+     - A ``capture`` mode (both clocks at 40 ns, ``scan_mode`` at 1) whose constraints follow the tester procedure of the integration notes: ``clk``'s capture pulse first and ``pclk``'s a period later, never together, so the crossings keep a one-period bound with no hold. ``scan_en`` is left free in capture and timed from its port with the tester's 10 ns against both clocks. The shift file gives the true reason for no hold between the clocks. The flow times shift and capture in every stage from placement on, so every hold repair sees them.
+     - Sign-off in three modes at slow, typical and fast corners (release 1.1 run, layout run 9): capture setup +25.95 ns and hold +0.114 ns. ``make scan-enable``: 15,414 scan enables and 264 clock-gate test enables, worst setup +25.958 ns (slow), worst hold +0.465 ns (fast). ``make scan-capture`` unchanged. Passes.
+   * - H2
+     - serious
+     - The port budgets of the integration notes were measured on run 7's views, not on the delivered layout.
+     - ``make port-table`` times every port on the delivered views at slow and fast, against the mean arrival, and fails on an untimed port or a negative slack.
+     - Port table of the release 1.1 views in the integration notes (Port budgets of the delivered layout). Passes.
+   * - H3
+     - moderate
+     - Three insertion delays were given for one layout, and the clock-tree check read the router's own extraction, 0.30 ns below what the views give.
+     - The clock-tree check reads the layout with sign-off's parasitics, and its report gives the one figure for each corner everywhere. On run 8 it then agreed with the SPEF views to the picosecond (2.371 and 1.157 ns).
+     - ``make check-clock-tree`` on layout run 9: 2.224 ns slow, 0.980 ns fast. Passes.
+   * - H4
+     - moderate
+     - The bench ran ``pclk`` at exactly three ``clk`` periods, so the crossing met one phase relation, and mutant 14 survived by 2 ps of it.
+     - ``pclk``'s first edge is drawn from the seed, and the design bench adds ``apb_reset`` at 16.7, 18 and 21.3 ns and ``workload`` at 16.7 ns, which CI runs.
+     - Mutation run with the new bench (Mutation and coverage runs, Other clock ratios): mutant 14 is caught at 16.7 ns, 27 of 30 by the design bench. Passes.
+   * - H5
+     - moderate
+     - The flow's hold reading was 46 ps above sign-off's on the release layout, while its settings claimed 0.03 ns.
+     - The reading takes sign-off's parasitics: the kit's via resistances and the capacitance scaled for each corner. The route gate's hold bound carries the 3 ps left on run 8.
+     - ``make timing-reading`` at placement, tree, global route and routed, before and after (The flow's timing reading against sign-off's, Hold reading of release 1.0): routed hold within 3 ps on run 8 and 0.4 ps on run 9. Passes.
+   * - H6
+     - minor
+     - The records said "tagged v1.0", but the landed repository carries no tag, and two cell counts were given without saying what each counts.
+     - A release is named by its commit. Each cell count names its source.
+     - README and release records. Done.
+   * - H7
+     - minor
+     - The timing views covered the functional mode only and were compared with flat timing at one table point. The fast corner mixes SRAM models at -55 C with cells at -40 C without saying so.
+     - A capture SDC view, a note on timing shift and capture flat from the netlist, SPEF and each mode's SDC, the Liberty views compared at three slews and three loads, and the mixed corner stated.
+     - ``make views`` (Hand-off views, Release 1.1). Passes.
+   * - H8
+     - minor
+     - The SRAMs' BIST ports are tied inside the block and the SRAMs are outside the chains, and nothing told the chip what that leaves untested.
+     - The limitation and its effect are stated in the integration notes and the README, with an estimate from the final netlist. An SRAM bypass for scan is a later change with a review of its own.
+     - ``make sram-cones`` on layout run 9: 50 scan registers, 64 gates and 1,181 buffers and inverters only feed SRAM inputs, and 608 capture registers and 29 buffers are fed only from SRAM outputs, 1.22% of the stuck-at sites. Done.
+
