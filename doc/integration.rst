@@ -590,6 +590,8 @@ The tester must follow this procedure, which the block's three modes (``func``, 
 
 The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns. The bench's capture test (``make scan-capture``) pulses the clocks in this order.
 
+On layout run 9 the ``scan_en`` port drives one inverter, and a tree of nine levels with a fanout of at most 8 reaches all 15,414 scan flip-flops and 264 clock gates 1.50 to 2.88 ns after the port at the slow corner and 0.62 to 1.26 ns at the fast corner. Against the tester's 10 ns it leaves at least +25.96 ns of setup slack at the slow corner and +0.47 ns of hold slack at the fast corner (``make scan-enable``, Scan enable network).
+
 .. list-table::
    :header-rows: 1
 
@@ -610,7 +612,7 @@ SRAMs and scan coverage
 
 The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs are not in the chains. A pattern generator therefore sees every ``A_DOUT`` bit as unknown, and the capture registers beside each macro capture an unknown value unless the SRAM has been initialised. Logic whose every path ends at an SRAM input (address, data, enables, bit mask or clock) can't be observed at capture. The SRAM arrays themselves are reached only through the mission-mode function.
 
-``make sram-cones`` estimates both cones from the final netlist and the kit's Liberty pin directions. The figures are from layout run 8 (``7270b60``).
+``make sram-cones`` estimates both cones from the final netlist and the kit's Liberty pin directions. The figures are from layout run 9, the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -624,13 +626,13 @@ The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs
      - 50, by their functional fanout
      - 608 (3.94%)
    * - gates
-     - 71,404
+     - 71,556
      - 64 (0.09%)
      - 0
    * - buffers and inverters
-     - 36,817
-     - 816 (2.22%)
-     - 28 (0.08%)
+     - 39,142
+     - 1,181 (3.02%)
+     - 29 (0.07%)
    * - tie cells
      - 1,980
      - 1,978
@@ -638,7 +640,7 @@ The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs
 
 The 64 gates are the window SRAMs' address select, and most of the buffers are hold and repair buffers that the layout put on SRAM inputs. The 50 registers are shifted and captured like the others, and only their branches to the SRAMs go unobserved. The 608 registers are the capture registers of every ``A_DOUT`` bit. Their captured values must be masked, but the logic after them is loaded by shift and tested as usual.
 
-Counted as cell pins with two stuck-at faults each, 4,594 of 431,499 sites (1.06%) lie in these cones, or 0.61% without the tie cells. A pattern generator run on the block should be expected to report about that share as untestable. The estimate is structural. It ignores the constants of capture mode, fault collapsing, and a pattern generator's ability to write and then read an SRAM (SRAM cones under scan).
+Counted as cell pins with two stuck-at faults each, 5,326 of 436,692 sites (1.22%) lie in these cones, or 0.77% without the tie cells. A pattern generator run on the block should be expected to report about that share as untestable. The estimate is structural. It ignores the constants of capture mode, fault collapsing, and a pattern generator's ability to write and then read an SRAM (SRAM cones under scan).
 
 The design is unchanged in this release. An SRAM bypass for scan, which would make the SRAM inputs observable and the capture registers controllable in scan mode, would be a later change with a design review of its own.
 

@@ -265,3 +265,24 @@ corners. On the closure layout (layout run 8) the buffer tree reaches all
 15,414 scan flip-flops and 260 clock gates 2.2 to 3.6 ns after the port at
 the slow corner and 0.8 to 1.5 ns at the fast corner, with at least
 +24.9 ns of setup slack and +0.51 ns of hold slack.
+
+Release 1.1 layout
+------------------
+
+From layout run 9 on, the flow times capture in every stage, so the
+repairs see the ``scan_en`` network as well. They put an inverter pair at
+the port, which drove 0.584 pF directly on run 8, and the port's slew fell
+from 0.910 ns to 0.060 ns at the slow corner. ``make scan-enable`` on the
+release 1.1 build (clean checkout of ``d92f212``, 4 threads):
+
+=================================  ====================  ====================
+Figure                             Run 8                 Run 9
+=================================  ====================  ====================
+Test enables timed                 15,414 SE, 260 TE     15,414 SE, 264 TE
+Worst setup, slow                  +24.902 ns            +25.958 ns
+Worst hold, fast                   +0.514 ns             +0.465 ns
+Worst hold, slow                   +1.535 ns             +1.217 ns
+Arrival after the port, slow late  2.244 to 3.615 ns     1.497 to 2.883 ns
+Arrival after the port, fast late  0.930 to 1.483 ns     0.622 to 1.256 ns
+Port slew, slow                    0.910 ns              0.060 ns
+=================================  ====================  ====================

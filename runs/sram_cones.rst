@@ -149,3 +149,14 @@ What the estimate leaves out
 - The SRAM pins and arrays are not counted. A register wired straight to an
   SRAM pin adds no site, because its branch to the SRAM is the SRAM's pin.
 - Neither ``make sram-cones`` nor its cases run in ``make ci``.
+
+Release 1.1 layout
+------------------
+
+``make sram-cones`` on the final netlist of layout run 9 (release 1.1,
+clean checkout of ``d92f212``) counts 50 scan registers, 64 gates, 1,181
+buffers and inverters and 1,978 tie cells in the input cones, and 608
+capture registers and 29 buffers in the output cones. Together they hold
+5,326 of 436,692 stuck-at sites (1.22%). The input cones grew by 365
+buffers against run 8, which are hold buffers on SRAM inputs from the
+repairs that now see the scan modes as well.
