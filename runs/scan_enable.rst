@@ -270,8 +270,8 @@ Release 1.1 layout
 ------------------
 
 From layout run 9 on, the flow times capture in every stage, so the
-repairs see the ``scan_en`` network as well. They put an inverter pair at
-the port, which drove 0.584 pF directly on run 8, and the port's slew fell
+repairs see the ``scan_en`` network as well. The port, which drove
+0.584 pF directly on run 8, now drives an inverter pair, and its slew fell
 from 0.910 ns to 0.060 ns at the slow corner. ``make scan-enable`` on the
 release 1.1 build (clean checkout of ``d92f212``, 4 threads):
 

@@ -157,6 +157,7 @@ Release 1.1 layout
 clean checkout of ``d92f212``) counts 50 scan registers, 64 gates, 1,181
 buffers and inverters and 1,978 tie cells in the input cones, and 608
 capture registers and 29 buffers in the output cones. Together they hold
-5,326 of 436,692 stuck-at sites (1.22%). The input cones grew by 365
-buffers against run 8, which are hold buffers on SRAM inputs from the
-repairs that now see the scan modes as well.
+5,326 of 436,692 stuck-at sites (1.22%). The input cones hold 365 more
+buffers and inverters than on run 8. The repair after the tree of run 9 put
+in 950 hold buffers against run 8's 606, now that it sees the scan modes
+too, but the new buffers in the cones were not traced one by one.
