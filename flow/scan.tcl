@@ -168,11 +168,13 @@ proc output_net {inst pin} {
 # SCAN ENABLE TREE
 # After the first placement, the test enables are split by location into
 # clusters of at most scan_enable_fanout, each driven by a buffer at its
-# centre, and the buffers are clustered again, level by level, up to the pin.
-# Repair would rebuild the tree's nets into long chains, so they are marked
-# dont_touch; only the pin's own net is left to it.
+# centre, and the buffers are clustered again, level by level, up to a
+# buffer beside the pin. Repair would rebuild the tree's nets into long
+# chains, and in capture, where scan_en is timed, it stacked inverters and a
+# hold buffer on the pin's net, so every net of the tree and the pin's own
+# are marked dont_touch.
 proc build_scan_enable_tree {root} {
-  global block scan_enable_fanout scan_enable_buffers
+  global block scan_enable_fanout scan_enable_buffers scan_enable_port_buffer scan_enable_port
   set db [ord::get_db]
 
   set nodes {}
@@ -215,10 +217,19 @@ proc build_scan_enable_tree {root} {
     set nodes $next
     incr level
   }
+  set pin [[$block findBTerm $scan_enable_port] getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_port_buffer] scan_enable_buffer_port]
+  set net [odb::dbNet_create $block scan_enable_port]
   foreach node $nodes {
-    [lindex $node 0] connect $root
+    [lindex $node 0] connect $net
   }
-  puts "Scan: enable tree of $total buffers in $level levels"
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $root
+  $net setDoNotTouch 1
+  $root setDoNotTouch 1
+  puts "Scan: enable tree of $total buffers in $level levels and a port buffer"
 }
 
 # Halves along the longer side, in proportion to the clusters each half takes.
@@ -242,8 +253,8 @@ proc split_by_location {nodes groups} {
 proc remove_scan_enable_tree {} {
   global block
   set buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] scan_enable_buffer_*]
-  set top_level [lindex [lsort -dictionary $buffers] end]
-  set root [[[$block findInst $top_level] findITerm A] getNet]
+  set root [[[$block findInst scan_enable_buffer_port] findITerm A] getNet]
+  $root setDoNotTouch 0
   set nets {}
   foreach name $buffers {
     set net [[[$block findInst $name] findITerm X] getNet]

@@ -30,3 +30,4 @@ set setup_margin 0.0
 # of its cluster, from a few rows at the leaves to the whole core at the top.
 set scan_enable_fanout 8
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_port_buffer sg13g2_buf_16
