@@ -7,15 +7,17 @@ import sys
 # key: (log, pattern, meaning, direction, threshold). A "most" figure passes
 # at or below its threshold, a "least" figure at or above it. The final stage
 # prints its timing as sign-off reads the layout (flow/finish.tcl).
-# The reading's hold came out up to 3 ps better than sign-off's (layout run 8:
-# 0.081 against 0.078 ns), so the hold gate asks for that much.
+# The reading came out up to 3 ps better than sign-off's in hold (layout run
+# 8: 0.081 against 0.078 ns) and up to 48 ps in setup (layout run 10: 0.654
+# against 0.607 ns), so the gates ask for that much.
 HOLD_GAP = 0.003
+SETUP_GAP = 0.048
 GATES = {
     "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", "most", 0),
     "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", "most", 0),
     "route_wiring": ("final", r"check_wiring: (\d+) faults", "opens and unrouted nets", "most", 0),
     "route_check_drc": ("final", r"check_drc: (\d+) violations", "DRC violations on the final database", "most", 0),
-    "route_setup": ("final", r"^Sign-off reading: worst setup slack (-?[\d.]+)", "worst setup slack of every mode and corner as sign-off reads it, ns", "least", 0),
+    "route_setup": ("final", r"^Sign-off reading: worst setup slack (-?[\d.]+)", f"worst setup slack of every mode and corner as sign-off reads it, ns, at least {SETUP_GAP:g}", "least", SETUP_GAP),
     "route_hold": ("final", r"^Sign-off reading: worst hold slack (-?[\d.]+)", f"worst hold slack of every mode and corner as sign-off reads it, ns, at least {HOLD_GAP:g}", "least", HOLD_GAP),
 }
 
