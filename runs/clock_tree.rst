@@ -218,22 +218,23 @@ scaled by 1.12 at the slow corner and 0.88 at the fast one. On run 8 it
 then gave 2.371 ns and 1.157 ns, the SPEF views' figures to the picosecond,
 and a registers' mean of 1.917 ns against sign-off's 1.918 ns.
 
-==============================  ==============  ==============  ==============
-``make check-clock-tree``       Run 8, before   Run 8, after    Run 9
-==============================  ==============  ==============  ==============
-``clk`` insertion, slow         2.070 ns        2.371 ns        2.224 ns
-``clk`` insertion, fast         0.990 ns        1.157 ns        0.980 ns
-``clk`` registers' mean, slow   1.792 ns        1.917 ns        1.890 ns
-``clk`` registers' mean, fast   0.790 ns        0.848 ns        0.836 ns
-``pclk`` insertion, slow        0.359 ns        0.372 ns        0.360 ns
-``pclk`` insertion, fast        0.156 ns        0.163 ns        0.157 ns
-SRAMs before the mean, slow     0.764 to 0.827  0.809 to 0.875  0.801 to 0.837
-==============================  ==============  ==============  ==============
+==============================  ==============  ==============  ==============  ==============
+``make check-clock-tree``       Run 8, before   Run 8, after    Run 9           Run 10
+==============================  ==============  ==============  ==============  ==============
+``clk`` insertion, slow         2.070 ns        2.371 ns        2.224 ns        2.207 ns
+``clk`` insertion, fast         0.990 ns        1.157 ns        0.980 ns        1.007 ns
+``clk`` registers' mean, slow   1.792 ns        1.917 ns        1.890 ns        1.836 ns
+``clk`` registers' mean, fast   0.790 ns        0.848 ns        0.836 ns        0.811 ns
+``pclk`` insertion, slow        0.359 ns        0.372 ns        0.360 ns        0.349 ns
+``pclk`` insertion, fast        0.156 ns        0.163 ns        0.157 ns        0.149 ns
+SRAMs before the mean, slow     0.764 to 0.827  0.809 to 0.875  0.801 to 0.837  0.741 to 0.785
+==============================  ==============  ==============  ==============  ==============
 
-Run 9 is the release 1.1 layout, built from a clean checkout of ``d92f212``
-at 8 threads. The check passes on both layouts: every insertion delay is
-under 3.0 ns, and every SRAM lies within the band of 0.7 to 0.9 ns before
-the registers' mean at the slow corner. The block's insertion delay is this
-check's figure for the delivered layout, 2.224 ns at the slow corner and
-0.980 ns at the fast corner, and the README, the design review (R11) and
+Run 9 is the first build of release 1.1 (clean checkout of ``d92f212``)
+and run 10 the delivered one (clean checkout of ``fbba059``), both at 8
+threads. The check passes on every layout: each insertion delay is under
+3.0 ns, and every SRAM lies within the band of 0.7 to 0.9 ns before the
+registers' mean at the slow corner. The block's insertion delay is this
+check's figure for the delivered layout, 2.207 ns at the slow corner and
+1.007 ns at the fast corner, and the README, the design review (R11) and
 the integration notes give it so.

@@ -34,6 +34,14 @@ fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         - 
 8                7270b60  GDS           -0.16 aim  -21   +0.11      0         0    3,035,032   125,876  Whole sign-off runs
 8                7270b60  GDS, reading  +0.828     0     +0.124     0         0    3,035,032   125,876  Whole sign-off runs
 8                7270b60  sign-off      +0.825     0     +0.078     0         0    3,035,032   125,876  Whole sign-off runs
+9                d92f212  placement     -0.30 aim  -88   -          -         -    2,825,036   -        Release 1.1
+9                d92f212  GDS           -0.08 aim  -1    +0.11      0         0    3,040,494   128,357  Release 1.1
+9                d92f212  GDS, reading  +0.563     0     +0.114     0         0    3,040,494   128,357  Release 1.1
+9                d92f212  sign-off      +0.563     0     +0.114     0         0    3,040,494   128,357  Release 1.1
+10               fbba059  placement     -0.31 aim  -138  -          -         -    2,818,451   -        Release 1.1
+10               fbba059  GDS           -0.18 aim  -22   +0.12      0         0    3,065,719   130,567  Release 1.1
+10               fbba059  GDS, reading  +0.654     0     +0.110     0         0    3,065,719   130,567  Release 1.1
+10               fbba059  sign-off      +0.607     0     +0.110     0         0    3,065,719   130,567  Release 1.1
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -55,8 +63,14 @@ figures (The flow's timing reading against sign-off's; Whole sign-off runs,
 Closure). The floorplan trial with the inner macros facing the core is
 recorded apart (Floorplan trial: inner macros facing the core).
 
+Runs 9 and 10 are the two builds of release 1.1 from clean checkouts, with
+the scan modes timed and repaired in every stage and the capture mode in
+sign-off; from run 9 on, slack is the worst of the three modes. Run 9
+passed sign-off but failed the floorplan check on the depth of the scan
+enable network, which run 10 mends (Release 1.1).
+
 runs/signoff.csv holds the main figures of the last recorded run. It is
-written by ``signoff run --record`` (run 8 at ``7270b60``, with ``--only``
+written by ``signoff run --record`` (run 10 at ``fbba059``; before it run 8 at ``7270b60``, with ``--only``
 of the checks that give those figures, because sign-off refuses
 ``--record`` in a release run) and is not edited by hand; each whole run's
 record check compares with it. Global-route
@@ -68,4 +82,6 @@ throughput, the scan chains, scan shift and scan capture, recorded in
 Gate-level checks of layout run 7.
 
 The logic that scan can't reach past the SRAMs is counted on the final
-netlist of run 8 in SRAM cones under scan.
+netlists of runs 8 to 10 in SRAM cones under scan. The ``scan_en`` network
+in capture is timed on runs 8 to 10 in Scan enable in scan capture, and
+every port of the delivered views in Port table of the release views.

@@ -266,23 +266,27 @@ corners. On the closure layout (layout run 8) the buffer tree reaches all
 the slow corner and 0.8 to 1.5 ns at the fast corner, with at least
 +24.9 ns of setup slack and +0.51 ns of hold slack.
 
-Release 1.1 layout
-------------------
+Release 1.1 layouts
+-------------------
 
 From layout run 9 on, the flow times capture in every stage, so the
-repairs see the ``scan_en`` network as well. The port, which drove
-0.584 pF directly on run 8, now drives an inverter pair, and its slew fell
-from 0.910 ns to 0.060 ns at the slow corner. ``make scan-enable`` on the
-release 1.1 build (clean checkout of ``d92f212``, 4 threads):
+repairs see the ``scan_en`` network as well. On run 9 they stacked two
+inverter pairs and a hold buffer on the pin's net, the one net of the
+network that they could touch, and the floorplan check failed on its depth
+of nine buffers. From run 10 the flow's own step puts a buffer beside the
+pin and keeps the pin's net from repairs, so the network is that buffer and
+the four levels of the tree. ``make scan-enable`` at 4 threads on the
+builds of both:
 
-=================================  ====================  ====================
-Figure                             Run 8                 Run 9
-=================================  ====================  ====================
-Test enables timed                 15,414 SE, 260 TE     15,414 SE, 264 TE
-Worst setup, slow                  +24.902 ns            +25.958 ns
-Worst hold, fast                   +0.514 ns             +0.465 ns
-Worst hold, slow                   +1.535 ns             +1.217 ns
-Arrival after the port, slow late  2.244 to 3.615 ns     1.497 to 2.883 ns
-Arrival after the port, fast late  0.930 to 1.483 ns     0.622 to 1.256 ns
-Port slew, slow                    0.910 ns              0.060 ns
-=================================  ====================  ====================
+=================================  ====================  ====================  ====================
+Figure                             Run 8                 Run 9                 Run 10
+=================================  ====================  ====================  ====================
+Test enables timed                 15,414 SE, 260 TE     15,414 SE, 264 TE     15,414 SE, 264 TE
+Buffers deep                       4                     9                     5
+Worst setup, slow                  +24.902 ns            +25.958 ns            +25.690 ns
+Worst hold, fast                   +0.514 ns             +0.465 ns             +0.551 ns
+Worst hold, slow                   +1.535 ns             +1.217 ns             +1.341 ns
+Arrival after the port, slow late  2.244 to 3.615 ns     1.497 to 2.883 ns     1.780 to 2.944 ns
+Arrival after the port, fast late  0.930 to 1.483 ns     0.622 to 1.256 ns     0.767 to 1.251 ns
+Port slew, slow                    0.910 ns              0.060 ns              0.054 ns
+=================================  ====================  ====================  ====================

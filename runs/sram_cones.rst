@@ -150,14 +150,24 @@ What the estimate leaves out
   SRAM pin adds no site, because its branch to the SRAM is the SRAM's pin.
 - Neither ``make sram-cones`` nor its cases run in ``make ci``.
 
-Release 1.1 layout
-------------------
+Release 1.1 layouts
+-------------------
 
-``make sram-cones`` on the final netlist of layout run 9 (release 1.1,
-clean checkout of ``d92f212``) counts 50 scan registers, 64 gates, 1,181
-buffers and inverters and 1,978 tie cells in the input cones, and 608
-capture registers and 29 buffers in the output cones. Together they hold
-5,326 of 436,692 stuck-at sites (1.22%). The input cones hold 365 more
-buffers and inverters than on run 8. The repair after the tree of run 9 put
-in 950 hold buffers against run 8's 606, now that it sees the scan modes
-too, but the new buffers in the cones were not traced one by one.
+``make sram-cones`` on the final netlists of the two builds of release 1.1:
+
+===============================  ==============  ==============  ==============
+Cells                            Run 8           Run 9           Run 10
+===============================  ==============  ==============  ==============
+Input cones, scan registers      50              50              50
+Input cones, gates               64              64              64
+Input cones, buffers, inverters  816             1,181           1,159
+Input cones, tie cells           1,978           1,978           1,978
+Output cones, scan registers     608             608             608
+Output cones, buffers            28              29              66
+Stuck-at sites in the cones      4,594 (1.06%)   5,326 (1.22%)   5,356 (1.21%)
+===============================  ==============  ==============  ==============
+
+The input cones hold more buffers than on run 8, and the repair after the
+tree put in more hold buffers (1,147 on run 10 against 606 on run 8), now
+that it sees the scan modes too. The new buffers in the cones were not
+traced one by one.

@@ -115,9 +115,10 @@ Fix
   stages are read as they are, and their gap to the routed figure is a
   forecast, not a reading error.
 - The route gate judges the corrected reading. The reading of run 8 still
-  came out 3 ps above sign-off's hold, so its hold gate asks for 3 ps
-  (tools/route_gate.py), and ``make route-gate-cases`` fails a log with
-  +0.002 ns.
+  came out 3 ps above sign-off's hold, and that of run 10 48 ps above its
+  setup, so the hold gate asks for 3 ps and the setup gate for 48 ps
+  (tools/route_gate.py). ``make route-gate-cases`` fails a log with
+  +0.002 ns of hold.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -125,10 +126,12 @@ Before and after
 ``make timing-reading READING_STAGE=STAGE READING_PARASITICS=flow|signoff
 READING_AIMS="1.15:2 1.01:1"`` on each stage's database. Run 8 is the
 release 1.0 layout (``7270b60``), read by the scripts of ``4c54e92``. Run 9
-is the release 1.1 layout, built by the flow of ``4c05615`` (which times
-the scan modes in every stage from placement on, Scan capture timing in
-the release 1.1 record), read by the same scripts. Figures are worst setup
-/ worst hold in ns over every mode and corner of the session.
+is the first build of release 1.1, by the flow of ``4c05615``, which times
+the scan modes in every stage from placement on, and run 10 the delivered
+one, whose flow also keeps the scan enable pin's net from repairs
+(``fbba059``; Release 1.1). Both were read by the same scripts. Figures
+are worst setup / worst hold in ns over every mode and corner of the
+session.
 
 =======  ======================  =================  =================  =================
 Run      Stage and parasitics    1.15, coupling 2   1.01, coupling 1   Sign-off
@@ -143,6 +146,11 @@ Run      Stage and parasitics    1.15, coupling 2   1.01, coupling 1   Sign-off
 9        groute, estimates       -0.356 / +0.027    +0.690 / +0.111    not read
 9        routed, flow's          -0.083 / +0.113    +0.657 / +0.125    +0.563 / +0.114
 9        routed, sign-off's      -0.281 / +0.087    +0.563 / +0.114    +0.563 / +0.114
+10       place, estimates        -0.312 / -0.660    +0.476 / -0.636    not read
+10       cts, estimates          -0.422 / +0.074    +0.726 / +0.107    not read
+10       groute, estimates       -0.753 / +0.021    +0.594 / +0.041    not read
+10       routed, flow's          -0.180 / +0.116    +0.723 / +0.128    +0.607 / +0.110
+10       routed, sign-off's      -0.496 / +0.085    +0.654 / +0.110    +0.607 / +0.110
 =======  ======================  =================  =================  =================
 
 Hold at placement is read with ideal clocks, before the tree. The routed
@@ -155,13 +163,16 @@ Run      Setup, before     Setup, after      Hold, before      Hold, after
 =======  ================  ================  ================  ================
 8        +0.003            -0.097            +0.046            +0.003
 9        +0.094            +0.000            +0.011            +0.000
+10       +0.117            +0.048            +0.018            +0.000
 =======  ================  ================  ================  ================
 
 A positive gap is a reading above sign-off's, on the unsafe side. The
 setup reading of run 8 is 0.097 ns below sign-off's, on the safe side: its
 worst path is the ``meas_ready`` port path, where the share of 1.01 adds
-57 ps and the router's handling of the port's clock the rest. Run 9's
-figures are sign-off's ``--only`` timing run of the trial build of
-``4c05615`` (setup +0.5628, hold +0.1136 ns); the release 1.1 build is the
-same layout (release 1.1 record).
+57 ps and the router's handling of the port's clock the rest. The setup
+reading of run 10 is 48 ps above sign-off's, on the unsafe side, and the
+setup gate carries it. Its cause was not traced. Sign-off's figures are
+from its ``--only`` timing runs of each layout, which the whole runs
+repeated (run 9: setup +0.5628, hold +0.1136 ns; run 10: setup +0.6065,
+hold +0.1100 ns).
 
