@@ -69,7 +69,7 @@ First review
      - moderate
      - From a pin in the north span the farthest sinks are 2.7 mm away, and a tree of 200 um buffer spacing reaches about 3.3 ns of insertion delay.
      - Clock pin at the centre of the north edge, a trunk of large buffers every 0.5 mm, then a tree of fanout 8, about 2.3 ns.
-     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. It reads the layout with sign-off's parasitics. Layout run 9 (release 1.1) gives 2.224 ns at the slow corner and 0.980 ns at the fast one. Passes.
+     - ``make check-clock-tree`` on the routed layout, which fails over 3.0 ns at the slow corner on every register and SRAM clock pin. It reads the layout with sign-off's parasitics. Layout run 10 (release 1.1) gives 2.207 ns at the slow corner and 1.007 ns at the fast one. Passes.
    * - R12
      - minor
      - The ceiling allows 200,000 cells, but this machine signs off about 150,000 at 130 nm, and LANES had nothing below 8.
@@ -233,17 +233,17 @@ Release 1.0 findings
      - serious
      - No mode timed scan capture, and the shift constraints dropped hold between ``clk`` and ``pclk`` as if the tester drove the clocks apart, while it pulses them together. At the fast corner ``clk``'s registers see their clock about 0.7 ns after ``pclk``'s, so a capture pulsed on both clocks at once races at the handshake and synchronizer registers. ``scan_en`` was constant in both modes, so its tree to every scan register and clock gate was never timed.
      - A ``capture`` mode (both clocks at 40 ns, ``scan_mode`` at 1) whose constraints follow the tester procedure of the integration notes: ``clk``'s capture pulse first and ``pclk``'s a period later, never together, so the crossings keep a one-period bound with no hold. ``scan_en`` is left free in capture and timed from its port with the tester's 10 ns against both clocks. The shift file gives the true reason for no hold between the clocks. The flow times shift and capture in every stage from placement on, so every hold repair sees them.
-     - Sign-off in three modes at slow, typical and fast corners (release 1.1 run, layout run 9): capture setup +25.95 ns and hold +0.114 ns. ``make scan-enable``: 15,414 scan enables and 264 clock-gate test enables, worst setup +25.958 ns (slow), worst hold +0.465 ns (fast). ``make scan-capture`` unchanged. Passes.
+     - Sign-off in three modes at slow, typical and fast corners (release 1.1 run, layout run 10): capture setup +25.67 ns and hold +0.110 ns, SIGNOFF PASS. ``make scan-enable``: 15,414 scan enables and 264 clock-gate test enables, worst setup +25.690 ns (slow), worst hold +0.551 ns (fast). The floorplan check bounds the network's depth (five buffers on run 10). ``make scan-capture`` unchanged. Passes.
    * - H2
      - serious
      - The port budgets of the integration notes were measured on run 7's views, not on the delivered layout.
      - ``make port-table`` times every port on the delivered views at slow and fast, against the mean arrival, and fails on an untimed port or a negative slack.
-     - Port table of the release 1.1 views in the integration notes (Port budgets of the delivered layout). Passes.
+     - ``make port-table`` on the release 1.1 views of layout run 10, in the integration notes (Port budgets) and the record (Port table of the release views). Passes.
    * - H3
      - moderate
      - Three insertion delays were given for one layout, and the clock-tree check read the router's own extraction, 0.30 ns below what the views give.
      - The clock-tree check reads the layout with sign-off's parasitics, and its report gives the one figure for each corner everywhere. On run 8 it then agreed with the SPEF views to the picosecond (2.371 and 1.157 ns).
-     - ``make check-clock-tree`` on layout run 9: 2.224 ns slow, 0.980 ns fast. Passes.
+     - ``make check-clock-tree`` on layout run 10: 2.207 ns slow, 1.007 ns fast. Passes.
    * - H4
      - moderate
      - The bench ran ``pclk`` at exactly three ``clk`` periods, so the crossing met one phase relation, and mutant 14 survived by 2 ps of it.
@@ -253,7 +253,7 @@ Release 1.0 findings
      - moderate
      - The flow's hold reading was 46 ps above sign-off's on the release layout, while its settings claimed 0.03 ns.
      - The reading takes sign-off's parasitics: the kit's via resistances and the capacitance scaled for each corner. The route gate's hold bound carries the 3 ps left on run 8.
-     - ``make timing-reading`` at placement, tree, global route and routed, before and after (The flow's timing reading against sign-off's, Hold reading of release 1.0): routed hold within 3 ps on run 8 and 0.4 ps on run 9. Passes.
+     - ``make timing-reading`` at placement, tree, global route and routed, before and after (The flow's timing reading against sign-off's, Hold reading of release 1.0): routed hold within 3 ps on run 8, 0.4 ps on run 9 and under 1 ps on run 10, whose setup reading is 48 ps above sign-off and carried by the setup gate. Passes.
    * - H6
      - minor
      - The records said "tagged v1.0", but the landed repository carries no tag, and two cell counts were given without saying what each counts.
@@ -268,5 +268,5 @@ Release 1.0 findings
      - minor
      - The SRAMs' BIST ports are tied inside the block and the SRAMs are outside the chains, and nothing told the chip what that leaves untested.
      - The limitation and its effect are stated in the integration notes and the README, with an estimate from the final netlist. An SRAM bypass for scan is a later change with a review of its own.
-     - ``make sram-cones`` on layout run 9: 50 scan registers, 64 gates and 1,181 buffers and inverters only feed SRAM inputs, and 608 capture registers and 29 buffers are fed only from SRAM outputs, 1.22% of the stuck-at sites. Done.
+     - ``make sram-cones`` on layout run 10: 50 scan registers, 64 gates and 1,159 buffers and inverters only feed SRAM inputs, and 608 capture registers and 66 buffers are fed only from SRAM outputs, 1.21% of the stuck-at sites. Done.
 
