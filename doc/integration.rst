@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-The figures below come from the closure layout, run 8, built from ``7270b60``. Those marked "sign-off" are from sign-off's checks of that layout (Whole sign-off runs, Closure). Those marked "views" were measured on the views that ``make views`` wrote from its final database (Hand-off views). The port budgets were timed on the release 1.0 views of run 8 by ``make port-table``.
+The figures below come from the layout of release 1.1, run 10, built from a clean checkout of ``fbba059`` and signed off at ``0617eb0``. Those marked "sign-off" are from sign-off's release run on that layout (Release 1.1). Those marked "views" were measured on the views that ``make views`` wrote from its final database in the same run (Hand-off views). The port budgets were timed on those views by ``make port-table``.
 
 Views
 -----
@@ -89,7 +89,7 @@ The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 8. The check times one corner a session on the router's quick extraction of the routed DEF, without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 10. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
 
 .. list-table::
    :header-rows: 1
@@ -102,30 +102,25 @@ Clocks
      - earliest to latest sink, fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 2.070
-     - 0.990
-     - 0.965 to 2.070
-     - 0.431 to 0.990
+     - 2.207
+     - 1.007
+     - 1.051 to 2.207
+     - 0.460 to 1.007
    * - ``pclk``
      - 20 ns
-     - 0.359
-     - 0.156
-     - 0.357 to 0.359
-     - 0.154 to 0.156
+     - 0.349
+     - 0.149
+     - 0.345 to 0.349
+     - 0.145 to 0.149
 
-The sink ranges are from the same check's log, and the earliest ``clk`` sink at each corner is an SRAM (Clock tree, Closure layout).
+The sink ranges are from the same check's log, and the earliest ``clk`` sink at each corner is an SRAM (Clock tree, Release 1.1: the check on sign-off's parasitics).
 
-The chip's timing reads the clock tree arcs of the Liberty views instead. These were timed on the SPEF views from an ideal edge at the pin and without derate. At the first entry of their tables the rising-edge arcs run from 0.983 to 2.312 ns for ``clk`` and from 0.213 to 0.220 ns for ``pclk`` at the slow corner, and from 0.436 to 1.137 ns and 0.099 to 0.107 ns at the fast corner. They differ from the check's figures for two reasons:
-
-- The check includes the SDC's driver at the clock pin. With that driver on the SPEF views, ``make port-table`` reads the clock pins from 1.042 to 2.371 ns for ``clk`` and 0.365 to 0.372 ns for ``pclk`` at the slow corner, so the driver adds 0.06 ns to ``clk`` and 0.15 ns to ``pclk``.
-- The check reads the router's quick extraction, which gives the long ``clk`` wires less delay than the SPEF views at either corner. With the same driver and no derate, the latest ``clk`` pin is 2.070 ns in the check and 2.371 ns on the views at the slow corner, and 0.990 ns and 1.157 ns at the fast corner. The registers' mean at the slow corner is 1.792 ns in the check and 1.916 ns on the views.
-
-The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
+The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. At the first entry of their tables the rising-edge arcs run from 0.992 to 2.148 ns for ``clk`` and from 0.221 to 0.226 ns for ``pclk`` at the slow corner, and from 0.439 to 0.987 ns and 0.102 to 0.107 ns at the fast corner. They are earlier than the check's figures by the delay of that driver alone. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 6.8 ps at the slow corner and 7.3 ps at the fast corner (views, run 8, release 1.1). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, over 1,006 figures at each point. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 6.7 ps at the slow corner and 7.2 ps at the fast corner (views, run 10). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
 
 Scan shift and capture timing
 -----------------------------
@@ -145,11 +140,11 @@ The fast corner mixes two temperatures. The kit ships the SRAMs' fast view only 
 Port budgets
 ------------
 
-Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` at ``649f358`` on the release 1.0 views of layout run 8 (``7270b60``), which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` in the release run of release 1.1 on the views of layout run 10, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
 
-The tightest ports are ``meas_ready``, with +0.811 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +0.990 ns against 4.33 ns. The least hold slack is +0.156 ns, on the APB read data at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
+The tightest ports are ``meas_ready``, with +0.591 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +0.868 ns against 4.33 ns. The least hold slack is +0.153 ns, on ``scan_in[15]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
 
-The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
+The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift and scan capture every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
 
 .. Generated by make port-table (scripts/port_table.tcl, scripts/port_table.py)
    from the views in build/views and constraints/func.sdc. Do not edit.
@@ -173,47 +168,47 @@ Front end, west edge
      - out
      - clk
      - 4.33
-     - +1.095
-     - +1.749
-     - +0.729
-     - +0.242
-     - 5.43
+     - +1.416
+     - +1.854
+     - +0.549
+     - +0.185
+     - 5.75
    * - ``fe_gain_step[1:0]``
      - out
      - clk
      - 4.33
-     - +1.124
-     - +1.756
-     - +0.737
-     - +0.245
-     - 5.45
+     - +1.404
+     - +1.850
+     - +0.536
+     - +0.181
+     - 5.73
    * - ``fe_sample_0[15:0]``
      - in
      - clk
      - 4.33
-     - +1.019
-     - +1.655
-     - +0.470
-     - +0.189
-     - 5.35
+     - +0.872
+     - +1.611
+     - +0.638
+     - +0.243
+     - 5.20
    * - ``fe_sample_1[15:0]``
      - in
      - clk
      - 4.33
-     - +0.990
-     - +1.647
-     - +0.474
-     - +0.191
-     - 5.32
+     - +0.868
+     - +1.608
+     - +0.644
+     - +0.245
+     - 5.20
    * - ``fe_valid``
      - in
      - clk
      - 4.33
-     - +1.030
-     - +1.658
-     - +0.488
-     - +0.196
-     - 5.36
+     - +0.908
+     - +1.623
+     - +0.643
+     - +0.243
+     - 5.24
 
 Timing-block link, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,29 +229,29 @@ Timing-block link, east edge
      - out
      - clk
      - 3.00
-     - +1.561
-     - +2.759
-     - +0.765
-     - +0.271
-     - 4.56
+     - +2.223
+     - +2.962
+     - +0.472
+     - +0.175
+     - 5.22
    * - ``meas_ready``
      - in
      - clk
      - 3.00
-     - +0.811
-     - +2.341
-     - +0.786
-     - +0.285
-     - 3.81
+     - +0.591
+     - +2.302
+     - +0.899
+     - +0.327
+     - 3.59
    * - ``meas_valid``
      - out
      - clk
      - 3.00
-     - +2.148
-     - +2.978
-     - +1.083
-     - +0.372
-     - 5.15
+     - +2.639
+     - +3.146
+     - +0.667
+     - +0.228
+     - 5.64
 
 APB, north edge
 ~~~~~~~~~~~~~~~
@@ -277,11 +272,11 @@ APB, north edge
      - in
      - pclk
      - 8.00
-     - +10.826
-     - +11.417
-     - +0.501
+     - +10.846
+     - +11.423
+     - +0.494
      - +0.174
-     - 18.83
+     - 18.85
    * - ``apb_paddr[1:0]``
      - in
      - pclk
@@ -304,56 +299,56 @@ APB, north edge
      - out
      - pclk
      - 8.00
-     - +11.079
-     - +11.513
-     - +0.454
-     - +0.156
-     - 19.08
+     - +11.090
+     - +11.519
+     - +0.477
+     - +0.164
+     - 19.09
    * - ``apb_pready``
      - out
      - pclk
      - 8.00
-     - +11.203
-     - +11.562
-     - +0.479
-     - +0.161
-     - 19.20
+     - +11.149
+     - +11.544
+     - +0.522
+     - +0.175
+     - 19.15
    * - ``apb_psel``
      - in
      - pclk
      - 8.00
-     - +9.768
-     - +11.005
-     - +0.737
-     - +0.263
-     - 17.77
+     - +9.262
+     - +10.790
+     - +0.658
+     - +0.232
+     - 17.26
    * - ``apb_pslverr``
      - out
      - pclk
      - 8.00
-     - +11.197
-     - +11.558
-     - +0.489
-     - +0.166
-     - 19.20
+     - +11.159
+     - +11.547
+     - +0.521
+     - +0.176
+     - 19.16
    * - ``apb_pwdata[31:0]``
      - in
      - pclk
      - 8.00
-     - +10.814
-     - +11.415
-     - +0.478
-     - +0.167
+     - +10.807
+     - +11.412
+     - +0.480
+     - +0.168
      - 18.81
    * - ``apb_pwrite``
      - in
      - pclk
      - 8.00
-     - +10.859
-     - +11.430
-     - +0.632
-     - +0.222
-     - 18.86
+     - +10.813
+     - +11.416
+     - +0.680
+     - +0.237
+     - 18.81
 
 Scan chains, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,38 +369,38 @@ Scan chains, north edge
      - in
      - clk
      - 1.67
-     - +2.683
-     - +4.030
-     - +0.539
-     - +0.162
-     - 4.35
+     - +2.320
+     - +3.875
+     - +0.726
+     - +0.265
+     - 3.99
    * - ``scan_in[15]``
      - in
      - pclk
      - 5.00
-     - +14.075
-     - +14.503
-     - +0.442
-     - +0.159
-     - 19.08
+     - +14.087
+     - +14.512
+     - +0.436
+     - +0.153
+     - 19.09
    * - ``scan_out[14:0]``
      - out
      - clk
      - 1.67
-     - +3.327
-     - +4.203
-     - +0.752
-     - +0.259
-     - 5.00
+     - +3.425
+     - +4.251
+     - +0.616
+     - +0.213
+     - 5.09
    * - ``scan_out[15]``
      - out
      - pclk
      - 5.00
-     - +14.193
-     - +14.552
-     - +0.496
-     - +0.175
-     - 19.19
+     - +14.100
+     - +14.529
+     - +0.560
+     - +0.186
+     - 19.10
 
 Clocks, resets and test controls, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,8 +439,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 20.000 from the pin
-     - +19.589
-     - +19.840
+     - +19.594
+     - +19.841
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -453,8 +448,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 6.666 from the pin
-     - +6.249
-     - +6.505
+     - +6.085
+     - +6.444
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -490,24 +485,24 @@ Reference arrivals
      - its arrival (ns)
    * - ``clk``
      - slow
-     - 1.916
-     - ``g_station[3].u_stacker_slice.spacing[12]$_DFF_PP0_/CLK``
-     - 1.916
+     - 1.835
+     - ``u_correlator.g_lane[12].u_lane.product[7]$_DFF_P_/CLK``
+     - 1.835
    * - ``pclk``
      - slow
-     - 0.370
-     - ``u_apb_slave.request_data[18]$_DFFE_PP_/CLK``
-     - 0.370
+     - 0.347
+     - ``u_apb_slave.request_data[2]$_DFFE_PP_/CLK``
+     - 0.347
    * - ``clk``
      - fast
-     - 0.848
-     - ``u_loop_unit.g_station[6].ecd_held[16]$_DFF_PP0_/CLK``
-     - 0.848
+     - 0.811
+     - ``u_correlator.g_lane[12].u_lane.product_sum[17]$_DFF_P_/CLK``
+     - 0.811
    * - ``pclk``
      - fast
-     - 0.161
-     - ``u_apb_slave.request_address[3]$_DFFE_PP_/CLK``
-     - 0.161
+     - 0.147
+     - ``u_apb_slave.request_data[12]$_DFFE_PP_/CLK``
+     - 0.147
 
 Resets
 ------
@@ -590,7 +585,7 @@ The tester must follow this procedure, which the block's three modes (``func``, 
 
 The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns. The bench's capture test (``make scan-capture``) pulses the clocks in this order.
 
-On layout run 9 the ``scan_en`` port drives one inverter, and a tree of nine levels with a fanout of at most 8 reaches all 15,414 scan flip-flops and 264 clock gates 1.50 to 2.88 ns after the port at the slow corner and 0.62 to 1.26 ns at the fast corner. Against the tester's 10 ns it leaves at least +25.96 ns of setup slack at the slow corner and +0.47 ns of hold slack at the fast corner (``make scan-enable``, Scan enable network).
+On layout run 10 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, and a tree of four levels with a fanout of at most 8 reaches all 15,414 scan flip-flops and 264 clock gates 1.78 to 2.94 ns after the port at the slow corner and 0.77 to 1.25 ns at the fast corner. Against the tester's 10 ns it leaves at least +25.69 ns of setup slack at the slow corner and +0.55 ns of hold slack at the fast corner (``make scan-enable``, Scan enable in scan capture).
 
 .. list-table::
    :header-rows: 1
@@ -605,14 +600,14 @@ On layout run 9 the ``scan_en`` port drives one inverter, and a tree of nine lev
      - ``pclk``
      - 90
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt`` (run 8).
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt`` (run 10).
 
 SRAMs and scan coverage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs are not in the chains. A pattern generator therefore sees every ``A_DOUT`` bit as unknown, and the capture registers beside each macro capture an unknown value unless the SRAM has been initialised. Logic whose every path ends at an SRAM input (address, data, enables, bit mask or clock) can't be observed at capture. The SRAM arrays themselves are reached only through the mission-mode function.
 
-``make sram-cones`` estimates both cones from the final netlist and the kit's Liberty pin directions. The figures are from layout run 9, the release 1.1 layout.
+``make sram-cones`` estimates both cones from the final netlist and the kit's Liberty pin directions. The figures are from layout run 10, the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -626,13 +621,13 @@ The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs
      - 50, by their functional fanout
      - 608 (3.94%)
    * - gates
-     - 71,556
+     - 71,996
      - 64 (0.09%)
      - 0
    * - buffers and inverters
-     - 39,142
-     - 1,181 (3.02%)
-     - 29 (0.07%)
+     - 40,912
+     - 1,159 (2.83%)
+     - 66 (0.16%)
    * - tie cells
      - 1,980
      - 1,978
@@ -640,7 +635,7 @@ The SRAMs' BIST ports are tied inside the block (see SRAMs below), and the SRAMs
 
 The 64 gates are the window SRAMs' address select, and most of the buffers are hold and repair buffers that the layout put on SRAM inputs. The 50 registers are shifted and captured like the others, and only their branches to the SRAMs go unobserved. The 608 registers are the capture registers of every ``A_DOUT`` bit. Their captured values must be masked, but the logic after them is loaded by shift and tested as usual.
 
-Counted as cell pins with two stuck-at faults each, 5,326 of 436,692 sites (1.22%) lie in these cones, or 0.77% without the tie cells. A pattern generator run on the block should be expected to report about that share as untestable. The estimate is structural. It ignores the constants of capture mode, fault collapsing, and a pattern generator's ability to write and then read an SRAM (SRAM cones under scan).
+Counted as cell pins with two stuck-at faults each, 5,356 of 441,321 sites (1.21%) lie in these cones, or 0.77% without the tie cells. A pattern generator run on the block should be expected to report about that share as untestable. The estimate is structural. It ignores the constants of capture mode, fault collapsing, and a pattern generator's ability to write and then read an SRAM (SRAM cones under scan).
 
 The design is unchanged in this release. An SRAM bypass for scan, which would make the SRAM inputs observable and the capture registers controllable in scan mode, would be a later change with a design review of its own.
 
@@ -669,10 +664,10 @@ Not checked
 -----------
 
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
-- The SPEF views come from the router's extraction, whose capacitance reads 3.0% above sign-off's extraction of the same layout at the same corner (views). The timing views follow the SPEF views.
+- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). It was not compared again on run 10. The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
-- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and at the fast corner of run 8 they chose other registers for both clocks. The budgets were not timed at the fast corner with the SDC views' own reference registers.
+- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and at the fast corner they chose other registers for both clocks. The budgets were not timed at the fast corner with the SDC views' own reference registers.
 - The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.
-- The Liberty area is the cells' area (4,016,702 um2); the LEF gives the outline.
+- The Liberty area is the cells' and macros' area (4,021,120 um2 on run 10); the LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
 - The abstract was not tried in a chip's router.

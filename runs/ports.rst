@@ -166,3 +166,33 @@ What failed or went unchecked
   common period, one for each path search, into its log.
 - ``make port-table`` runs in neither ``make ci`` nor ``make signoff``, and
   the bad inputs above are not kept in tests/cases.
+
+Release 1.1 views
+-----------------
+
+``make signoff`` now runs ``make port-table`` after the views, and the
+release run of release 1.1 timed every port on the views of layout run 10
+(layout of ``fbba059``, run at ``0617eb0``). Its table is the one in the
+integration notes (Port budgets).
+
+=====================  ======================  ======================
+Worst slack (ns)       Run 8, slow / fast      Run 10, slow / fast
+=====================  ======================  ======================
+``fe_*`` setup         +0.990                  +0.868
+``fe_*`` hold          +0.189                  +0.181
+``meas_*`` setup       +0.811                  +0.591
+``meas_*`` hold        +0.271                  +0.175
+``apb_*`` setup        +9.768                  +9.262
+``apb_*`` hold         +0.156                  +0.164
+``scan_*`` setup       +2.683                  +2.320
+``scan_*`` hold        +0.162                  +0.153
+=====================  ======================  ======================
+
+Setup is at the slow corner and hold at the fast one. The registers' mean
+arrival on the SPEF views is 1.835 ns for ``clk`` and 0.347 ns for
+``pclk`` at the slow corner, and 0.811 and 0.147 ns at the fast corner.
+Its ``clk`` clock pins run from 1.050 to 2.206 ns at the slow corner and
+from 0.459 to 1.007 ns at the fast corner, within 1 ps of the clock-tree
+check, which now reads the layout with sign-off's parasitics (Clock tree,
+Release 1.1: the check on sign-off's parasitics). The 0.30 ns gap of the
+first bullet of the list above is thereby closed.

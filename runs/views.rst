@@ -310,3 +310,14 @@ Not checked
   threads because that build's stamps hold 8. The merged GDS of that build
   was given a new date, so that the GDS rule, whose script is newer in this
   checkout, would not merge it again.
+
+Release 1.1 views of layout run 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 1.1 (``make signoff`` at ``0617eb0``, layout
+run 10) wrote every view from the signed-off database and every check
+passed. The Liberty views agreed with flat timing within 6.7 ps at the slow
+corner and 7.2 ps at the fast corner, 9,054 figures at each, both worst at
+0.3 ns and 200 fF on ``apb_prdata[22]``. The SDC views of func, shift and
+capture compared 807, 806 and 809 lines with their sources, and the scan
+chain table traced 16 chains and 15,414 registers with no lockup latch.
