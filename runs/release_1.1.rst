@@ -21,7 +21,12 @@ Changes
 - The flow gives shift and capture a scene at each corner from placement
   on, so that every repair, hold included, sees the three modes
   (flow/setup.tcl). The scan enable tree gets a buffer beside the pin, and
-  the pin's net is kept from repairs (flow/scan.tcl).
+  the pin's net is kept from repairs (flow/scan.tcl). In a session on run
+  8's tree database with a capture SDC spoiled to give ``scan_en`` 1.5 ns
+  less hold, the hold repair took 15,584 capture-only hold misses to
+  +0.065 ns, so it does act on the test modes' scenes; the session was not
+  kept. The floorplan stage times func alone, because its pin placer put
+  the north pins elsewhere once the test modes were defined.
 - The flow's sign-off reading, the clock-tree check and the SRAM-path
   report take sign-off's parasitics (flow/reading.tcl), and the route gate
   asks for the gaps still seen (The flow's timing reading against
