@@ -41,10 +41,11 @@ proc flow_global_placement {density seed args} {
   global_placement -density $density -random_seed $seed {*}$args
 }
 
-# Slew, load, setup and hold repaired once more on extracted wires after
-# detailed routing, with the touched nets routed again.
-proc flow_repair_routed {hold_margin slew_margin cap_margin} {
-  repair_routed_timing -hold_margin $hold_margin \
+# Slew, load and setup repaired once more on extracted wires after detailed
+# routing, with the touched nets routed again. Hold is left to the ECO stage,
+# which reads sign-off's parasitics.
+proc flow_repair_routed {setup_margin slew_margin cap_margin} {
+  repair_routed_timing -setup_margin $setup_margin -skip_hold \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
