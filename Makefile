@@ -47,7 +47,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 CAPTURE_SDC := constraints/capture.sdc
 
-.PHONY: all synth floorplan place cts groute route eco finish views early check-floorplan check-clock-tree sram-paths fe-paths picture clean FORCE
+.PHONY: all synth floorplan place cts groute route eco recover finish views early check-floorplan check-clock-tree sram-paths fe-paths picture clean FORCE
 all: finish views picture
 
 synth: $(NETLIST)
@@ -57,6 +57,7 @@ cts: $(FLOW_DIR)/3_cts.odb
 groute: $(FLOW_DIR)/4_1_groute.odb
 route: $(FLOW_DIR)/4_2_route.odb
 eco: $(FLOW_DIR)/4_3_eco.odb
+recover: $(FLOW_DIR)/4_4_recover.odb
 finish: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/$(TOP).gds
 
 # CONTENT STAMPS
@@ -146,13 +147,18 @@ $(FLOW_DIR)/4_2_route.stamp: $(FLOW_DIR)/4_1_groute.odb $(SETUP) flow/route.tcl 
 $(FLOW_DIR)/4_2_route.odb $(FLOW_DIR)/4_2_route.def &: $(FLOW_DIR)/4_2_route.stamp
 	$(call pnr_stage,route,$(FLOW_DIR)/4_1_groute.odb,1,FLOW_ROUTE_STEP=detail)
 
-# A timing repair round on the routed database, for use as ROUTED=4_3_eco.
-$(FLOW_DIR)/4_3_eco.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl FORCE
+# A repair round on the routed database with sign-off's parasitics, then a
+# round that gives spare slack for power and area.
+$(FLOW_DIR)/4_3_eco.stamp: $(FLOW_DIR)/4_2_route.odb $(SETUP) flow/eco.tcl flow/reading.tcl flow/settings/route.tcl flow/settings/eco.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/4_3_eco.odb $(FLOW_DIR)/4_3_eco.def &: $(FLOW_DIR)/4_3_eco.stamp
 	$(call pnr_stage,eco,$(FLOW_DIR)/4_2_route.odb,1)
+$(FLOW_DIR)/4_4_recover.stamp: $(FLOW_DIR)/4_3_eco.odb $(SETUP) flow/recover.tcl flow/reading.tcl flow/settings/route.tcl flow/settings/eco.tcl FORCE
+	$(call stamp,$(PNR_STAMP))
+$(FLOW_DIR)/4_4_recover.odb $(FLOW_DIR)/4_4_recover.def &: $(FLOW_DIR)/4_4_recover.stamp
+	$(call pnr_stage,recover,$(FLOW_DIR)/4_3_eco.odb,1)
 
-ROUTED ?= 4_3_eco
+ROUTED ?= 4_4_recover
 $(FLOW_DIR)/5_final.stamp: $(FLOW_DIR)/$(ROUTED).odb $(SETUP) flow/finish.tcl flow/reading.tcl flow/settings/route.tcl FORCE
 	$(call stamp,$(PNR_STAMP))
 $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def $(FLOW_DIR)/5_final.v &: $(FLOW_DIR)/5_final.stamp

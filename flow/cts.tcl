@@ -143,7 +143,28 @@ foreach clock [all_clocks] {
 # The library's fanout limit binds every level of the trees, the taps too.
 set_max_fanout $leaf_fanout [current_design]
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $leaf_fanout \
-  -sink_clustering_max_diameter $leaf_diameter -buf_list $tree_buffers
+  -sink_clustering_max_diameter $leaf_diameter -buf_list $gated_tree_buffers
+# The gated trees keep the sizes they were built with. Balanced from the
+# taps, they would otherwise have every buffer widened to the largest size.
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
+    lappend cells $inst
+    set cells [concat $cells [tree_cells [[$inst findITerm X] getNet]]]
+  }
+  return $cells
+}
+set gated_cells 0
+foreach name $gated_nets {
+  foreach inst [tree_cells [$block findNet $name]] {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+    incr gated_cells
+  }
+}
+puts "Clock tree: $gated_cells buffers of the gated trees keep their sizes"
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $leaf_fanout \
   -sink_clustering_max_diameter $leaf_diameter -buf_list $tree_buffers
 report_cts -out_file $reports/cts.rpt
@@ -181,24 +202,46 @@ foreach iterm $sram_clocks {
   }
   dict set feed_groups $stage $groups
 }
+# A tap that already drives as many loads as Liberty allows hands its SRAM
+# buffers to the least loaded net one level down, which the delay buffers
+# below then need less of.
+proc net_loads {net} {
+  return [llength [lsearch -all -inline [lmap load [$net getITerms] {$load isInputSignal}] 1]]
+}
+proc feed_net {tap_net} {
+  global leaf_fanout
+  if {[net_loads $tap_net] < $leaf_fanout} {
+    return $tap_net
+  }
+  set best {}
+  foreach load [$tap_net getITerms] {
+    set output [[$load getInst] findITerm X]
+    if {![$load isInputSignal] || $output eq "NULL" || ![string match clkbuf* [[$load getInst] getName]]} continue
+    set net [$output getNet]
+    if {[net_loads $net] < $leaf_fanout && (![llength $best] || [net_loads $net] < [net_loads $best])} {
+      set best $net
+    }
+  }
+  if {![llength $best]} {
+    error "SRAM clock: no net at or below [$tap_net getName] has room for an SRAM buffer"
+  }
+  return $best
+}
 set sram_index 0
 dict for {stage groups} $feed_groups {
-  set tree_loads [llength [lsearch -all -inline -not [lmap load [$stage_net($stage) getITerms] {$load isInputSignal}] 0]]
-  if {$tree_loads + [llength $groups] > $leaf_fanout} {
-    error "SRAM clock: tap $stage drives $tree_loads tree buffers and [llength $groups] SRAM buffers, over $leaf_fanout"
-  }
   foreach group $groups {
+    set source [feed_net $stage_net($stage)]
     set feed [odb::dbInst_create $block $feed_master clock_sram_${sram_index}_buffer]
     $feed setLocation {*}[[$block findInst clock_trunk_${stage}_buffer] getLocation]
     $feed setPlacementStatus PLACED
     set net [odb::dbNet_create $block clock_sram_$sram_index]
     $net setSigType CLOCK
-    [$feed findITerm A] connect $stage_net($stage)
+    [$feed findITerm A] connect $source
     [$feed findITerm X] connect $net
     foreach iterm $group {
       $iterm connect $net
     }
-    puts [format "SRAM clock: tap %s, buffer %d drives %d SRAMs" $stage $sram_index [llength $group]]
+    puts [format "SRAM clock: tap %s, buffer %d on %s drives %d SRAMs" $stage $sram_index [$source getName] [llength $group]]
     incr sram_index
   }
 }

@@ -1,58 +1,36 @@
 source flow/setup.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source flow/reading.tcl
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# TIMING ON EXTRACTED WIRES
-flow_extract
+# TIMING AS SIGN-OFF READS IT
+# The repairs of this stage read sign-off's parasitics under sign-off's aim,
+# so that slew at the SRAM pins and hold come out as sign-off finds them.
+flow_aim_at_signoff $signoff_share $signoff_coupling
+read_signoff_parasitics $reports/eco_parasitics [session_scenes]
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+sram_pin_report $reports/eco_sram_pins_before.rpt
 
 # REPAIR
 # Only new and resized cells move, and only their nets are routed again.
 global_route -start_incremental
-
-# SRAM INPUTS ON LONG WIRES
-# Sign-off's extraction reads the far end of a long wire slower than the
-# flow's: a window SRAM's address pin at the end of 0.19 pF of wire read
-# 0.16 ns of slew here and 0.387 ns at sign-off's fast corner, over the
-# SRAM's 0.38 ns. Each SRAM input on a net with more wire than
-# sram_input_wire_pf gets a buffer beside the pin.
-set sram_inputs_split 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property [get_nets -of_objects $pin] wire_capacitance] <= $sram_input_wire_pf} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin \
-      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-      -buffer_name sram_input_split -net_name sram_input_split
-    incr sram_inputs_split
-  }
-}
-puts "ECO: $sram_inputs_split SRAM inputs on long wires got a buffer beside the pin"
-
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt
 check_antennas -report_file $reports/eco_antennas.rpt
 
 # REPORTS
-flow_extract
+read_signoff_parasitics $reports/eco_parasitics [session_scenes]
 report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/eco_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+sram_pin_report $reports/eco_sram_pins.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

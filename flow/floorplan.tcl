@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/settings/floorplan.tcl
 source flow/scan.tcl
+flow_aim_at_signoff $pin_placement_share $pin_placement_coupling
 
 # SYNTHESIS BUFFERS
 # Placement builds its own buffer trees.

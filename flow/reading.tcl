@@ -73,3 +73,35 @@ proc session_scenes {} {
   }
   return $scenes
 }
+
+# SRAM INPUT SLEW
+# The worst input slew of each SRAM over every scene, against the pin's
+# limit. Any buffer that the repairs put in front of an SRAM pin stands in
+# this report with the slew that asked for it.
+proc sram_pin_report {file} {
+  set out [open $file w]
+  puts $out [format "%-60s %-12s %8s %8s" sram pin slew limit]
+  foreach inst [get_cells -hierarchical *] {
+    if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    set worst_pin ""
+    set worst 0.0
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_clock] || [get_property $pin net] eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin $pin
+      }
+    }
+    if {$worst_pin eq ""} {
+      error "no driven input pin on [get_full_name $inst]"
+    }
+    tee -variable text [list report_check_types -max_slew -verbose -net [get_nets -of_objects $worst_pin] -digits 3]
+    if {![regexp {max slew\s+([0-9.]+)} $text -> limit]} {
+      error "no slew limit read for [get_full_name $worst_pin]"
+    }
+    puts $out [format "%-60s %-12s %8.3f %8.3f" [get_full_name $inst] \
+      [get_name [get_property $worst_pin liberty_port]] $worst $limit]
+  }
+  close $out
+}

@@ -18,8 +18,8 @@ if {$step eq "global"} {
   # REPAIR ON GLOBAL ROUTES
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $groute_setup_margin
+  repair_timing -hold -hold_margin $groute_hold_margin
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -42,8 +42,10 @@ if {$step eq "global"} {
 
   # REPAIR ON EXTRACTED WIRES
   # Nets that leave a pair's channel by its mouth can run far longer than
-  # their global routes, so slew, load and timing are repaired once more.
-  flow_repair_routed $hold_margin $slew_margin $cap_margin
+  # their global routes, so slew, load and setup are repaired once more. The
+  # router's extraction read hold up to 46 ps above sign-off's (layout run
+  # 8), so hold waits for the ECO stage and sign-off's parasitics.
+  flow_repair_routed $routed_setup_margin $slew_margin $cap_margin
   report_worst_slack -max
   report_worst_slack -min
   check_antennas -report_file $reports/route_antennas.rpt

@@ -24,6 +24,11 @@ set trunk {
 set leaf_fanout 8
 set leaf_diameter 80
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A gated tree spans a few clusters beside its gate, and its buffers run only
+# while the gate is open. Built from sg13g2_buf_16 as the taps' trees are,
+# 2,813 of them took 9.9 mW of the workload's 24.6 mW clock power and 128,000
+# um2 on layout run 10.
+set gated_tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set insertion_limit 3.0
 set gate_master sg13g2_slgcp_1
 set gate_output GCLK
@@ -40,5 +45,8 @@ set sram_pair_reach 200
 set sram_delay_buffer sg13g2_buf_2
 
 # REPAIR
-set setup_margin 0.0
-set hold_margin 0.1
+# Behind the tree the estimate read setup up to 0.34 ns above sign-off's
+# routed slack (layout run 9) and hold up to 0.021 ns above it (run 8). Each
+# margin is that gap and a guard of 0.1 ns for setup and 0.02 ns for hold.
+set setup_margin 0.44
+set hold_margin 0.04

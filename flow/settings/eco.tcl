@@ -1,5 +1,18 @@
-# SRAM INPUTS
-# SRAM inputs whose nets carry more wire than this, in pF, get a buffer
-# beside the pin on the routed database.
-set sram_input_wire_pf 0.1
-set sram_input_buffer sg13g2_buf_4
+# REPAIR ON SIGN-OFF'S PARASITICS
+# The routed reading on sign-off's parasitics came out up to 0.048 ns above
+# sign-off's setup slack and 3 ps above its hold slack (layout runs 8 to 10).
+# Each margin is that gap and the guard of the other stages. Slew and load
+# keep a tenth of their limits for the nets that the repair routes again.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.03
+set eco_slew_margin 10
+set eco_cap_margin 10
+
+# POWER RECOVERY
+# Cells on paths with slack are made smaller or lose their buffers. The
+# recovery lands below its own margin and is taken back whole if that falls
+# under the ECO's: aimed at 0.15 ns on the ECO database of the first build of
+# this flow it reached 0.143 ns and undid itself, aimed at 0.17 ns it held
+# 0.19 ns and gave back 14,600 um2.
+set recover_share 100
+set recover_setup_margin 0.17

@@ -35,6 +35,13 @@ set halo_other 10.0
 set mouth_length 30.0
 
 # PINS
+# The pin placer orders the side pins by the timing of their paths. The
+# pins of release 1.1 were placed under the repairs' margin of that release,
+# late data 15% slower and the coupling push, and that order is kept: under
+# sign-off's aim the front-end pins packed into 30 um, where their port
+# registers no longer fit within 50 um of them.
+set pin_placement_share 1.15
+set pin_placement_coupling 2
 set north_pin_span 200.0
 set north_pin_layer Metal4
 set side_pin_layer Metal3

@@ -23,7 +23,10 @@ set scan_out_port scan_out
 set chain_end_barred {*first_stage*}
 
 # REPAIR
-set setup_margin 0.0
+# The placement estimate under sign-off's reading was 0.07 to 0.36 ns below
+# sign-off's routed slack on layout runs 8 to 10, so the margin is the guard
+# of 0.1 ns alone.
+set setup_margin 0.10
 
 # SCAN ENABLE TREE
 # Liberty allows a fanout of 8. Each level's buffer is sized for the span

@@ -14,8 +14,15 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # routing foresees, so slew and load keep a fifth of their limits in hand.
 set slew_margin 20
 set cap_margin 20
-set setup_margin 0.0
-set hold_margin 0.1
+
+# Each margin is the most by which the stage's reading was seen above
+# sign-off's routed slack on layout runs 8 to 10, and a guard of 0.1 ns for
+# setup and 0.02 ns for hold. Global routes read setup up to 0.127 ns and
+# hold up to 0.026 ns above it, the router's own extraction setup up to
+# 0.116 ns.
+set groute_setup_margin 0.23
+set groute_hold_margin 0.05
+set routed_setup_margin 0.22
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
