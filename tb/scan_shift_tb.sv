@@ -7,10 +7,17 @@ module scan_shift_tb;
   localparam int PATTERN_TAIL = 2048; // bits shifted beyond the longest chain
   localparam int MATCH_WINDOW = 64;   // last bits used to measure a chain
   localparam real PERIOD = 40.0;      // shift at 25 MHz on both clocks
+  localparam real INPUT_WINDOW = 10.0;
+  localparam real STROBE_TIME = 35.0;
+  localparam int SHOWN_FAULTS = 10;
 
   // CLOCKS
+  // Both clocks rise together, as the tester pulses them while shifting.
+  // Every scan_in bit changes a fixed time after a rising edge, and
+  // +bad_input_time moves it on purpose.
   logic clk = 0;
   logic pclk = 0;
+  real  input_time = 5.0;
 
   always #(PERIOD / 2.0) clk = ~clk;
   always #(PERIOD / 2.0) pclk = ~pclk;
@@ -71,22 +78,45 @@ module scan_shift_tb;
   end
 
   // PATTERN AND RESPONSE
-  // Chain 15 is driven and sampled on pclk, the others on clk, each on the
-  // falling edge between two shift edges.
+  // Chain 15 is driven and read on pclk, the others on clk: scan_in at the
+  // input time after a rising edge, scan_out at the strobe time before the
+  // next one.
   bit   pattern[CHAINS][$];
   logic response[CHAINS][$];
 
   task automatic shift(int chain);
     bit value;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      if (chain == APB_CHAIN) @(negedge pclk);
-      else @(negedge clk);
-      response[chain].push_back(scan_out[chain]);
+      if (chain == APB_CHAIN) @(posedge pclk);
+      else @(posedge clk);
+      #(input_time);
       value = $urandom_range(1);
       pattern[chain].push_back(value);
       scan_in[chain] = value;
+      #(STROBE_TIME - input_time);
+      response[chain].push_back(scan_out[chain]);
     end
   endtask
+
+  // TESTER TIMING
+  realtime edge_time = 0;
+  int input_changes = 0;
+  int timing_faults = 0;
+
+  always @(posedge clk) edge_time = $realtime;
+
+  always @(scan_in) begin
+    realtime since;
+    since = $realtime - edge_time;
+    input_changes++;
+    assert (since >= 0.0 && since <= INPUT_WINDOW)
+    else begin
+      timing_faults++;
+      if (timing_faults <= SHOWN_FAULTS)
+        $error("scan_in changed at %0.3f ns, %0.3f ns after the edge at %0.3f ns, outside 0 to %0.1f ns",
+               $realtime, since, edge_time, INPUT_WINDOW);
+    end
+  end
 
   // CHAIN CHECK
 
@@ -153,12 +183,15 @@ module scan_shift_tb;
 
   // RUN
   initial begin
+    void'($value$plusargs("bad_input_time=%f", input_time));
+    if (input_time < 0.0 || input_time >= STROBE_TIME) $fatal(1, "input time %0.3f ns cannot be run", input_time);
     #1;
     if (missing) begin
       $display("scan_shift: 0 passed, %0d failed", CHAINS);
       $finish;
     end
-    $display("shifting %0d cycles of %0.0f ns on %0d chains", cycles, PERIOD, CHAINS);
+    $display("shifting %0d cycles of %0.0f ns on %0d chains, inputs %0.3f ns after the edge, outputs read at %0.1f ns",
+             cycles, PERIOD, CHAINS, input_time, STROBE_TIME);
 
     for (int chain = 0; chain < CHAINS; chain++)
       fork
@@ -169,6 +202,12 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) check_chain(chain);
     $display("%0d bits checked", bits_checked);
+    if (input_changes == 0) begin
+      timing_faults++;
+      $error("no input change was checked");
+    end
+    $display("tester timing: %0d input changes checked, %0d faults", input_changes, timing_faults);
+    if (timing_faults > SHOWN_FAULTS) $error("%0d tester timing faults, the first %0d shown", timing_faults, SHOWN_FAULTS);
     $display("scan_shift: %0d passed, %0d failed", passed, failed);
     $finish;
   end
