@@ -9,7 +9,7 @@ TEST_TIMEOUT ?= 600
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-.PHONY: scan-sim scan-capture throughput xcheck xcheck-netlist xcheck-rtl
+.PHONY: scan-sim scan-capture scan-capture-cases throughput xcheck xcheck-netlist xcheck-rtl
 
 # $(call need_file,FILE,CHECK)
 define need_file
@@ -65,6 +65,35 @@ scan-capture:
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) $(SCAN_CAPTURE_DIR)/$(TOP)_reference.v \
 	  +incdir+$(SCAN_CAPTURE_DIR) tb/scan_capture_tb.sv +patterns=$(SCAN_PATTERNS) >$(SCAN_CAPTURE_DIR)/scan_capture.f
 	$(call checked_sim,$(SCAN_CAPTURE_DIR)/scan_capture.f,scan_capture_tb,$(SCAN_CAPTURE_DIR)/scan_capture.log,$(SCAN_CAPTURE_CLOSING))
+
+# Each case breaks the tester's procedure in one way. The bench must exit 1
+# with the case's message and still reach its tester timing line. The
+# cases reuse the file lists that scan-sim and scan-capture wrote.
+SCAN_TIMING_CASES := tests/cases/scan_timing.txt
+SCAN_TIMING_DIR := $(TESTS_DIR)/scan_timing
+
+scan-capture-cases:
+	$(call need_file,$(SCAN_CAPTURE_DIR)/scan_capture.f,scan-capture-cases)
+	$(call need_file,$(TESTS_DIR)/scan_shift.f,scan-capture-cases)
+	@mkdir -p $(SCAN_TIMING_DIR)
+	@count=0; while read -r name bench plusargs message; do \
+	  case $$bench in \
+	    capture) base=$(SCAN_CAPTURE_DIR)/scan_capture.f; top=scan_capture_tb ;; \
+	    shift) base=$(TESTS_DIR)/scan_shift.f; top=scan_shift_tb ;; \
+	    *) echo "scan timing: case $$name names no bench"; exit 1 ;; \
+	  esac; \
+	  list=$(SCAN_TIMING_DIR)/$$name.f; log=$(SCAN_TIMING_DIR)/$$name.log; \
+	  { grep -v '^+patterns=' $$base; echo $$plusargs | tr , '\n'; } >$$list; \
+	  status=0; timeout $(TEST_TIMEOUT) $(call run_sim_cells,$$list,$$top,$(TEST_SEED),$$log) || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "scan timing: $$name passed, which it must fail"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then echo "scan timing: $$name ended with status $$status"; exit 1; fi; \
+	  grep -q '^tester timing: ' $$log || { echo "scan timing: $$name stopped before its tester timing line"; exit 1; }; \
+	  grep -qE "$$message" $$log || { echo "scan timing: $$name lacks '$$message'"; exit 1; }; \
+	  echo "scan timing: $$name fails: $$(grep -m1 -oE "$$message" $$log)"; \
+	  count=$$((count + 1)); \
+	done <$(SCAN_TIMING_CASES); \
+	[ $$count -gt 0 ] || { echo "scan timing: $(SCAN_TIMING_CASES) holds no case"; exit 1; }; \
+	echo "scan timing: fails all $$count bad cases"
 
 # THROUGHPUT
 # The workload run of the design's bench, on the RTL and on the final
