@@ -244,3 +244,167 @@ inverting hop. The scan shift shifts 3,070 cycles of random bits at 40 ns
 (seed 1) through all 16 chains and checks 33,706 bits. Sign-off's gatesim
 check passed on the synthesized and final netlists of this layout (12 of
 12 items).
+
+Capture on the tester's grid, release 1.2
+-----------------------------------------
+
+The capture test of release 1.1 did not drive the procedure that the
+integration notes give for the tester (Integration notes, section Scan),
+although the notes said it did. In that bench ``scan_en`` fell 22 ns after
+the last shift edge and 20 ns before the capture edge, and ``scan_in`` and
+the functional inputs changed 20 ns after an edge. The procedure asks for
+every input to change between a clock edge and 10 ns after it, and for
+``scan_en`` to fall at least one period before the capture pulse, and the
+capture constraints budget the inputs that way. The shift bench had the same
+fault, since it drove ``scan_in`` on the falling edge.
+
+Both benches now run on a tester cycle of 40 ns that starts on the ideal
+rising edge of both clock ports, where the shift and capture constraints put
+them, whether or not a port is pulsed in that cycle. A pulse rises on the
+edge and falls 20 ns later. Every input, ``scan_en``, ``scan_mode`` and the
+resets included, changes 5 ns after the edge, and ``scan_out`` is read 35 ns
+after it. A capture runs over six edges, counted from the last shift pulse
+of the load:
+
+====  =============================  ===================================
+Edge  Clock pulses                   At 5 ns after the edge
+====  =============================  ===================================
+0     last shift pulse, both clocks  ``scan_en`` falls
+1     none
+2     ``clk`` capture pulse
+3     ``pclk`` capture pulse
+4     none                           ``scan_en`` rises
+5     none                           next pattern's functional inputs and
+                                     first ``scan_in`` bits
+6     first shift pulse of the
+      unload, both clocks
+====  =============================  ===================================
+
+``scan_en`` is thus steady for 75 ns before ``clk``'s capture pulse, for
+45 ns after ``pclk``'s and for 75 ns before the next shift pulse. The test
+starts with ``scan_mode`` at 1 and both resets low, set 5 ns after the first
+edge. The resets rise four cycles (160 ns) later, and the first shift pulse
+comes two edges after that. The shift bench lets both clocks run and drives
+``scan_in`` only, since it ties every other input.
+
+Assertions in the benches check the timing as driven. Every change of an
+input must come 0 to 10 ns after the last edge of the tester cycle.
+``scan_en`` must not change within a period after a capture pulse, and a
+capture pulse must not come within a period after a change of ``scan_en``.
+A capture pulse is a rise of ``clk`` or ``pclk`` while ``scan_en`` is not 1,
+and it must come at least a period after the other clock's last rise, which
+also fails the two clocks rising together. A failed assertion is an
+``$error``, so the simulator exits 1 and the target fails even when every
+chain passes. The first ten faults are shown and all are counted.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Plusargs move the bench off the procedure, and ``make scan-capture-cases``
+runs the four cases listed in ``tests/cases/scan_timing.txt`` with one
+pattern each. Every case must end with exit status 1, reach the bench's
+timing line and print its own message, or the target fails. It reuses the
+file lists that ``make scan-sim`` and ``make scan-capture`` wrote. On layout
+run 10 it took 56 s::
+
+  scan timing: capture_late_inputs fails: changed at 60.000 ns, 20.000 ns after the edge
+  scan timing: capture_no_idle_cycle fails: capture pulse at 41160.000 ns comes 35.000 ns after the last scan_en change
+  scan timing: capture_clocks_together fails: capture pulse at 41200.000 ns comes 0.000 ns after the last clk pulse
+  scan timing: shift_late_inputs fails: scan_in changed at 40.000 ns, 20.000 ns after the edge
+  scan timing: fails all 4 bad cases
+
+The late inputs (``+bad_input_time=20``) are the timing of the release 1.1
+benches, and every chain still passes in those runs, so only the assertions
+catch them. Without the idle cycle (``+bad_idle_cycles=0``) ``clk`` pulses
+35 ns after ``scan_en`` falls and ``scan_en`` rises 5 ns after ``pclk``'s
+pulse. With ``+bad_pclk_lag=0`` both clocks capture on one edge. The target
+itself was seen to fail on a case with a legal input time (``passed, which
+it must fail``), on a case whose message does not appear and on an empty
+list.
+
+Results on layout run 10
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both benches ran on the final netlist and DEF of layout run 10 (release 1.1,
+built from ``fbba059``, signed off at ``0617eb0``) and on the synthesized
+netlist and placement log of the same build, with seed 1. The release 1.1
+capture figures come from the old bench, run on the same files in the same
+build folder, and equal those in the release build's log. The release 1.1
+shift figures come from that log.
+
+==============================  =================  =================
+Figure                          Release 1.1 bench  Release 1.2 bench
+==============================  =================  =================
+Input change after the edge     20 ns              5 ns
+``scan_en`` low before capture  20 ns              75 ns
+Capture chains passed           16 of 16           16 of 16
+Bits compared                   61,656             61,656
+Bits changed by the capture     10,007             10,057
+Input changes checked           none               5,162
+Capture pulses checked          none               8
+Shift chains passed             16 of 16           16 of 16
+Shift bits checked              33,706             33,706
+Shift input changes checked     none               3,070
+==============================  =================  =================
+
+``make scan-capture`` took 77 s with the old bench and 74 s with the new
+one, both in a fresh folder, and 55 s on a second run. The count of input
+changes is the number of times a monitor woke, so a
+vector that changes many bits at one time counts once. The bits changed by
+the capture differ because the new bench has other processes, which give
+its main thread other random numbers from seed 1. In a copy of each bench
+outside the repository, with the main thread's generator set to one seed in
+both, the two benches gave the same 61,656 bits and the same changed count
+on every chain (10,059 in all), so the new timing changed no captured bit on
+those four patterns.
+
+Reference point
+~~~~~~~~~~~~~~~
+
+The capture constraints count the tester's 10 ns from the registers' mean
+clock arrival, not from the clock pin. On layout run 10 that arrival is
+1.835 ns after the pin for ``clk`` and 0.347 ns for ``pclk`` at the slow
+corner, and 0.811 ns and 0.147 ns at the fast corner (Integration notes, section
+Reference arrivals). The window counted from the pin therefore starts 0.147
+to 1.835 ns after the edge and ends 10.147 to 11.835 ns after it. A change
+5 ns after the pin's edge lies inside it for both clocks at both corners,
+with 3.165 ns to spare on the early side and 5.147 ns on the late side. A
+change at the pin's edge, which the written procedure allows, would come
+before the registers' clock.
+
+The simulation runs without delays (no SDF, specify blocks left out), so the
+pin's edge and every register's edge are one instant. The benches show that
+the tester's sequence and its fixed 5 ns offset hold the procedure. They
+show nothing about the clock tree's insertion delay, the paths from the
+input pins, or the tester's own skew, which rest on the capture and shift
+constraints in sign-off.
+
+For the integration notes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Text for the Scan section, stating the timing that the benches drive:
+
+  The bench's shift and capture tests run on a 40 ns tester cycle that
+  starts on the ideal rising edge of both clock ports, and every input,
+  ``scan_en`` included, changes 5 ns after that edge, with the outputs read
+  35 ns after it. After the last shift pulse ``scan_en`` falls, ``clk`` gets
+  its capture pulse on the second edge and ``pclk`` on the third,
+  ``scan_en`` rises after the fourth and the next shift pulse comes on the
+  sixth. The 5 ns lie inside the 10 ns window counted from the registers'
+  mean clock arrival for both clocks at both corners.
+
+Not checked
+~~~~~~~~~~~
+
+- The order of the two capture pulses is not asserted. A ``pclk`` pulse a
+  period before ``clk``'s passes, which the capture constraints allow, since
+  they bound both directions alike.
+- The resets are not asserted to stay high between the first shift and the
+  last unload. They change only in the set-up of this bench.
+- Outputs are read 35 ns after the edge, but without delays they settle at
+  the edge, so the outputs' side of the procedure is not tested here.
+- ``make scan-capture-cases`` is not yet part of ``make ci``, and it needs
+  the file lists of ``make scan-sim`` and ``make scan-capture`` from the
+  same build folder.
+- The bad cases run on the benches' own plusargs. A tester program written
+  elsewhere is not checked by them.
