@@ -472,6 +472,7 @@ clean:
 include tests/tests.mk
 include tests/ci.mk
 include tests/equiv.mk
+include tests/power_area.mk
 
 # TIMING READING
 # The worst setup and hold of a stage's database under the flow's aim and

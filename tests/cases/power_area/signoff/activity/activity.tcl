@@ -1,0 +1,17 @@
+set "::so::activity(clk)" {3e+08 0.5}
+set "::so::activity(din)" {3e+06 0.5}
+set "::so::activity(u_core.count\[0\]\$_DFF_PP0_.CLK)" {3e+08 0.5}
+set "::so::activity(u_core.count\[0\]\$_DFF_PP0_.D)" {1.5e+06 0.5}
+set "::so::activity(u_core.data\[0\]\$_DFFE_PP_.CLK)" {7.5e+07 0.125}
+set "::so::activity(u_core.data\[0\]\$_DFFE_PP_.D)" {3e+06 0.5}
+set "::so::activity(u_core.u_gate.u_cell.GATE)" {1.5e+06 0.25}
+set "::so::activity(u_core.u_ram.u_macro.A_CLK)" {3e+08 0.5}
+set "::so::activity(u_core.u_ram.u_macro.A_MEN)" {1.5e+06 0.25}
+set "::so::activity(u_core.u_ram.u_macro.A_REN)" {1.5e+06 0.25}
+set "::so::activity(u_core.u_ram.u_macro.A_WEN)" {1.5e+06 0.5}
+foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {
+    foreach object $objects {
+        set name [string map {\\ {} / .} [get_full_name $object]]
+        if {[info exists ::so::activity($name)]} { $setter $object {*}$::so::activity($name) }
+    }
+}
