@@ -9,9 +9,6 @@ set "::so::activity(u_core.u_ram.u_macro.A_CLK)" {3e+08 0.5}
 set "::so::activity(u_core.u_ram.u_macro.A_MEN)" {1.5e+06 0.25}
 set "::so::activity(u_core.u_ram.u_macro.A_REN)" {1.5e+06 0.25}
 set "::so::activity(u_core.u_ram.u_macro.A_WEN)" {1.5e+06 0.5}
-foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {
-    foreach object $objects {
-        set name [string map {\\ {} / .} [get_full_name $object]]
-        if {[info exists ::so::activity($name)]} { $setter $object {*}$::so::activity($name) }
-    }
+foreach name [array names ::so::activity] {
+    puts "$name $::so::activity($name)"
 }
