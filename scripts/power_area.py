@@ -335,6 +335,10 @@ def port_unit(port):
     return "port " + port.split("[")[0]
 
 
+def has_enable(name):
+    return re.search(r"\$_[A-Z]*DFF[A-Z]*E_", name) is not None
+
+
 def register_stem(name):
     stem = re.sub(r"\$_.*$", "", name)
     return re.sub(r"\[\d+\]$", "", stem)
@@ -661,7 +665,7 @@ def flow_buffers(record, graph, constants, sinks):
 
 
 # POWER
-def power_by_group(record, graph, power, figures):
+def power_by_group(record, graph, power, activity, figures):
     levels, leaves = clock_levels(graph)
     groups = defaultdict(list)
     for name, values in power.items():
@@ -709,25 +713,41 @@ def power_by_group(record, graph, power, figures):
     if abs(total[3] - reference) > 0.001 * reference:
         raise Failure(line + ", over 0.1%")
 
-    by_type = defaultdict(lambda: [0, 0.0, 0, 0.0, 0])
+    by_type = defaultdict(lambda: [0, 0.0, 0.0, 0, 0.0])
+    by_leaf = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
     for name, values in power.items():
         if graph.label(name) != "clock tree buffers":
             continue
         entry = by_type[values[0]]
         entry[0] += 1
-        entry[1] += values[4]
-        if name in leaves:
-            entry[2] += 1
-            entry[3] += values[4]
-            entry[4] += len(graph.loads[graph.output[name]])
-    rows = [[master, number(entry[0]), f"{entry[1]:.3f}", number(entry[2]), f"{entry[3]:.3f}",
-             f"{entry[4] / entry[2]:.1f}" if entry[2] else "-", f"{1e3 * entry[1] / entry[0]:.1f}"]
-            for master, entry in sorted(by_type.items(), key=lambda item: -item[1][1])]
+        entry[1] += graph.area(name)
+        entry[2] += values[4]
+        if name not in leaves:
+            continue
+        entry[3] += 1
+        entry[4] += values[4]
+        toggles = activity.get(f"{name}.A")
+        if toggles is None:
+            raise Failure(f"activity has no input pin of clock buffer {name}")
+        leaf = by_leaf[(levels[name][0], values[0])]
+        leaf[0] += 1
+        leaf[1] += len(graph.loads[graph.output[name]])
+        leaf[2] += values[1]
+        leaf[3] += values[2]
+        leaf[4] += toggles[0]
+    rows = [[master, number(entry[0]), number(entry[1]), f"{entry[2]:.3f}", number(entry[3]), f"{entry[4]:.3f}"]
+            for master, entry in sorted(by_type.items(), key=lambda item: -item[1][2])]
     record.tables.append(table("Clock network buffers by cell type (a leaf drives no other tree buffer)",
-                               ["cell", "cells", "mW", "leaves", "leaves mW", "leaf fanout", "uW per cell"], rows))
-    for master, entry in sorted(by_type.items(), key=lambda item: -item[1][1])[:1]:
-        record.lines.append(f"clock buffers {master}: {entry[0]} cells, {entry[1]:.3f} mW, "
-                            f"of which {entry[2]} leaves {entry[3]:.3f} mW")
+                               ["cell", "cells", "area (um2)", "mW", "leaves", "leaves mW"], rows))
+    rows = [[family, master, number(count), f"{loads / count:.1f}", f"{internal:.3f}", f"{switching:.3f}",
+             number(toggles / count / 1e6, 1), number(1e12 * internal / toggles, 1) if toggles else "-"]
+            for (family, master), (count, loads, internal, switching, toggles) in sorted(by_leaf.items())]
+    record.tables.append(table("Clock tree leaves by tree and cell type (internal energy per toggle of the input)",
+                               ["tree", "cell", "leaves", "fanout", "internal mW", "switching mW",
+                                "toggles per us", "fJ per toggle"], rows))
+    for master, entry in sorted(by_type.items(), key=lambda item: -item[1][2])[:1]:
+        record.lines.append(f"clock buffers {master}: {entry[0]} cells, {number(entry[1])} um2, {entry[2]:.3f} mW, "
+                            f"of which {entry[3]} leaves {entry[4]:.3f} mW")
     return total
 
 
@@ -823,8 +843,8 @@ def sram_enables(record, graph, power, activity):
 # REGISTERS WITHOUT A GATE
 def ungated_registers(record, power, activity, units, sources, gate_power, top):
     full_rate = max(activity.get(f"{name}.CLK", (0.0, 0.0))[0] for name in sources)
-    stems = defaultdict(lambda: [0, 0.0, 0.0, set()])
-    by_unit = defaultdict(lambda: [0, 0, 0.0, 0.0])
+    stems = defaultdict(lambda: [0, 0.0, 0.0, set(), 0])
+    by_unit = defaultdict(lambda: [0, 0, 0.0, 0.0, 0, 0.0])
     for name, (how, what) in sources.items():
         if how == "gate":
             continue
@@ -838,43 +858,55 @@ def ungated_registers(record, power, activity, units, sources, gate_power, top):
         stem[1] += toggles
         stem[2] += power[name][1]
         stem[3].add(what if how == "port" else how)
+        stem[4] += has_enable(name)
         unit = by_unit[units[name]]
         unit[0] += 1
         unit[1] += clock[0] >= 0.99 * full_rate
         unit[2] += toggles
         unit[3] += power[name][1]
-    rows = [[unit, number(count), number(full), f"{100 * toggles / count:.2f}%", f"{internal:.3f}"]
-            for unit, (count, full, toggles, internal) in sorted(by_unit.items(), key=lambda item: -item[1][3])]
-    count = sum(entry[0] for entry in by_unit.values())
-    internal = sum(entry[3] for entry in by_unit.values())
-    rows.append(["total", number(count), number(sum(entry[1] for entry in by_unit.values())),
-                 f"{100 * sum(entry[2] for entry in by_unit.values()) / count:.2f}%" if count else "-",
-                 f"{internal:.3f}"])
-    record.tables.append(table("Registers without a clock gate, by unit (D toggles as a share of clock cycles)",
-                               ["unit", "registers", "at the full clock rate", "mean D toggles", "internal mW"], rows))
+        if has_enable(name):
+            unit[4] += 1
+            unit[5] += power[name][1]
+    rows = []
+    for unit, entry in sorted(by_unit.items(), key=lambda item: -item[1][3]) + [("total", None)]:
+        if entry is None:
+            entry = [sum(values[index] for values in by_unit.values()) for index in range(6)]
+        rows.append([unit, number(entry[0]), number(entry[1]), f"{100 * entry[2] / entry[0]:.2f}%",
+                     f"{entry[3]:.3f}", number(entry[4]), f"{entry[5]:.3f}"])
+    record.tables.append(table("Registers without a clock gate, by unit (D toggles as a share of clock cycles; an "
+                               "enable in the RTL is read from the synthesized name, such as $_DFFE_)",
+                               ["unit", "registers", "at the full clock rate", "mean D toggles", "internal mW",
+                                "with an enable", "their internal mW"], rows))
+    count = rows[-1][1]
+    internal = rows[-1][4]
 
     # An enable would clock a group only in the cycles where its D changes,
     # at the cost of one gate like those already placed.
     groups = []
-    for stem, (bits, toggles, stem_internal, clocks) in stems.items():
+    for stem, (bits, toggles, stem_internal, clocks, enabled) in stems.items():
         mean = toggles / bits
         groups.append((stem_internal * (1.0 - mean) - gate_power, stem, bits, mean, stem_internal,
-                       "/".join(sorted(clocks))))
+                       "/".join(sorted(clocks)), "yes" if enabled == bits else "no" if not enabled else "some"))
     groups.sort(reverse=True)
-    rows = [[stem, number(bits), clock, f"{100 * mean:.2f}%", f"{stem_internal:.3f}", f"{saving:.3f}"]
-            for saving, stem, bits, mean, stem_internal, clock in groups[:top]]
-    record.tables.append(table(f"The {top} ungated register groups by the saving of an enable "
-                               f"(one clock gate taken as {1e3 * gate_power:.1f} uW)",
-                               ["register", "bits", "clock", "mean D toggles", "internal mW", "saving mW"], rows))
+    rows = [[stem, number(bits), clock, enable, f"{100 * mean:.2f}%", f"{stem_internal:.3f}", f"{saving:.3f}"]
+            for saving, stem, bits, mean, stem_internal, clock, enable in groups[:top]]
+    record.tables.append(table(f"The {top} ungated register groups by the saving of a clock gate "
+                               f"(one gate taken as {1e3 * gate_power:.1f} uW)",
+                               ["register", "bits", "clock", "RTL enable", "mean D toggles", "internal mW",
+                                "saving mW"], rows))
     rows = []
     for limit in (0.001, 0.01, 0.05, 0.2):
-        members = [group for group in groups if group[3] < limit and group[0] > 0]
-        rows.append([f"under {100 * limit:g}%", number(len(members)), number(sum(group[2] for group in members)),
-                     f"{sum(group[4] for group in members):.3f}", f"{sum(group[0] for group in members):.3f}"])
-    record.tables.append(table("Ungated register groups by mean D toggles, with the saving of an enable on each",
-                               ["mean D toggles", "groups", "bits", "internal mW", "saving mW"], rows))
-    record.lines.append(f"ungated registers: {count}, internal {internal:.3f} mW; an enable on every group "
-                        f"under 5% D toggles would save {rows[2][4]} mW")
+        for enable in ("yes", "no"):
+            members = [group for group in groups if group[3] < limit and group[0] > 0 and (group[6] == "yes") ==
+                       (enable == "yes")]
+            rows.append([f"under {100 * limit:g}%", enable, number(len(members)),
+                         number(sum(group[2] for group in members)), f"{sum(group[4] for group in members):.3f}",
+                         f"{sum(group[0] for group in members):.3f}"])
+    record.tables.append(table("Ungated register groups by mean D toggles, with the saving of a clock gate on each",
+                               ["mean D toggles", "RTL enable", "groups", "bits", "internal mW", "saving mW"], rows))
+    record.lines.append(f"ungated registers: {count}, internal {internal} mW; a gate on every group under 5% "
+                        f"D toggles would save {float(rows[4][5]) + float(rows[5][5]):.3f} mW, "
+                        f"{rows[4][5]} mW of it on groups with an RTL enable")
 
 
 # MAIN
@@ -931,7 +963,7 @@ def main():
         graph = Graph(final, cells)
         constants, sinks = constant_buffers(graph)
         flow_buffers(record, graph, constants, sinks)
-        total_power = power_by_group(record, graph, power, figures)
+        total_power = power_by_group(record, graph, power, activity, figures)
         units = attribute_units(graph, constants)
         power_by_unit(record, graph, power, units, total_power)
         sources = clock_sources(graph)
