@@ -562,7 +562,7 @@ class Record:
 
 
 # AREA
-def area_by_stage(record, stages, cells):
+def area_by_stage(record, stages, cells, sizes):
     first = {}
     previous = None
     results = []
@@ -588,6 +588,11 @@ def area_by_stage(record, stages, cells):
         if previous is not None:
             changes = [number(sum(1 for name in standard if name not in previous)),
                        number(sum(1 for name in previous if name not in standard)), number(resized)]
+        if sizes:
+            missing = sorted(set(standard.values()) - set(sizes))
+            if missing:
+                raise Failure(f"the cell LEF has no SIZE for {missing[0]}")
+            areas["LEF"] = sum(sizes[master] for master in standard.values())
         results.append((stage, counts, areas, changes))
         previous = standard
 
@@ -598,8 +603,10 @@ def area_by_stage(record, stages, cells):
         rows.append([title] + [changes[index] for _, _, _, changes in results])
     record.tables.append(table("Standard cells by class after each stage", header, rows))
     rows = [[label] + [number(areas[label]) for _, _, areas, _ in results] for label in CLASSES + [RESIZED]]
-    totals = [sum(areas.values()) for _, _, areas, _ in results]
+    totals = [sum(areas[label] for label in CLASSES + [RESIZED]) for _, _, areas, _ in results]
     rows.append(["total"] + [number(total) for total in totals])
+    if sizes:
+        rows.append(["total, LEF sizes"] + [number(areas["LEF"]) for _, _, areas, _ in results])
     record.tables.append(table("Standard-cell area by class after each stage (um2, typical Liberty)", header, rows))
     for (stage, counts, _, _), total in zip(results, totals):
         record.lines.append(f"{stage}: {number(sum(counts[label] for label in CLASSES))} cells, {number(total)} um2")
@@ -621,22 +628,19 @@ def area_by_stage(record, stages, cells):
     return totals[-1]
 
 
-def check_area(record, final, cells, total, figures, lef):
+def check_area(record, final, cells, total, figures, sizes):
     reference = figures["cell_area_um2"]
     gap = total - reference
     line = (f"cell area {number(total)} um2 from Liberty, sign-off's cell_area_um2 {number(reference)} um2, "
             f"{gap:+,.0f} um2 ({percent(gap, reference, 2)})")
     record.lines.append(line)
-    if lef:
-        sizes = read_lef_sizes(lef)
+    if sizes:
         lef_total = 0.0
         apart = Counter()
         for master in final.components.values():
             cell = cells[master]
             if cell.kind in (MACRO, PHYSICAL):
                 continue
-            if master not in sizes:
-                raise Failure(f"{lef}: no SIZE for {master}")
             lef_total += sizes[master]
             if abs(sizes[master] - cell.area) > 1e-6:
                 apart[master] += 1
@@ -958,8 +962,9 @@ def main():
         cells, stages, figures, power, activity = read_inputs(options)
         record = Record()
         final = stages[-1][1]
-        total_area = area_by_stage(record, stages, cells)
-        check_area(record, final, cells, total_area, figures, options.lef)
+        sizes = read_lef_sizes(options.lef) if options.lef else None
+        total_area = area_by_stage(record, stages, cells, sizes)
+        check_area(record, final, cells, total_area, figures, sizes)
         graph = Graph(final, cells)
         constants, sinks = constant_buffers(graph)
         flow_buffers(record, graph, constants, sinks)
