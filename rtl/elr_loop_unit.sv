@@ -74,7 +74,17 @@ module elr_loop_unit
   assign centre = result_offset == 7'(CENTRE_OFFSET);
   assign quarter = result_offset == 7'(CENTRE_OFFSET) + 7'(loop_qoff);
 
-  always_ff @(posedge clk) begin
+  // The capture registers take a clock only with a result.
+  logic capture_clk;
+
+  elr_clock_gate u_capture_gate (
+    .clk      (clk),
+    .enable   (result_valid),
+    .scan_en  (scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (result_valid && !result_kernel && centre) begin
       zero_value[result_channel] <= result_value;
     end
@@ -119,6 +129,17 @@ module elr_loop_unit
       step <= step_t'(step + 5'd1);
     end
   end
+
+  // The datapath and record registers take a clock only while a station is
+  // updated, a few dozen cycles of the thousands between updates.
+  logic datapath_clk;
+
+  elr_clock_gate u_datapath_gate (
+    .clk      (clk),
+    .enable   (step != STEP_IDLE),
+    .scan_en  (scan_en),
+    .gated_clk(datapath_clk)
+  );
 
   // SHARED DATAPATH
   // One adder with a carry in and one rounding shifter serve every step.
@@ -264,7 +285,7 @@ module elr_loop_unit
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     case (step)
       STEP_DC_FIRST, STEP_DC_SECOND, STEP_DE_FIRST, STEP_DE_SECOND, STEP_AMP_FIRST, STEP_AMP_SECOND,
       STEP_ECD_SUM: begin
@@ -392,7 +413,7 @@ module elr_loop_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == STEP_RECORD) begin
       fifo_record <= {station, sequence_of[station], skip_count[station], error_field, amplitude_field,
                       ecd_field, rate_field};
