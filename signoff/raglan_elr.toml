@@ -78,6 +78,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers replace the plain ones after the floorplan and the chains are stitched after a first placement"
 
+# The APB domain's chain is timed against pclk, at a quarter of its period
+# as the core chains are against clk.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -98,3 +110,22 @@ output_ns = [0.0, 10.0]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte address bits are ignored; the slave starts a transfer on apb_psel when none is in progress and completes it only after the handshake with the core, which is always in the access phase, so apb_penable adds nothing"
+
+# Release 1.2 recovers the power and area that the flow spent beyond what
+# sign-off needs (release 1.1: 2,171,810 um2 and 81.2 mW). Setup keeps 0.1 ns
+# in hand for the gap between the flow's reading and sign-off's.
+[[goal]]
+figure = "cell_area_um2"
+max = 2000000
+
+[[goal]]
+figure = "power_mw"
+max = 74.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
