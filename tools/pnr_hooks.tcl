@@ -58,3 +58,12 @@ proc flow_failing_paths {scene file} {
 proc flow_check_wiring {} {
   check_wiring
 }
+
+# Hold repaired at the ends that miss the margin alone (repair_timing -hold
+# -hold_missed_only). The tool otherwise pads ends that meet the margin
+# narrowly, for switching neighbours and variation that sign-off does not
+# read: 489 hold buffers in the ECO stage of a trial layout whose worst hold
+# on sign-off's parasitics already met the margin.
+proc flow_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
