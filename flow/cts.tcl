@@ -302,7 +302,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -20,7 +20,7 @@ sram_pin_report $reports/eco_sram_pins_before.rpt
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+flow_repair_hold $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt

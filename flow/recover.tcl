@@ -16,7 +16,7 @@ report_design_area
 global_route -start_incremental
 repair_timing -recover_power $recover_share -setup_margin $recover_setup_margin
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+flow_repair_hold $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/recover_drc.rpt

@@ -19,7 +19,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $groute_setup_margin
-  repair_timing -hold -hold_margin $groute_hold_margin
+  flow_repair_hold $groute_hold_margin
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
