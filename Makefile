@@ -488,3 +488,33 @@ timing-reading:
 	  $(call run_pnr,scripts/timing_reading.tcl,$(LOGS)/timing_reading_$(READING_STAGE)_$(READING_PARASITICS).log) \
 	  || { tail -20 $(LOGS)/timing_reading_$(READING_STAGE)_$(READING_PARASITICS).log; exit 1; }
 	@grep "^Timing reading:" $(LOGS)/timing_reading_$(READING_STAGE)_$(READING_PARASITICS).log
+
+# PORT PATHS OF TWO LAYOUTS
+# The worst setup paths of meas_ready and of the front-end inputs at the slow
+# corner, timed on each layout's hand-off views and compared part by part and
+# cell by cell. The views are read as they stand and never made here.
+PATHS_BASE ?=
+PATHS_TRIAL ?= $(VIEWS_DIR)
+PATHS_LABELS ?= base trial
+PATHS_MARK ?= hold*
+PATHS_OUT ?= $(REPORTS)/paths
+# $(call path_trace,VIEWS,OUT)
+path_trace = TRACE_CORNER=slow TRACE_TOP=$(TOP) TRACE_OUT=$(2) TRACE_LIBERTY="$(SLOW_LIBS)" TRACE_NETLIST=$(1)/$(TOP).v \
+  TRACE_SPEF=$(1)/$(TOP)_slow.spef TRACE_RC_SCALE=$(RC_SCALE_slow) TRACE_SDC=$(FUNC_SDC) TRACE_MARK='$(PATHS_MARK)' \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/path_trace.tcl
+# $(call path_compare,REPORT,START)
+path_compare = python3 scripts/path_compare.py $(PATHS_OUT)/base/$(1) $(PATHS_OUT)/trial/$(1) --start '$(2)' \
+  --labels $(PATHS_LABELS) --mark '$(PATHS_MARK)'
+.PHONY: path-compare
+path-compare:
+	@test -n "$(PATHS_BASE)" || { echo "path-compare: PATHS_BASE names no views folder"; exit 1; }
+	@mkdir -p $(PATHS_OUT)
+	@$(call path_trace,$(PATHS_BASE),$(PATHS_OUT)/base) >$(PATHS_OUT)/base.log 2>&1 \
+	  || { grep -h "^FAIL\|^Error" $(PATHS_OUT)/base.log || tail -5 $(PATHS_OUT)/base.log; exit 1; }
+	@$(call path_trace,$(PATHS_TRIAL),$(PATHS_OUT)/trial) >$(PATHS_OUT)/trial.log 2>&1 \
+	  || { grep -h "^FAIL\|^Error" $(PATHS_OUT)/trial.log || tail -5 $(PATHS_OUT)/trial.log; exit 1; }
+	@grep -h "^path_trace:" $(PATHS_OUT)/base.log $(PATHS_OUT)/trial.log
+	@$(call path_compare,meas_ready_slow.rpt,meas_ready) >$(PATHS_OUT)/meas_ready.txt || { cat $(PATHS_OUT)/meas_ready.txt; exit 1; }
+	@$(call path_compare,fe_inputs_slow.rpt,fe_*) >$(PATHS_OUT)/fe_inputs.txt || { cat $(PATHS_OUT)/fe_inputs.txt; exit 1; }
+	@sed -n '/^part /,/^path_compare: parts/p' $(PATHS_OUT)/meas_ready.txt $(PATHS_OUT)/fe_inputs.txt
+
