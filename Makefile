@@ -518,3 +518,120 @@ path-compare:
 	@$(call path_compare,fe_inputs_slow.rpt,fe_*) >$(PATHS_OUT)/fe_inputs.txt || { cat $(PATHS_OUT)/fe_inputs.txt; exit 1; }
 	@sed -n '/^part /,/^path_compare: parts/p' $(PATHS_OUT)/meas_ready.txt $(PATHS_OUT)/fe_inputs.txt
 
+# HOLD CELLS
+# Each hold cell of a stage's database with the worst hold path through it
+# in every scene of the flow, on that stage's parasitics (placement, groute,
+# flow or signoff). The database is read as it stands and never made here.
+HOLD_CELLS_DB ?= $(FLOW_DIR)/5_final.odb
+HOLD_CELLS_PARASITICS ?= flow
+HOLD_CELLS_PATTERN ?= hold*
+HOLD_CELLS_OUT ?= $(REPORTS)/hold_cells/$(notdir $(basename $(HOLD_CELLS_DB)))_$(HOLD_CELLS_PARASITICS).tsv
+# Each cell is counted for the first stage whose DEF holds it.
+hold_stages_3_cts := cts=3_cts
+hold_stages_4_1_groute := $(hold_stages_3_cts) groute=4_1_groute
+hold_stages_4_2_route := $(hold_stages_4_1_groute) route=4_2_route
+hold_stages_4_3_eco := $(hold_stages_4_2_route) eco=4_3_eco
+hold_stages_5_final := $(hold_stages_4_3_eco)
+hold_stage_args = $(foreach stage,$(hold_stages_$(notdir $(basename $(HOLD_CELLS_DB)))),--stage $(subst =,=$(dir $(HOLD_CELLS_DB)),$(stage)).def)
+.PHONY: hold-cells
+hold-cells:
+	$(call need_file,$(HOLD_CELLS_DB),hold-cells)
+	@mkdir -p $(dir $(HOLD_CELLS_OUT))
+	@FLOW_INPUT=$(HOLD_CELLS_DB) FLOW_TREE_BUILT=1 HOLD_CELLS_PARASITICS=$(HOLD_CELLS_PARASITICS) \
+	  HOLD_CELLS_PATTERN='$(HOLD_CELLS_PATTERN)' HOLD_CELLS_OUT=$(HOLD_CELLS_OUT) \
+	  $(call run_pnr,scripts/hold_cells.tcl,$(HOLD_CELLS_OUT:.tsv=.log)) \
+	  || { grep -h "^FAIL\|^Error" $(HOLD_CELLS_OUT:.tsv=.log) || tail -5 $(HOLD_CELLS_OUT:.tsv=.log); exit 1; }
+	@grep -h "^hold_cells:" $(HOLD_CELLS_OUT:.tsv=.log)
+	@python3 scripts/hold_cells.py $(HOLD_CELLS_OUT) $(hold_stage_args) --pattern '$(HOLD_CELLS_PATTERN)' \
+	  --cells $(HOLD_CELLS_OUT:.tsv=.cells.tsv) >$(HOLD_CELLS_OUT:.tsv=.txt) || { cat $(HOLD_CELLS_OUT:.tsv=.txt); exit 1; }
+	@sed -n '/^scene /,/^$$/p;/^modes that need/,/^$$/p' $(HOLD_CELLS_OUT:.tsv=.txt)
+
+# A stage's hold repair again on its own database, under the test modes of
+# HOLD_TRIAL_MODES (none for func alone), the repair or sign-off aim, and a
+# margin (empty for the flow's): the clock tree stage's with its hold cells
+# taken out, on placement estimates, or the ECO stage's on a routed database
+# as it stands (HOLD_TRIAL_STRIP=0 HOLD_TRIAL_PARASITICS=flow).
+HOLD_TRIAL_DB ?= $(FLOW_DIR)/3_cts.odb
+HOLD_TRIAL_MODES ?= shift capture
+HOLD_TRIAL_AIM ?= repair
+HOLD_TRIAL_MARGIN ?=
+HOLD_TRIAL_STRIP ?= 1
+HOLD_TRIAL_PARASITICS ?= placement
+HOLD_TRIAL_TAG = $(notdir $(basename $(HOLD_TRIAL_DB)))_func$(foreach mode,$(HOLD_TRIAL_MODES),_$(mode))_$(HOLD_TRIAL_AIM)$(HOLD_TRIAL_MARGIN)
+HOLD_TRIAL_LOG ?= $(REPORTS)/hold_trial/$(HOLD_TRIAL_TAG).log
+.PHONY: hold-trial
+hold-trial:
+	$(call need_file,$(HOLD_TRIAL_DB),hold-trial)
+	@mkdir -p $(dir $(HOLD_TRIAL_LOG))
+	@FLOW_INPUT=$(HOLD_TRIAL_DB) FLOW_TREE_BUILT=1 FLOW_TEST_SDCS="$(foreach mode,$(HOLD_TRIAL_MODES),$(mode) constraints/$(mode).sdc)" \
+	  HOLD_TRIAL_PATTERN='$(HOLD_CELLS_PATTERN)' HOLD_TRIAL_AIM=$(HOLD_TRIAL_AIM) HOLD_TRIAL_MARGIN=$(HOLD_TRIAL_MARGIN) \
+	  HOLD_TRIAL_STRIP=$(HOLD_TRIAL_STRIP) HOLD_TRIAL_PARASITICS=$(HOLD_TRIAL_PARASITICS) \
+	  $(call run_pnr,scripts/hold_trial.tcl,$(HOLD_TRIAL_LOG)) \
+	  || { grep -h "^FAIL\|^Error" $(HOLD_TRIAL_LOG) || tail -5 $(HOLD_TRIAL_LOG); exit 1; }
+	@grep -h "^hold_trial:" $(HOLD_TRIAL_LOG)
+
+# Clock arrivals of the port registers and the record FIFO's entry gates
+# against the registers' mean on a stage's database.
+PORT_CLOCKS_DB ?= $(FLOW_DIR)/5_final.odb
+PORT_CLOCKS_PARASITICS ?= signoff
+PORT_CLOCKS_SCENE ?= slow
+PORT_CLOCKS_GROUPS ?= fe_registers u_fe_port.port_*/CLK entry_gates u_record_fifo.g_entry*.u_entry_gate.u_cell*/CLK
+PORT_CLOCKS_LOG ?= $(REPORTS)/port_clocks/$(notdir $(basename $(PORT_CLOCKS_DB)))_$(PORT_CLOCKS_PARASITICS).log
+.PHONY: port-clocks
+port-clocks:
+	$(call need_file,$(PORT_CLOCKS_DB),port-clocks)
+	@mkdir -p $(dir $(PORT_CLOCKS_LOG))
+	@FLOW_INPUT=$(PORT_CLOCKS_DB) FLOW_TREE_BUILT=1 PORT_CLOCKS_PARASITICS=$(PORT_CLOCKS_PARASITICS) \
+	  PORT_CLOCKS_SCENE=$(PORT_CLOCKS_SCENE) PORT_CLOCKS_GROUPS='$(PORT_CLOCKS_GROUPS)' \
+	  PORT_CLOCKS_WORK=$(basename $(PORT_CLOCKS_LOG))_spef \
+	  $(call run_pnr,scripts/port_clocks.tcl,$(PORT_CLOCKS_LOG)) \
+	  || { grep -h "^FAIL\|^Error" $(PORT_CLOCKS_LOG) || tail -5 $(PORT_CLOCKS_LOG); exit 1; }
+	@grep -h "^port_clocks:" $(PORT_CLOCKS_LOG)
+
+# The clock tree stage again from a placement, in a folder of its own, with
+# the test modes of CTS_TRIAL_MODES (none for func alone).
+CTS_TRIAL_PLACE ?= $(FLOW_DIR)/2_place.odb
+CTS_TRIAL_MODES ?= shift capture
+CTS_TRIAL_OUT ?= build/cts_trial/func$(foreach mode,$(CTS_TRIAL_MODES),_$(mode))
+.PHONY: cts-trial
+cts-trial:
+	$(call need_file,$(CTS_TRIAL_PLACE),cts-trial)
+	@mkdir -p $(CTS_TRIAL_OUT)/reports
+	@FLOW_INPUT=$(CTS_TRIAL_PLACE) FLOW_OUTPUT=$(CTS_TRIAL_OUT)/3_cts FLOW_TREE_BUILT=0 FLOW_REPORTS=$(CTS_TRIAL_OUT)/reports \
+	  FLOW_TEST_SDCS="$(foreach mode,$(CTS_TRIAL_MODES),$(mode) constraints/$(mode).sdc)" \
+	  $(call run_pnr,flow/cts.tcl,$(CTS_TRIAL_OUT)/3_cts.log) || { tail -20 $(CTS_TRIAL_OUT)/3_cts.log; exit 1; }
+	@grep -h "Inserted .* hold buffers\|Inserted .* buffers\|^Clock tree:\|^worst slack" $(CTS_TRIAL_OUT)/3_cts.log
+
+# Spoiled copies of the path reports and hold-cell tables on which the two
+# readers must fail: a path cut before its required time, a line that no
+# rule reads, a table whose session did not finish, a slack that is no
+# number, and a DEF cut inside its components.
+PATHS_CASES_OUT ?= $(TESTS_DIR)/paths_cases
+PATHS_CASES_REPORT ?= $(PATHS_OUT)/trial/meas_ready_slow.rpt
+PATHS_CASES_TABLE ?= $(HOLD_CELLS_OUT)
+PATHS_CASES_DEF ?= $(FLOW_DIR)/3_cts.def
+.PHONY: paths-cases
+paths-cases:
+	$(call need_file,$(PATHS_CASES_REPORT),paths-cases)
+	$(call need_file,$(PATHS_CASES_TABLE),paths-cases)
+	$(call need_file,$(PATHS_CASES_DEF),paths-cases)
+	@mkdir -p $(PATHS_CASES_OUT)
+	@sed '/data required time/,$$d' $(PATHS_CASES_REPORT) >$(PATHS_CASES_OUT)/cut.rpt
+	@sed '0,/input external delay/s//input external delay\n   0.0100    5.0000   ^ odd line/' $(PATHS_CASES_REPORT) >$(PATHS_CASES_OUT)/odd.rpt
+	@grep -v '^#cells' $(PATHS_CASES_TABLE) >$(PATHS_CASES_OUT)/unfinished.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == 2 {$$4 = "slack"} {print}' $(PATHS_CASES_TABLE) >$(PATHS_CASES_OUT)/no_number.tsv
+	@sed '/^END COMPONENTS/,$$d' $(PATHS_CASES_DEF) | head -n -100 >$(PATHS_CASES_OUT)/cut.def
+	@for case in cut odd; do \
+	  if python3 scripts/path_compare.py $(PATHS_CASES_REPORT) $(PATHS_CASES_OUT)/$$case.rpt --start '*' \
+	    >$(PATHS_CASES_OUT)/$$case.log; then echo "paths-cases: path_compare.py passed $$case.rpt"; exit 1; fi; \
+	  grep '^FAIL' $(PATHS_CASES_OUT)/$$case.log || { echo "paths-cases: $$case.rpt ended without a FAIL line"; exit 1; }; \
+	done
+	@for case in unfinished no_number; do \
+	  if python3 scripts/hold_cells.py $(PATHS_CASES_OUT)/$$case.tsv >$(PATHS_CASES_OUT)/$$case.log; then \
+	    echo "paths-cases: hold_cells.py passed $$case.tsv"; exit 1; fi; \
+	  grep '^FAIL' $(PATHS_CASES_OUT)/$$case.log || { echo "paths-cases: $$case.tsv ended without a FAIL line"; exit 1; }; \
+	done
+	@if python3 scripts/hold_cells.py $(PATHS_CASES_TABLE) --stage cut=$(PATHS_CASES_OUT)/cut.def >$(PATHS_CASES_OUT)/cut_def.log; then \
+	  echo "paths-cases: hold_cells.py passed cut.def"; exit 1; fi
+	@grep '^FAIL' $(PATHS_CASES_OUT)/cut_def.log || { echo "paths-cases: cut.def ended without a FAIL line"; exit 1; }
+	@echo "paths-cases: both readers fail the five spoiled inputs"
