@@ -71,6 +71,7 @@ foreach {name selection} $traces {
   # Endpoints in slack order until the first whose worst path passes no
   # cell matching the mark (hold cells).
   set marked_ends 0
+  set marked_cells {}
   set clean ""
   foreach path [find_timing_paths {*}$selection -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                   -sort_by_slack] {
@@ -89,6 +90,9 @@ foreach {name selection} $traces {
       break
     }
     incr marked_ends
+    foreach instance [lsort -unique $marked] {
+      dict incr marked_cells $instance
+    }
   }
   if {$clean eq ""} {
     puts "FAIL $name: every endpoint's worst path passes a cell matching $::env(TRACE_MARK)"
@@ -96,4 +100,9 @@ foreach {name selection} $traces {
   }
   puts [format "path_trace: %s %s %d endpoints ahead of the first whose worst path passes no %s cell, slack %.4f to %s" \
     $name $corner $marked_ends $::env(TRACE_MARK) [get_property $clean slack] [get_full_name [get_property $clean endpoint]]]
+  if {[dict size $marked_cells]} {
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $marked_cells]
+    puts [format "path_trace: %s %s %d cells matching %s on those paths, by endpoints: %s" $name $corner \
+      [dict size $marked_cells] $::env(TRACE_MARK) [join [lmap {instance count} $ranked {list $instance $count}] ", "]]
+  }
 }
