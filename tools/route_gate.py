@@ -8,10 +8,14 @@ import sys
 # at or below its threshold, a "least" figure at or above it. The final stage
 # prints its timing as sign-off reads the layout (flow/finish.tcl).
 # The reading came out up to 3 ps better than sign-off's in hold (layout run
-# 8: 0.081 against 0.078 ns) and up to 48 ps in setup (layout run 10: 0.654
-# against 0.607 ns), so the gates ask for that much.
+# 8: 0.081 against 0.078 ns). In setup it read from 0.245 ns below sign-off
+# (layout run 11) to 0.048 ns above it (layout run 10). It reads above
+# sign-off only on port paths: it launches and captures a port's delay at
+# the reference register's clock arrival without the 5% late derate that
+# sign-off puts on it, which at the largest registers' mean arrival seen so
+# far (2.07 ns, layout run 13) is 0.10 ns. The setup gate asks for that.
 HOLD_GAP = 0.003
-SETUP_GAP = 0.048
+SETUP_GAP = 0.10
 GATES = {
     "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", "most", 0),
     "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", "most", 0),
