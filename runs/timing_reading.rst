@@ -529,3 +529,56 @@ What stays open
   modes was not traced.
 - The flow has no scene at the typical corner, so hold cells were not read
   there.
+
+The reading's setup gap, release 1.2
+------------------------------------
+
+Release 1.2 aims every repair at sign-off's reading (late data 1.01, no
+coupling push), so the reading that the route gate judges is also the one
+that the repairs keep their margins against. The gap between that reading
+(finish stage, sign-off's parasitics) and sign-off's setup slack was read
+on every layout that sign-off timed:
+
+=======  ==============================  ========  =========  ========
+Run      Worst path in sign-off          Reading   Sign-off   Gap
+=======  ==============================  ========  =========  ========
+8        ``meas_ready`` to entry gate    +0.728    +0.825     -0.097
+9        ``meas_ready`` to entry gate    +0.563    +0.563     +0.000
+10       ``meas_ready`` to entry gate    +0.654    +0.607     +0.048
+11       station 4 timebase wrap         +0.203    +0.448     -0.245
+13       station 4 timebase wrap         +0.178    +0.319     -0.141
+=======  ==============================  ========  =========  ========
+
+Figures are in ns. Runs 11 and 13 are trial layouts of this release
+(Runs), timed by ``signoff run --only slack`` and the other checks that
+give the record's figures.
+
+Both signs were traced to a cause.
+
+- Below sign-off. On run 11 the worst path is the 38-cell wrap adder of
+  station 4's timebase, the same path in both readings. Read again with
+  the router's factor for a gate whose other inputs switch near its edge
+  set to 0, which sign-off's timer does not model, the reading rises from
+  +0.203 to +0.318 ns, and with the late-data share at 1.0 as well to
+  +0.372 ns. The rest, 0.076 ns, lies in the two extractions, since
+  sign-off extracts the routed metal anew: on this path some nets' slews
+  differ by up to 0.06 ns between them (``_088523_``, 0.203 against
+  0.146 ns).
+- Above sign-off. On run 10 the worst endpoint is the clock-gating check
+  of a record FIFO entry gate behind ``meas_ready``. The capture clock at
+  the gate agrees within 3 ps, and the data cells within 0.02 ns. The
+  input is launched at its reference register's clock arrival, which
+  sign-off takes with its 5% late derate (1.930 ns) and the reading
+  without it (1.830 ns). The router's aim at sign-off leaves derates off
+  the clock paths of port delays, and neither stopping nor repeating its
+  alignment of port clocks changed that. A port path can therefore be
+  read up to 5% of the registers' mean arrival above sign-off, 0.10 ns at
+  the 2.07 ns of run 13. On run 8 the same port path still read below
+  sign-off, because the share and the router's other factors outweighed
+  it, and paths between registers read below sign-off on every layout.
+
+The route gate's setup allowance is that 0.10 ns (tools/route_gate.py),
+in place of the 48 ps fitted to run 10 alone. ``make route-gate-cases``
+fails a log whose reading is +0.030 ns, inside the allowance. The timing
+settings give the gaps of runs 8 to 10 as measured. Hold read within 3 ps
+of sign-off on every layout, and the hold gate keeps its 3 ps.
