@@ -9,8 +9,8 @@ import sys
 # prints its timing as sign-off reads the layout (flow/finish.tcl).
 # The reading came out up to 3 ps better than sign-off's in hold (layout run
 # 8: 0.081 against 0.078 ns). In setup it read from 0.245 ns below sign-off
-# (layout run 11) to 0.048 ns above it (layout run 10). It reads above
-# sign-off only on port paths: it launches and captures a port's delay at
+# (layout run 11) to 0.048 ns above it (layout run 10), and above it only
+# on a port path. There it launches and captures a port's delay at
 # the reference register's clock arrival without the 5% late derate that
 # sign-off puts on it, which at the largest registers' mean arrival seen so
 # far (2.07 ns, layout run 13) is 0.10 ns. The setup gate asks for that.
