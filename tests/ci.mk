@@ -3,7 +3,8 @@
 # detailed routing with its gates, the early constraint check on the placed
 # design, the floorplan and scan targets, the clock tree's arrivals on the
 # routed layout, the IR feed points, the scan enable network in capture, the
-# cells that only the SRAMs see, the scan, throughput and reset simulations
+# cells that only the SRAMs see, the power record's bad cases, the scan
+# benches with their bad timing cases, the throughput and reset simulations
 # of the final netlist, and its equivalence with the RTL. Each
 # step stops the run on a failure that signoff/pending does not list.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -14,10 +15,10 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) early EARLY_OUT=$(CI_OUT)/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-clock-tree check-feed-points scan-enable
-	$(MAKE) sram-cones-cases sram-cones
-	$(MAKE) scan-sim scan-capture throughput xcheck
+	$(MAKE) sram-cones-cases sram-cones power-area-cases
+	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck
 	$(MAKE) equiv
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
