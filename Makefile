@@ -471,7 +471,9 @@ SIGNOFF_FLAGS ?=
 # Sign-off reads no view, so the views and their checks follow its run.
 signoff: finish
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-enable sram-cones port-table scan-sim scan-capture throughput xcheck equiv route-gate
+	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-enable sram-cones port-table scan-sim scan-capture \
+	  scan-capture-cases throughput xcheck equiv route-gate
+	$(MAKE) power-area POWER_AREA_SIGNOFF=$(SIGNOFF_OUT)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

@@ -4,7 +4,7 @@
 POWER_AREA_FLOW ?= $(FLOW_DIR)
 POWER_AREA_STAGES ?= floorplan=$(POWER_AREA_FLOW)/1_floorplan.def place=$(POWER_AREA_FLOW)/2_place.def \
   cts=$(POWER_AREA_FLOW)/3_cts.def groute=$(POWER_AREA_FLOW)/4_1_groute.def route=$(POWER_AREA_FLOW)/4_2_route.def \
-  eco=$(POWER_AREA_FLOW)/4_3_eco.def final=$(POWER_AREA_FLOW)/5_final.def
+  eco=$(POWER_AREA_FLOW)/4_3_eco.def recover=$(POWER_AREA_FLOW)/4_4_recover.def final=$(POWER_AREA_FLOW)/5_final.def
 POWER_AREA_SIGNOFF ?= build/signoff/record
 POWER_AREA_OUT ?= build/reports/power_area.rst
 power_area = python3 scripts/power_area.py $(addprefix --liberty ,$(TYPICAL_LIBS)) --lef $(CELL_LEF)
