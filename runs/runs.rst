@@ -42,6 +42,14 @@ fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         - 
 10               fbba059  GDS           -0.18 aim  -22   +0.12      0         0    3,065,719   130,567  Release 1.1
 10               fbba059  GDS, reading  +0.654     0     +0.110     0         0    3,065,719   130,567  Release 1.1
 10               fbba059  sign-off      +0.607     0     +0.110     0         0    3,065,719   130,567  Release 1.1
+11               trial    GDS, reading  +0.203     0     +0.086     -         0    2,854,567   118,673  Release 1.2
+11               trial    sign-off      +0.448     0     +0.083     -         -    2,854,567   118,673  Release 1.2
+12               trial    GDS, reading  +0.165     0     +0.072     -         0    2,835,187   118,090  Release 1.2
+13               trial    GDS, reading  +0.178     0     +0.077     -         0    2,841,146   118,101  Release 1.2
+13               trial    sign-off      +0.319     0     +0.075     -         -    2,841,146   118,101  Release 1.2
+14               5679e04  placement     +0.00      0     -          -         -    2,760,024   -        Release 1.2
+14               5679e04  GDS, reading  +0.177     0     +0.032     -         0    2,836,200   117,306  Release 1.2
+14               5679e04  sign-off      +0.311     0     +0.029     -         0    2,836,200   117,306  Release 1.2
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -69,8 +77,20 @@ sign-off; from run 9 on, slack is the worst of the three modes. Run 9
 passed sign-off but failed the floorplan check on the depth of the scan
 enable network, which run 10 mends (Release 1.1).
 
+Runs 11 to 14 are the builds of release 1.2, whose repairs aim at
+sign-off's reading with margins of their own, so from run 11 on every row
+is under sign-off's reading and none is marked aim. Runs 11 and 12 take
+run 10's netlist: run 11 the flow of the working tree before ``6dea37f``,
+whose routed repair still mended hold and whose recovery aimed at 0.15 ns,
+and run 12 the flow of ``6dea37f``. Run 13 adds the loop unit's clock gates
+(``2cbe306``), and run 14 is the delivered layout of release 1.2, built
+from a clean checkout of ``5679e04``, whose hold repairs pad no end that
+meets the margin. Runs 11 to 13 were built at 6 threads from copies of the
+working tree and timed by ``signoff run --only`` of the checks that give
+the record's figures (runs 11 and 13). Global-route overflow was not read for runs 11 to 14.
+
 runs/signoff.csv holds the main figures of the last recorded run. It is
-written by ``signoff run --record`` (run 10 at ``fbba059``; before it run 8 at ``7270b60``, with ``--only``
+written by ``signoff run --record`` (run 14 at ``5679e04``; before it run 10 at ``fbba059`` and run 8 at ``7270b60``, with ``--only``
 of the checks that give those figures, because sign-off refuses
 ``--record`` in a release run) and is not edited by hand; each whole run's
 record check compares with it. Global-route
