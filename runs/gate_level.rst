@@ -403,8 +403,8 @@ Not checked
   last unload. They change only in the set-up of this bench.
 - Outputs are read 35 ns after the edge, but without delays they settle at
   the edge, so the outputs' side of the procedure is not tested here.
-- ``make scan-capture-cases`` is not yet part of ``make ci``, and it needs
-  the file lists of ``make scan-sim`` and ``make scan-capture`` from the
-  same build folder.
+- ``make scan-capture-cases`` needs the file lists of ``make scan-sim`` and
+  ``make scan-capture`` from the same build folder. CI and ``make signoff``
+  run it after them.
 - The bad cases run on the benches' own plusargs. A tester program written
   elsewhere is not checked by them.
