@@ -586,8 +586,55 @@ What was not measured
 - Power is measured on the final layout alone, not after each stage.
 - The unit of a cell without one in its name is a majority of its
   drivers, which is a choice, not a fact of the RTL.
-- Neither ``make power-area`` nor ``make power-area-cases`` runs in
-  ``make ci``.
+- ``make power-area`` does not run in ``make ci``, which runs no
+  sign-off power check; ``make power-area-cases`` does, and ``make
+  signoff`` writes the tables of its own run.
 
 Release 1.2
 -----------
+
+Layout run 14, the layout of release 1.2 (``5679e04``), read by ``make
+power-area`` with the sign-off folder of its ``--record`` run. The
+figures before are run 10's from the tables above.
+
+========================================  =============  =============
+figure                                    run 10         run 14
+========================================  =============  =============
+workload power                            81.156 mW      71.016 mW
+clock network                             23.827 mW      18.344 mW
+registers                                 37.229 mW      33.259 mW
+combinational logic                       8.952 mW       9.019 mW
+setup repair buffers                      2.797 mW       2.519 mW
+SRAMs                                     6.917 mW       6.917 mW
+cell area, LEF sizes                      2,171,810 um2  1,942,290 um2
+clock tree buffers                        143,599 um2    67,654 um2
+setup repair, added cells                 195,589 um2    105,815 um2
+hold cells                                4,124 cells    119 cells
+hold cells                                35,689 um2     967 um2
+hold cells before SRAM inputs             868            51
+registers behind a clock gate             11,736         12,465
+placed cells without fill                 130,567        117,295
+========================================  =============  =============
+
+- The clock network fell by 5.5 mW. The gated trees' buffers stay
+  sg13g2_buf_2 and sg13g2_buf_4 (flow/cts.tcl), so sg13g2_buf_4 is now
+  the tree's main cell (3,205 buffers, 6.39 mW) and only 120 sg13g2_buf_16
+  are left, 25 of them leaves. The tree takes 76,000 um2 less.
+- The registers fell by 4.0 mW, nearly all in the loop unit, whose 729
+  registers now sit behind its two new clock gates (design review, P1).
+  The SRAMs and the combinational logic are unchanged within 0.1 mW.
+- Setup repair added 89,800 um2 less, because every stage now aims at
+  sign-off's reading with a margin of its own instead of 15% and the
+  coupling push. The recovery stage gave back 13,700 um2 more by sizing
+  3,499 cells down.
+- Hold repair put in 119 cells, against 4,124. Under sign-off's reading
+  the test modes ask for no hold cells of their own, and no end that meets
+  its margin is padded any more.
+- What stays on the table: 2,949 registers are still outside every gate,
+  and their data changes in under 5% of the cycles for 12.8 mW of their
+  internal power in groups with an enable in the RTL, the largest the
+  register file's settings, the stacker slices' stack data and rates, and
+  the notch bank (tables of run 14's ``make power-area``). 1,780 repair
+  buffers on tie nets (12,084 um2) feed the reset pins of registers
+  without a reset. Both are left for a later release.
+
