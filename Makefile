@@ -387,6 +387,20 @@ scan-enable:
 	  if [ $$session -ne 0 ]; then echo "scan-enable: the $$corner session ended with status $$session"; status=1; fi; \
 	done; exit $$status
 
+# The capture constraints with scan_en's delays at the clock pins' edges,
+# with no reference register: a change right at the clk pin's edge misses
+# hold at the fast corner, and the check must say so.
+SCAN_ENABLE_CASE_SDC := tests/cases/scan_enable/hold_from_pin_edge.sdc
+.PHONY: scan-enable-cases
+scan-enable-cases:
+	@mkdir -p $(TESTS_DIR)
+	@if $(MAKE) --no-print-directory scan-enable SCAN_ENABLE_SDC=$(SCAN_ENABLE_CASE_SDC) SCAN_ENABLE_CORNERS=fast \
+	  SCAN_ENABLE_OUT=$(REPORTS)/scan_enable_cases >$(TESTS_DIR)/scan_enable_cases.log 2>&1; then \
+	  echo "scan-enable-cases: $(SCAN_ENABLE_CASE_SDC) passed, which it must fail"; exit 1; fi
+	@grep -m1 "^FAIL .*miss hold" $(TESTS_DIR)/scan_enable_cases.log \
+	  || { tail -5 $(TESTS_DIR)/scan_enable_cases.log; echo "scan-enable-cases: failed without a hold miss"; exit 1; }
+	@echo "scan-enable-cases: scan_en from the clock pins' edges misses hold, as it must"
+
 # PORT TABLE
 # Every port of the hand-off views timed against the mission constraints, one
 # session for each corner. The views are read as they stand and never made
@@ -408,6 +422,55 @@ port-table:
 	    || { echo "FAIL port table: the $(corner) session printed nothing"; status=1; };) \
 	python3 scripts/port_table.py $(PORT_TABLE_OUT) $(PORT_TABLE_VIEWS) $(PORT_TABLE_SDC) slow fast || status=1; \
 	exit $$status
+
+# TEST-PIN WINDOWS
+# When each test-mode input may change and each output changes, counted from
+# the clock pins' own edges, on the hand-off views, one session for each mode
+# and corner; then the table, checked against the tester's procedure of the
+# integration notes (inputs change 2.5 to 10 ns after the edge, outputs
+# settle 10 ns before the next one).
+WINDOWS_VIEWS ?= $(VIEWS_DIR)
+WINDOWS_OUT ?= build/reports/test_windows
+WINDOWS_MODES := shift capture
+WINDOWS_INPUT_EARLIEST ?= 2.5
+WINDOWS_INPUT_LATEST ?= 10.0
+WINDOWS_OUTPUT_SETTLED ?= 30.0
+# $(call windows_session,MODE,CORNER)
+windows_session = WIN_MODE=$(1) WIN_CORNER=$(2) WIN_TOP=$(TOP) WIN_OUT=$(WINDOWS_OUT) WIN_LIBERTY="$(CORNER_LIBS_$(2))" \
+  WIN_NETLIST=$(WINDOWS_VIEWS)/$(TOP).v WIN_SPEF=$(WINDOWS_VIEWS)/$(TOP)_$(2).spef WIN_RC_SCALE=$(RC_SCALE_$(2)) \
+  WIN_SDC=constraints/$(1).sdc $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/test_windows.tcl
+test_windows_table = python3 scripts/test_windows.py --input-earliest $(WINDOWS_INPUT_EARLIEST) \
+  --input-latest $(WINDOWS_INPUT_LATEST) --output-settled $(WINDOWS_OUTPUT_SETTLED)
+.PHONY: test-windows test-windows-cases
+test-windows:
+	@rm -rf $(WINDOWS_OUT)
+	@mkdir -p $(WINDOWS_OUT)
+	@status=0; \
+	$(foreach mode,$(WINDOWS_MODES),$(foreach corner,slow fast,$(call windows_session,$(mode),$(corner)) \
+	  >$(WINDOWS_OUT)/$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -h "^test windows\|^FAIL\|^Error" $(WINDOWS_OUT)/$(mode)_$(corner).log \
+	    || { echo "FAIL test windows: the $(mode) $(corner) session printed nothing"; status=1; };)) \
+	$(test_windows_table) --rst $(WINDOWS_OUT)/test_windows.rst $(foreach mode,$(WINDOWS_MODES),$(foreach corner,slow fast,$(WINDOWS_OUT)/$(mode)_$(corner).tsv)) \
+	  || status=1; \
+	exit $$status
+
+# A window table cut from a layout must pass, and the same table read
+# against the procedure of release 1.1 (inputs from the pin's edge on), with
+# a scan_en hold row 0.15 ns after the edge, and cut short, must fail.
+WINDOWS_CASES := tests/cases/test_windows
+test-windows-cases:
+	@mkdir -p $(TESTS_DIR)/test_windows
+	@$(test_windows_table) $(WINDOWS_CASES)/capture_fast.tsv >$(TESTS_DIR)/test_windows/good.log \
+	  || { cat $(TESTS_DIR)/test_windows/good.log; echo "test-windows: the good case failed"; exit 1; }
+	@head -n 6 $(WINDOWS_CASES)/capture_fast.tsv >$(TESTS_DIR)/test_windows/truncated.tsv
+	@for case in "--input-earliest 0.0 $(WINDOWS_CASES)/capture_fast.tsv" "$(TESTS_DIR)/test_windows/truncated.tsv" \
+	  "$(WINDOWS_CASES)/late_output.tsv"; do \
+	  if python3 scripts/test_windows.py --input-latest $(WINDOWS_INPUT_LATEST) --output-settled $(WINDOWS_OUTPUT_SETTLED) \
+	    --input-earliest $(WINDOWS_INPUT_EARLIEST) $$case >$(TESTS_DIR)/test_windows/bad.log 2>&1; then \
+	    echo "test-windows: passed $$case, which it must fail"; exit 1; fi; \
+	  grep -m1 '^FAIL' $(TESTS_DIR)/test_windows/bad.log || { echo "test-windows: $$case ended without a FAIL line"; exit 1; }; \
+	done
+	@echo "test-windows: passes the layout's table and fails the three bad cases"
 
 # SRAM CONES
 # Logic that scan can't observe or set because the SRAMs are outside the
@@ -472,7 +535,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-enable sram-cones port-table scan-sim scan-capture \
-	  scan-capture-cases throughput xcheck equiv route-gate
+	  scan-capture-cases throughput xcheck equiv route-gate test-windows scan-enable-cases
 	$(MAKE) power-area POWER_AREA_SIGNOFF=$(SIGNOFF_OUT)
 
 clean:

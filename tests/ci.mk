@@ -2,7 +2,8 @@
 # Sign-off's source checks with coverage, the flow at full size through
 # detailed routing with its gates, the early constraint check on the placed
 # design, the floorplan and scan targets, the clock tree's arrivals on the
-# routed layout, the IR feed points, the scan enable network in capture, the
+# routed layout, the IR feed points, the scan enable network in capture with
+# its bad case from the clock pins' edges, the test-pin windows' bad cases, the
 # cells that only the SRAMs see, the power record's bad cases, the scan
 # benches with their bad timing cases, the throughput and reset simulations
 # of the final netlist, and its equivalence with the RTL. Each
@@ -14,11 +15,11 @@ CI_OUT := build/ci
 ci: ci-sources route-gate-cases route-gate
 	$(MAKE) early EARLY_OUT=$(CI_OUT)/early
 	$(MAKE) check-floorplan
-	$(MAKE) check-clock-tree check-feed-points scan-enable
+	$(MAKE) check-clock-tree check-feed-points scan-enable scan-enable-cases test-windows-cases
 	$(MAKE) sram-cones-cases sram-cones power-area-cases
 	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck
 	$(MAKE) equiv
-	@echo "ci: 17 passed, 0 failed"
+	@echo "ci: 19 passed, 0 failed"
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
