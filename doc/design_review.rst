@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, and a fourth from reading release 1.0 as a chip team receives it. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, and a fifth from reading release 1.1 the same way. The design change of release 1.2 has a row of its own. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
 
 First review
 ------------
@@ -270,3 +270,64 @@ Release 1.0 findings
      - The limitation and its effect are stated in the integration notes and the README, with an estimate from the final netlist. An SRAM bypass for scan is a later change with a review of its own.
      - ``make sram-cones`` on layout run 10: 50 scan registers, 64 gates and 1,159 buffers and inverters only feed SRAM inputs, and 608 capture registers and 66 buffers are fed only from SRAM outputs, 1.21% of the stuck-at sites. Done.
 
+
+Release 1.1 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - J1
+     - moderate
+     - The test-mode inputs are timed from the registers' mean clock arrival, 0.81 ns after the ``clk`` pin at the fast corner, while the integration notes told the tester that every input changes within 10 ns of a clock edge with no reference point. A ``scan_en`` change at the ``clk`` pin's edge would miss hold by about 0.26 ns at a gated register.
+     - The integration notes state the reference of every window: the constraints count from the registers' mean clock arrival, given for each clock and corner, and the tester's procedure now counts from the clock pins, with every input changing 2.5 to 10 ns after its clock pin's edge. ``make test-windows`` gives each test-mode port's earliest and latest change against the ``clk`` and ``pclk`` pins at both corners from the views, and fails when a window does not hold the procedure's.
+     - ``make test-windows`` on the views of layout run 14: 1,000 port lines in shift and capture at both corners within the procedure, the latest early time +1.706 ns (Integration notes, Scan). ``make scan-enable-cases`` on run 14: ``scan_en`` timed from the pins' edges misses hold by 0.100 ns at the fast corner, as it must. ``make test-windows-cases``, which CI runs, fails the procedure of release 1.1, a cut table and a late output. Passes.
+   * - J2
+     - moderate
+     - The capture bench did not drive the written procedure: ``scan_en`` fell half a period before the capture edge, and every input changed 20 ns after an edge, while the notes said the bench follows the procedure.
+     - The capture and shift benches drive the procedure on a 40 ns grid: every input changes 5 ns after the edge, ``scan_en`` falls two periods before ``clk``'s capture pulse and rises a period after ``pclk``'s, and ``pclk``'s pulse comes a period after ``clk``'s. Assertions in the benches fail the run on an input change outside 0 to 10 ns after the edge, on a capture pulse within a period of a ``scan_en`` change, and on the two clocks' capture pulses within a period of each other.
+     - ``make scan-capture`` on layout run 14: 16 of 16 chains, 61,656 bits compared, 5,162 input changes and 8 capture pulses checked without a fault. ``make scan-capture-cases``, which CI runs, sees the benches fail on inputs 20 ns late, on no idle period before the capture and on both clocks in one edge (Gate-level checks, Capture on the tester's grid). Passes.
+   * - J3
+     - moderate
+     - The integration notes' power section gave 81.5 mW and 0.10% and 0.09% of drop from an earlier run while claiming run 10's figures.
+     - Every figure of the notes' power, IR, port, clock and view sections is taken from the delivered run and names it.
+     - Notes compared with runs/signoff.csv and the release run's report (Release 1.2). The power, IR, port table, insertion delay and view-check figures are run 14's; the clock tree arcs of the Liberty views, the SRAM cone table and the Liberty area still give run 10's figures, named as such. Partly done.
+   * - J4
+     - moderate
+     - Setup on the ``meas_ready`` path fell from +0.825 to +0.607 ns between releases 1.0 and 1.1, the front-end inputs from +0.990 to +0.868 ns, and the hold buffers after the tree rose from 606 to 1,147, with no mode named for them.
+     - Traced on runs 8 and 10 (The flow's timing reading against sign-off's, The meas_ready path and the hold cells of release 1.1). The path lost 0.137 ns to one hold buffer that neither reading needed, 0.109 ns of setup time to a slow falling enable and 0.106 ns to an earlier capture clock at the entry gate copy. About 430 of the 541 hold buffers came from the test modes' scenes, which the repairs read up to 25 ps worse in hold than func under their 15% margin, while sign-off reads the three modes alike. The flow now repairs against sign-off's reading, where the test modes ask for no extra cells, and pads no end that meets its hold margin.
+     - Layout run 14: ``make path-compare`` and ``make hold-cells`` (The flow's timing reading against sign-off's); ``meas_ready`` at +0.528 ns of setup in the port table of run 14 against +0.591 ns on run 10, and 119 hold cells against 4,124. The port's setup fell by 63 ps more; its path was not traced cell by cell again on run 14. Open in part.
+   * - J5
+     - moderate
+     - The route gate's setup allowance of 48 ps was fitted to run 10 alone for an untraced gap, and the timing settings' comment on run 8 was wrong. A layout read 60 ps optimistic would pass the gate and fail sign-off.
+     - Traced: the reading launches and captures port delays at the reference register's clock arrival without sign-off's 5% late derate, so it reads port paths up to 5% of the mean arrival above sign-off, and it reads other paths below sign-off because it counts inputs that switch together. The allowance is 5% of the largest mean arrival seen (0.10 ns), and the settings give the measured gaps of runs 8 to 10.
+     - The gap on runs 8 to 14 (The flow's timing reading against sign-off's, The reading's setup gap, release 1.2): from -0.245 to +0.048 ns. ``make route-gate-cases`` fails a log read at +0.030 ns. Route gate on run 14: setup read at 0.177 ns, hold 0.032 ns, 6 of 6 passed.
+   * - J6
+     - minor
+     - The README gave about 126,000 placed cells where run 10 has 130,567, the scan enable record's list of what went unchecked was stale, the sign-off configuration gave the APB chain's scan ports 1.67 ns where the constraints give 5.0 ns, and the release 1.1 record gave the mutant bars as 90%.
+     - The README gives the delivered layout's count, the scan enable record lists what run 14 leaves unchecked, the configuration gives ``scan_in[15]`` and ``scan_out[15]`` 5.0 ns, and the record gives the bars as 26 of 30 and 14 of 20.
+     - ``signoff run --only sdc`` on a trial layout of this release: 30 of 30 items, the new port entries matched. Done.
+
+Release 1.2 design change
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - moderate
+     - The loop unit's 771 ungated registers drew 4.3 mW of the workload's 81.2 mW on layout run 10 while their data changed in no cycle of the workload (Power and area of release 1.1). Synthesis keeps each register's enable as a hold multiplexer, so no clock gate covered them.
+     - Two clock gates in the loop unit: the capture registers of Z, I and E take their clock only with a valid result, and the datapath and record registers only while a station is updated. Each gate's enable covers every write of the registers behind it, so the function is unchanged. A gate's enable held at 1 by a fault changes no output, and one held at 0 stops the records.
+     - Design bench 14 of 14, coverage unchanged (98.6% and 97.7%), mutants 27 of 30 and 18 of 20 with the same survivors, equivalence of RTL and final netlist, and workload power 71.0 mW on layout run 14 against 75.4 mW on run 11 without the gates. Done.

@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-The figures below come from the layout of release 1.1, run 10, built from a clean checkout of ``fbba059`` and signed off at ``0617eb0``. Those marked "sign-off" are from sign-off's release run on that layout (Release 1.1). Those marked "views" were measured on the views that ``make views`` wrote from its final database in the same run (Hand-off views). The port budgets were timed on those views by ``make port-table``.
+The figures below come from the layout of release 1.2, run 14, built from a clean checkout of ``83ed02f`` by ``make signoff`` and signed off there (sign-off's release run; Release 1.2). Those marked "sign-off" are from that release run. Those marked "views" were measured on the views that ``make views`` wrote from its final database in the same run (Hand-off views). The port budgets and the test-pin windows were timed on those views by ``make port-table`` and ``make test-windows``. Where a figure is of an earlier layout, it names its run.
 
 Views
 -----
@@ -89,7 +89,7 @@ The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 10. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the routed layout of run 14, the layout of release 1.2. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency).
 
 .. list-table::
    :header-rows: 1
@@ -102,25 +102,25 @@ Clocks
      - earliest to latest sink, fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 2.207
-     - 1.007
-     - 1.051 to 2.207
-     - 0.460 to 1.007
+     - 2.349
+     - 1.051
+     - 1.175 to 2.349
+     - 0.518 to 1.051
    * - ``pclk``
      - 20 ns
-     - 0.349
-     - 0.149
-     - 0.345 to 0.349
-     - 0.145 to 0.149
+     - 0.515
+     - 0.215
+     - 0.506 to 0.515
+     - 0.209 to 0.215
 
-The sink ranges are from the same check's log, and the earliest ``clk`` sink at each corner is an SRAM (Clock tree, Release 1.1: the check on sign-off's parasitics).
+The sink ranges are from the same check's log, and the earliest ``clk`` sink at each corner is an SRAM (``make check-clock-tree`` in the release run of release 1.2, run 14).
 
-The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. At the first entry of their tables the rising-edge arcs run from 0.992 to 2.148 ns for ``clk`` and from 0.221 to 0.226 ns for ``pclk`` at the slow corner, and from 0.439 to 0.987 ns and 0.102 to 0.107 ns at the fast corner. They are earlier than the check's figures by the delay of that driver alone. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
+The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On the views of run 10, at the first entry of their tables the rising-edge arcs ran from 0.992 to 2.148 ns for ``clk`` and from 0.221 to 0.226 ns for ``pclk`` at the slow corner, and from 0.439 to 0.987 ns and 0.102 to 0.107 ns at the fast corner. These arcs were not read again on the views of run 14; on run 10 they were earlier than the check's figures by the delay of that driver alone. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 6.7 ps at the slow corner and 7.2 ps at the fast corner (views, run 10). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 7.0 ps at the slow corner and 7.4 ps at the fast corner (views, run 14). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
 
 Scan shift and capture timing
 -----------------------------
@@ -140,9 +140,9 @@ The fast corner mixes two temperatures. The kit ships the SRAMs' fast view only 
 Port budgets
 ------------
 
-Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` in the release run of release 1.1 on the views of layout run 10, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` in the release run of release 1.2 on the views of layout run 14, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port.
 
-The tightest ports are ``meas_ready``, with +0.591 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +0.868 ns against 4.33 ns. The least hold slack is +0.153 ns, on ``scan_in[15]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
+The tightest ports are ``meas_ready``, with +0.528 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +1.217 ns against 4.33 ns. The least hold slack is +0.044 ns, on ``scan_in[4]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
 
 The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift and scan capture every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
 
@@ -168,47 +168,47 @@ Front end, west edge
      - out
      - clk
      - 4.33
-     - +1.416
-     - +1.854
-     - +0.549
-     - +0.185
-     - 5.75
+     - +1.583
+     - +1.892
+     - +0.432
+     - +0.167
+     - 5.91
    * - ``fe_gain_step[1:0]``
      - out
      - clk
      - 4.33
-     - +1.404
-     - +1.850
-     - +0.536
-     - +0.181
-     - 5.73
+     - +1.554
+     - +1.881
+     - +0.433
+     - +0.166
+     - 5.88
    * - ``fe_sample_0[15:0]``
      - in
      - clk
      - 4.33
-     - +0.872
-     - +1.611
-     - +0.638
-     - +0.243
-     - 5.20
+     - +1.237
+     - +1.792
+     - +0.259
+     - +0.052
+     - 5.57
    * - ``fe_sample_1[15:0]``
      - in
      - clk
      - 4.33
-     - +0.868
-     - +1.608
-     - +0.644
-     - +0.245
-     - 5.20
+     - +1.217
+     - +1.785
+     - +0.273
+     - +0.056
+     - 5.55
    * - ``fe_valid``
      - in
      - clk
      - 4.33
-     - +0.908
-     - +1.623
-     - +0.643
-     - +0.243
-     - 5.24
+     - +1.264
+     - +1.800
+     - +0.259
+     - +0.053
+     - 5.59
 
 Timing-block link, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,29 +229,29 @@ Timing-block link, east edge
      - out
      - clk
      - 3.00
-     - +2.223
-     - +2.962
-     - +0.472
-     - +0.175
-     - 5.22
+     - +2.393
+     - +3.067
+     - +0.354
+     - +0.116
+     - 5.39
    * - ``meas_ready``
      - in
      - clk
      - 3.00
-     - +0.591
-     - +2.302
-     - +0.899
-     - +0.327
-     - 3.59
+     - +0.528
+     - +2.310
+     - +0.682
+     - +0.173
+     - 3.53
    * - ``meas_valid``
      - out
      - clk
      - 3.00
-     - +2.639
-     - +3.146
-     - +0.667
-     - +0.228
-     - 5.64
+     - +2.164
+     - +2.914
+     - +1.073
+     - +0.429
+     - 5.16
 
 APB, north edge
 ~~~~~~~~~~~~~~~
@@ -272,11 +272,11 @@ APB, north edge
      - in
      - pclk
      - 8.00
-     - +10.846
-     - +11.423
-     - +0.494
-     - +0.174
-     - 18.85
+     - +10.828
+     - +11.431
+     - +0.455
+     - +0.146
+     - 18.83
    * - ``apb_paddr[1:0]``
      - in
      - pclk
@@ -299,56 +299,56 @@ APB, north edge
      - out
      - pclk
      - 8.00
-     - +11.090
-     - +11.519
-     - +0.477
-     - +0.164
-     - 19.09
+     - +10.671
+     - +11.391
+     - +0.616
+     - +0.211
+     - 18.67
    * - ``apb_pready``
      - out
      - pclk
      - 8.00
-     - +11.149
-     - +11.544
-     - +0.522
-     - +0.175
-     - 19.15
+     - +10.985
+     - +11.494
+     - +0.648
+     - +0.215
+     - 18.98
    * - ``apb_psel``
      - in
      - pclk
      - 8.00
-     - +9.262
-     - +10.790
-     - +0.658
-     - +0.232
-     - 17.26
+     - +9.311
+     - +10.827
+     - +0.794
+     - +0.278
+     - 17.31
    * - ``apb_pslverr``
      - out
      - pclk
      - 8.00
-     - +11.159
-     - +11.547
-     - +0.521
-     - +0.176
-     - 19.16
+     - +10.911
+     - +11.470
+     - +0.708
+     - +0.233
+     - 18.91
    * - ``apb_pwdata[31:0]``
      - in
      - pclk
      - 8.00
-     - +10.807
-     - +11.412
-     - +0.480
-     - +0.168
-     - 18.81
+     - +10.740
+     - +11.402
+     - +0.433
+     - +0.140
+     - 18.74
    * - ``apb_pwrite``
      - in
      - pclk
      - 8.00
-     - +10.813
-     - +11.416
-     - +0.680
-     - +0.237
-     - 18.81
+     - +11.004
+     - +11.491
+     - +0.494
+     - +0.160
+     - 19.00
 
 Scan chains, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,38 +369,38 @@ Scan chains, north edge
      - in
      - clk
      - 1.67
-     - +2.320
-     - +3.875
-     - +0.726
-     - +0.265
-     - 3.99
+     - +3.163
+     - +4.257
+     - +0.267
+     - +0.044
+     - 4.83
    * - ``scan_in[15]``
      - in
      - pclk
      - 5.00
-     - +14.087
-     - +14.512
-     - +0.436
-     - +0.153
-     - 19.09
+     - +14.257
+     - +14.587
+     - +0.267
+     - +0.076
+     - 19.26
    * - ``scan_out[14:0]``
      - out
      - clk
      - 1.67
-     - +3.425
-     - +4.251
-     - +0.616
-     - +0.213
-     - 5.09
+     - +2.613
+     - +3.983
+     - +0.679
+     - +0.222
+     - 4.28
    * - ``scan_out[15]``
      - out
      - pclk
      - 5.00
-     - +14.100
-     - +14.529
-     - +0.560
-     - +0.186
-     - 19.10
+     - +14.018
+     - +14.502
+     - +0.622
+     - +0.208
+     - 19.02
 
 Clocks, resets and test controls, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,8 +439,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 20.000 from the pin
-     - +19.594
-     - +19.841
+     - +19.600
+     - +19.845
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -448,8 +448,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 6.666 from the pin
-     - +6.085
-     - +6.444
+     - +6.247
+     - +6.504
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -485,24 +485,24 @@ Reference arrivals
      - its arrival (ns)
    * - ``clk``
      - slow
-     - 1.835
-     - ``u_correlator.g_lane[12].u_lane.product[7]$_DFF_P_/CLK``
-     - 1.835
+     - 2.068
+     - ``u_notch_bank.g_channel[0].value[56]$_DFFE_PP0P_/CLK``
+     - 2.068
    * - ``pclk``
      - slow
-     - 0.347
-     - ``u_apb_slave.request_data[2]$_DFFE_PP_/CLK``
-     - 0.347
+     - 0.511
+     - ``u_apb_slave.request_data[3]$_DFFE_PP_/CLK``
+     - 0.511
    * - ``clk``
      - fast
-     - 0.811
-     - ``u_correlator.g_lane[12].u_lane.product_sum[17]$_DFF_P_/CLK``
-     - 0.811
+     - 0.886
+     - ``g_station[6].u_stacker_slice.pending_phase[25]$_DFF_PP0_/CLK``
+     - 0.886
    * - ``pclk``
      - fast
-     - 0.147
-     - ``u_apb_slave.request_data[12]$_DFFE_PP_/CLK``
-     - 0.147
+     - 0.213
+     - ``u_apb_slave.request_data[24]$_DFFE_PP_/CLK``
+     - 0.213
 
 Resets
 ------
@@ -562,14 +562,14 @@ The chip joins the straps from east-west TopMetal2 straps. The block's drop was 
      - left to the chip's grid
    * - ``VDD``
      - 3% (36 mV at 1.20 V)
-     - 0.10% (1.19 mV)
-     - 2.90%
+     - 0.094% (1.13 mV)
+     - 2.91%
    * - ``VSS``
      - 3%
-     - 0.09%
-     - 2.91%
+     - 0.073% (0.88 mV)
+     - 2.93%
 
-The drop was judged at the typical corner with the workload's power of 81.5 mW (sign-off).
+The drop was judged at the typical corner with the workload's power of 71.0 mW (sign-off, release run of release 1.2 on run 14).
 
 Scan
 ----
@@ -581,11 +581,17 @@ The tester must follow this procedure, which the block's three modes (``func``, 
 - ``scan_mode`` is held at 1 through a test, and ``rst_n`` and ``presetn`` are held inactive from the first shift to the last unload. They may change only between patterns.
 - While shifting, both clock ports run at 25 MHz with their rising edges together, and ``scan_en`` is 1.
 - For a capture, ``scan_en`` falls after the last shift pulse, at least one period before the first capture pulse. ``clk`` then gets its capture pulse, and ``pclk`` gets its own one period (40 ns) later. Either pulse may be left out, but the two must never come together, because the synchronizer and handshake registers between the domains would then race. ``scan_en`` rises after the last capture pulse, at least one period before the next shift pulse.
-- Every input, ``scan_en`` included, changes between a clock edge and 10 ns after it. Every output has settled 10 ns before the next edge, and the tester strobes it after that.
+- Every input, ``scan_en`` included, changes between 2.5 ns and 10 ns after a rising edge at its clock's pin (``clk`` for the core's ports, ``pclk`` for the APB's and ``scan_in[15]``, either for ``scan_en``). Every output has settled 30 ns after that edge, 10 ns before the next one, and the tester strobes it after that.
 
-The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns. The bench's capture test (``make scan-capture``) pulses the clocks in this order.
+The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns.
 
-On layout run 10 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, and a tree of four levels with a fanout of at most 8 reaches all 15,414 scan flip-flops and 264 clock gates 1.78 to 2.94 ns after the port at the slow corner and 0.77 to 1.25 ns at the fast corner. Against the tester's 10 ns it leaves at least +25.69 ns of setup slack at the slow corner and +0.55 ns of hold slack at the fast corner (``make scan-enable``, Scan enable in scan capture).
+The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 2.068 and 0.885 ns after the ``clk`` pin's edge and 0.511 and 0.213 ns after ``pclk``'s on run 14. The procedure above counts from the pins instead. The table below gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed by ``make test-windows`` on the views of run 14 with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. ``make test-windows`` fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold by 0.100 ns at the fast corner (``make scan-enable-cases``), which is why the procedure starts at 2.5 ns; the latest early time of any input is +1.706 ns, at the slow corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
+
+The bench's capture test (``make scan-capture``) pulses the clocks in this order.
+
+.. include:: test_windows.rst
+
+On layout run 14 the ``scan_en`` pin drives one ``sg13g2_buf_8`` beside it, and a tree of five levels with a fanout of at most 8 reaches all 15,414 scan flip-flops and 285 clock gates 2.39 to 4.52 ns after the port at the slow corner and 1.06 to 1.77 ns at the fast corner. Against the tester's 10 ns from the registers' mean arrival it leaves at least +24.36 ns of setup slack at the slow corner and +0.741 ns of hold slack at the fast corner (``make scan-enable`` in the release run of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -664,10 +670,10 @@ Not checked
 -----------
 
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
-- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). It was not compared again on run 10. The timing views follow the SPEF views.
+- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). It was not compared again on runs 10 and 14. The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
 - The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and at the fast corner they chose other registers for both clocks. The budgets were not timed at the fast corner with the SDC views' own reference registers.
 - The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.
-- The Liberty area is the cells' and macros' area (4,021,120 um2 on run 10); the LEF gives the outline.
+- The Liberty area is the cells' and macros' area (4,021,120 um2 on run 10, not read again on run 14); the LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
 - The abstract was not tried in a chip's router.
