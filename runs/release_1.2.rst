@@ -68,7 +68,7 @@ figures, which are equal in every digit that runs/signoff.csv keeps. The
 last command, on the release run's layout, is the plain whole run with the
 DRC deck's extra rules that the release bars leave out. ``make
 test-windows`` and ``make scan-enable-cases`` were added after the release
-run and were run by hand on its build.
+run and were run on its build on their own.
 
 Verdicts
 --------

@@ -42,7 +42,7 @@ if {![regexp -line {^\*C_UNIT (\S+) PF$} $header -> scale] || abs($scale - $::en
 }
 
 # CONSTRAINTS AT THE PIN EDGE
-# Each budget names its clock through the mean-arrival helper; it is replaced
+# Each budget names its clock through the mean-arrival procedure; it is replaced
 # by the bare clock, whose edge stands at its pin, and every port delay by 0.
 set handle [open $source_sdc]
 set text [read $handle]
