@@ -544,6 +544,7 @@ include tests/tests.mk
 include tests/ci.mk
 include tests/equiv.mk
 include tests/power_area.mk
+include eco/eco.mk
 
 # TIMING READING
 # The worst setup and hold of a stage's database under the flow's aim and

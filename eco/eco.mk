@@ -1,0 +1,82 @@
+# SRAM TEST BYPASS
+# Release 1.3 is release 1.2's routed database with the SRAM test bypass
+# added by script. Release 1.2's RTL, constraints and layout scripts stay as
+# they are; the patched RTL is a copy under build/eco/src, and the ECO's
+# layout and hand-off views sit under build/eco.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/sram_bypass.patch
+ECO_DESIGN := eco/design.json
+ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+# The start of the ECO is release 1.2's final database, wherever this make
+# runs from.
+FROZEN_FLOW := build/flow
+FROZEN_FINAL := $(FROZEN_FLOW)/5_final.odb
+
+.PHONY: eco-src eco-synth eco-measure eco-layout eco-views eco-checks eco-ci signoff-eco
+
+# PATCHED SOURCES
+eco-src: $(ECO_RTL)
+$(ECO_SRC)/patch.stamp: $(ECO_PATCH) $(wildcard rtl/*.sv) FORCE
+	$(call stamp,patch -p1)
+$(ECO_RTL) &: $(ECO_SRC)/patch.stamp
+	@rm -rf $(ECO_SRC)/rtl
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl $(ECO_SRC)/
+	@patch -s -p1 -d $(ECO_SRC) <$(ECO_PATCH)
+	@echo "eco: $(ECO_PATCH) applied to a copy of rtl/ in $(ECO_SRC)"
+
+# PATCHED SYNTHESIS
+# The frozen synthesis script on the patched RTL, for the equivalence checks
+# and as the synthesized netlist of the ECO's sign-off.
+eco-synth: $(ECO_RTL)
+	@$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth $(ECO_NETLIST)
+
+# READ PATHS BEFORE THE CHANGE
+# Each A_DOUT net of release 1.2's final layout with its loads, its routed
+# length and load, and the setup slack through it at the slow corner, timed
+# as sign-off reads the layout. The mux cell and its drive follow from it.
+ECO_MEASURE_DEF ?= $(FROZEN_FLOW)/5_final.def
+ECO_MEASURE_OUT ?= $(ECO_DIR)/reports/sram_reads_before.tsv
+eco-measure:
+	$(call need_file,$(ECO_MEASURE_DEF),eco-measure)
+	@mkdir -p $(dir $(ECO_MEASURE_OUT))
+	@CHECK_DEF=$(ECO_MEASURE_DEF) CHECK_CORNER=slow SRAM_READS_OUT=$(ECO_MEASURE_OUT) FLOW_REPORTS=$(dir $(ECO_MEASURE_OUT)) \
+	  $(call run_pnr,scripts/sram_reads.tcl,$(ECO_MEASURE_OUT:.tsv=.log)) \
+	  || { grep -h "^FAIL\|^Error" $(ECO_MEASURE_OUT:.tsv=.log) || tail -5 $(ECO_MEASURE_OUT:.tsv=.log); exit 1; }
+	@grep -h "^sram reads:" $(ECO_MEASURE_OUT:.tsv=.log)
+	@python3 eco/sram_reads.py $(ECO_MEASURE_OUT)
+
+# ECO STAGES
+# The cells are added and routed on release 1.2's final database, then hold
+# is repaired on the new paths; each step writes its database. Fill, checks
+# and the final reports are release 1.2's finish stage, run on this folder.
+ECO_SETUP := $(SETUP) flow/settings/route.tcl flow/settings/eco.tcl flow/reading.tcl eco/sram_bypass.tcl eco/settings.tcl
+# $(call eco_stage,STEP,INPUT)
+define eco_stage
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@echo "$(basename $(@F)): eco/sram_bypass.tcl, $(1)"
+	@FLOW_INPUT=$(2) FLOW_OUTPUT=$(basename $@) FLOW_TREE_BUILT=1 FLOW_REPORTS=$(ECO_FLOW)/reports ECO_STEP=$(1) \
+	  $(call run_pnr,eco/sram_bypass.tcl,$(ECO_FLOW)/logs/$(basename $(@F)).log) \
+	  || { tail -30 $(ECO_FLOW)/logs/$(basename $(@F)).log; exit 1; }
+	@grep -h "^eco:\|^wns\|^tns\|Number of violations = \|net violations" $(ECO_FLOW)/logs/$(basename $(@F)).log | tail -12 || true
+endef
+
+$(ECO_FLOW)/eco_1_insert.stamp: $(FROZEN_FINAL) $(ECO_SETUP) FORCE
+	$(call stamp,$(PNR_STAMP) insert)
+$(ECO_FLOW)/eco_1_insert.odb $(ECO_FLOW)/eco_1_insert.def &: $(ECO_FLOW)/eco_1_insert.stamp
+	$(call eco_stage,insert,$(FROZEN_FINAL))
+
+$(ECO_FLOW)/eco_2_repair.stamp: $(ECO_FLOW)/eco_1_insert.odb $(ECO_SETUP) FORCE
+	$(call stamp,$(PNR_STAMP) repair)
+$(ECO_FLOW)/eco_2_repair.odb $(ECO_FLOW)/eco_2_repair.def &: $(ECO_FLOW)/eco_2_repair.stamp
+	$(call eco_stage,repair,$(ECO_FLOW)/eco_1_insert.odb)
+
+# The finish stage, GDS and views of release 1.2's rules, on the ECO's folders.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) ROUTED=eco_2_repair \
+  DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth
+eco-layout: $(ECO_FLOW)/eco_2_repair.odb
+	@$(ECO_MAKE) $(ECO_FLOW)/5_final.odb $(ECO_FLOW)/$(TOP).gds
