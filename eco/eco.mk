@@ -80,3 +80,43 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIE
   DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth
 eco-layout: $(ECO_FLOW)/eco_2_repair.odb
 	@$(ECO_MAKE) $(ECO_FLOW)/5_final.odb $(ECO_FLOW)/$(TOP).gds
+
+# HAND-OFF VIEWS AND PICTURE
+# The delivered views are the ECO's.
+eco-views: eco-layout
+	@$(ECO_MAKE) views
+	@$(ECO_MAKE) picture
+
+# ROUTED LAYOUT GATES
+# Router DRC and antennas of both ECO steps, and timing as sign-off reads the
+# final database.
+.PHONY: eco-route-gate
+eco-route-gate: eco-layout
+	$(call run_route_gate,$(ECO_FLOW)/logs/eco_1_insert.log,$(ECO_FLOW)/logs/5_final.log,signoff/pending)
+	$(call run_route_gate,$(ECO_FLOW)/logs/eco_2_repair.log,$(ECO_FLOW)/logs/5_final.log,signoff/pending)
+
+# CHECKS ON THE ECO'S LAYOUT
+# The release's own checks with the ECO's folders. The chains are release
+# 1.2's, so their lengths come from its placement log. Equivalence leaves
+# scan_mode free, since the bypass is live in scan mode.
+ECO_CHECK_MAKE = $(ECO_MAKE) TESTS_DIR=$(ECO_DIR)/tests EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_CONSTANTS=scan_en=0 \
+  SCAN_CHAIN_LOG=$(FROZEN_FLOW)/logs/2_place.log CHECK_STAGES=final PORT_TABLE_OUT=$(ECO_DIR)/reports/port_table \
+  WINDOWS_OUT=$(ECO_DIR)/reports/test_windows
+ECO_CHECKS := check-floorplan check-clock-tree check-feed-points scan-enable scan-enable-cases sram-cones sram-bypass \
+  port-table test-windows scan-sim scan-capture scan-capture-cases throughput xcheck equiv
+eco-checks: eco-views
+	@$(MAKE) --no-print-directory eco-measure ECO_MEASURE_DEF=$(ECO_FLOW)/5_final.def ECO_MEASURE_OUT=$(ECO_DIR)/reports/sram_reads_after.tsv
+	@$(ECO_CHECK_MAKE) $(ECO_CHECKS)
+	@$(MAKE) --no-print-directory sram-bypass-cases sram-cones SRAM_CONES_OUT=$(FROZEN_FLOW)/reports/sram_cones
+
+# SIGN-OFF
+# Every result rebuilt from committed files, release 1.2's database and the
+# ECO on it, the delivered design's whole sign-off run, and the project's
+# own checks of what sign-off does not judge.
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+.PHONY: signoff
+signoff: eco-synth eco-layout
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks eco-route-gate
+	$(MAKE) power-area POWER_AREA_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_AREA_OUT=$(ECO_DIR)/reports/power_area.rst \
+	  POWER_AREA_STAGES="release_1.2=$(FROZEN_FLOW)/5_final.def final=$(ECO_FLOW)/5_final.def"

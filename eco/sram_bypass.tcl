@@ -153,7 +153,7 @@ if {$step eq "insert"} {
           error "[$sram getName] [[$other getMTerm] getName] has no net"
         }
         set tap [odb::dbInst_create $block $tap_cell $wrapper.bypass_tap_$bit]
-        set tap_net [odb::dbNet_create $block $wrapper.bypass_tap_$bit]
+        set tap_net [odb::dbNet_create $block $wrapper.bypass_tapped_$bit]
         [$tap findITerm A] connect $other_net
         [$tap findITerm X] connect $tap_net
         $tap setLocation [expr {[[$other getBBox] xCenter] - [$tap_cell getWidth] / 2}] $row_y
@@ -249,7 +249,7 @@ if {$step eq "insert"} {
   }
 
   proc drive_group {master group name} {
-    set buffer [odb::dbInst_create $::block $master $name]
+    set buffer [odb::dbInst_create $::block $master ${name}_buffer]
     set net [odb::dbNet_create $::block $name]
     [$buffer findITerm X] connect $net
     foreach point $group {

@@ -19,7 +19,20 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) sram-cones-cases sram-cones power-area-cases
 	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck
 	$(MAKE) equiv
-	@echo "ci: 19 passed, 0 failed"
+	$(MAKE) eco-ci
+	@echo "ci: 25 passed, 0 failed"
+
+# The ECO on the database that CI routed: the patched sources' checks, the
+# ECO stages with their router DRC, antenna and timing gates, the bypass
+# capture test and the ECO netlist's equivalence with the patched RTL.
+.PHONY: eco-ci
+eco-ci:
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
+	$(MAKE) eco-synth
+	$(MAKE) eco-route-gate
+	$(MAKE) sram-bypass
+	$(ECO_CHECK_MAKE) sram-cones
+	$(ECO_CHECK_MAKE) equiv
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
