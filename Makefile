@@ -278,6 +278,13 @@ scan-chains: $(SCAN_CHAINS)
 $(SCAN_CHAINS): $(FLOW_DIR)/5_final.def scripts/scan_chains.tcl flow/settings/place.tcl
 	$(call write_scan_chains,$<,$@,$(LOGS)/scan_chains.log)
 
+# Cell area and clock tree arcs of the timing views, as the chip reads them.
+.PHONY: liberty-figures
+liberty-figures:
+	$(call need_file,$(VIEWS_DIR)/$(TOP)_slow.lib,liberty-figures)
+	$(call need_file,$(VIEWS_DIR)/$(TOP)_fast.lib,liberty-figures)
+	@python3 scripts/liberty_figures.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+
 # CHECKS
 EARLY_DEF ?= $(FLOW_DIR)/2_place.def
 EARLY_OUT ?= build/signoff/$(TOP).early
@@ -474,31 +481,48 @@ test-windows-cases:
 
 # SRAM CONES
 # Logic that scan can't observe or set because the SRAMs are outside the
-# chains, counted on the final netlist as it stands.
+# chains, counted on the final netlist as it stands. scan_mode is held at 1,
+# as in every scan pattern, so the paths it blocks count as untested.
 SRAM_CONES_NETLIST ?= $(FINAL_NETLIST)
 SRAM_CONES_OUT ?= $(REPORTS)/sram_cones
+SRAM_CONES_CONSTANTS ?= scan_mode=1
 SRAM_CONES_CASES := tests/cases/sram_cones
 SRAM_CONES_SMALL := sram_cones: 1 SRAMs, input cones 2 gates and buffers with 2 tie cells, X cones 1 scan registers with 1 gates and buffers
+SRAM_CONES_BYPASS_CONES := sram_cones: 1 SRAMs, input cones 1 gates and buffers with 2 tie cells, X cones 1 scan registers with 1 gates and buffers
+SRAM_CONES_BYPASS := sram_cones: constants fix 3 pins and block 1, untested stuck-at sites 11 of 43 (25.58%)
 sram_cones = python3 scripts/sram_cones.py $(addprefix --liberty ,$(SLOW_LIBS))
 .PHONY: sram-cones sram-cones-cases
 sram-cones:
 	$(call need_file,$(SRAM_CONES_NETLIST),sram-cones)
 	@mkdir -p $(SRAM_CONES_OUT)
-	@$(sram_cones) --top $(TOP) --list $(SRAM_CONES_OUT)/cells.tsv $(SRAM_CONES_NETLIST) | tee $(SRAM_CONES_OUT)/report.txt
+	@$(sram_cones) --top $(TOP) $(addprefix --constant ,$(SRAM_CONES_CONSTANTS)) --list $(SRAM_CONES_OUT)/cells.tsv \
+	  $(SRAM_CONES_NETLIST) | tee $(SRAM_CONES_OUT)/report.txt
 
-# The small case must give its known counts, and the truncated netlist, the
-# unknown cell and the netlist without SRAMs must each fail.
+# The small case and the bypass case with scan_mode held must give their
+# known counts, and the truncated netlist, the unknown cell, the netlist
+# without SRAMs and a constant on no input port must each fail. Read without
+# the constant, the bypass case must miss its known counts.
 sram-cones-cases:
 	@mkdir -p $(TESTS_DIR)/sram_cones
 	@$(sram_cones) $(SRAM_CONES_CASES)/small.v >$(TESTS_DIR)/sram_cones/small.log
 	@grep -qx '$(SRAM_CONES_SMALL)' $(TESTS_DIR)/sram_cones/small.log || { echo "sram-cones: small case miscounted"; exit 1; }
+	@$(sram_cones) --constant scan_mode=1 $(SRAM_CONES_CASES)/bypass.v >$(TESTS_DIR)/sram_cones/bypass.log
+	@grep -qx '$(SRAM_CONES_BYPASS_CONES)' $(TESTS_DIR)/sram_cones/bypass.log && grep -qx '$(SRAM_CONES_BYPASS)' $(TESTS_DIR)/sram_cones/bypass.log \
+	  || { echo "sram-cones: bypass case miscounted"; exit 1; }
+	@$(sram_cones) $(SRAM_CONES_CASES)/bypass.v >$(TESTS_DIR)/sram_cones/bypass_unheld.log
+	@if grep -qx '$(SRAM_CONES_BYPASS)' $(TESTS_DIR)/sram_cones/bypass_unheld.log; then \
+	  echo "sram-cones: bypass case without scan_mode held gave the held counts"; exit 1; fi
+	@grep -h '^sram_cones: constants' $(TESTS_DIR)/sram_cones/bypass_unheld.log
+	@if $(sram_cones) --constant scan_hold=1 $(SRAM_CONES_CASES)/bypass.v >$(TESTS_DIR)/sram_cones/no_port.log; then \
+	  echo "sram-cones: passed scan_hold=1 on the bypass case, which it must fail"; exit 1; fi
+	@grep '^FAIL' $(TESTS_DIR)/sram_cones/no_port.log || { echo "sram-cones: scan_hold=1 ended without a FAIL line"; exit 1; }
 	@head -n 41 $(SRAM_CONES_CASES)/small.v >$(TESTS_DIR)/sram_cones/truncated.v
 	@for case in $(TESTS_DIR)/sram_cones/truncated.v $(SRAM_CONES_CASES)/unknown_cell.v $(SRAM_CONES_CASES)/no_sram.v; do \
 	  log=$(TESTS_DIR)/sram_cones/$$(basename $$case .v).log; \
 	  if $(sram_cones) $$case >$$log; then echo "sram-cones: passed $$case, which it must fail"; exit 1; fi; \
 	  grep '^FAIL' $$log || { echo "sram-cones: $$case ended without a FAIL line"; exit 1; }; \
 	done
-	@echo "sram-cones: counts the small case and fails the three bad ones"
+	@echo "sram-cones: counts the small and bypass cases and fails the four bad ones"
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/5_final.def
@@ -512,7 +536,7 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_image.tcl
 # generated file is committed and read by the sign-off configuration.
 # check-feed-points fails when the committed file is not the one that the
 # final layout gives.
-.PHONY: feed-points check-feed-points signoff
+.PHONY: feed-points check-feed-points
 feed-points: $(FLOW_DIR)/5_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $< signoff/feed_points.toml
 
@@ -525,14 +549,16 @@ check-feed-points: scripts/feed_points.py
 	  || { echo "check-feed-points: signoff/feed_points.toml differs from what $(FEED_POINTS_DEF) gives"; exit 1; }
 	@echo "check-feed-points: $$(grep -c TopMetal1 signoff/feed_points.toml) feed points match $(FEED_POINTS_DEF)"
 
-# SIGN-OFF
-# Every result rebuilt from committed files, the whole sign-off run, and the
-# project's own checks of what sign-off does not judge.
+# SIGN-OFF OF RELEASE 1.2
+# Every result of the frozen design rebuilt from committed files, its whole
+# sign-off run, and the project's own checks of what sign-off does not
+# judge. The delivered design's sign-off (make signoff) follows the ECO.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # Sign-off reads no view, so the views and their checks follow its run.
-signoff: finish
+.PHONY: signoff-frozen
+signoff-frozen: finish
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-enable sram-cones port-table scan-sim scan-capture \
 	  scan-capture-cases throughput xcheck equiv route-gate test-windows scan-enable-cases
@@ -544,6 +570,7 @@ include tests/tests.mk
 include tests/ci.mk
 include tests/equiv.mk
 include tests/power_area.mk
+include tests/sram_bypass.mk
 include eco/eco.mk
 
 # TIMING READING

@@ -130,6 +130,132 @@ def classify(cell):
     return GATE
 
 
+# FUNCTIONS
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]]*)|([!'()*&+|^01]))")
+
+
+def compile_function(text, inputs, where):
+    symbols = []
+    position = 0
+    while text[position:].strip():
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise Failure(f"{where}: function '{text}' not understood")
+        symbols.append(match[1] or match[2])
+        position = match.end()
+    symbols.append("")
+    at = 0
+
+    def fail():
+        raise Failure(f"{where}: function '{text}' not understood")
+
+    # Liberty binds inversion first, then XOR, AND and OR
+    def unary():
+        nonlocal at
+        symbol = symbols[at]
+        at += 1
+        if symbol == "!":
+            return f"(1^{unary()})"
+        if symbol == "(":
+            code = either()
+            if symbols[at] != ")":
+                fail()
+            at += 1
+        elif symbol in ("0", "1"):
+            code = symbol
+        elif symbol in inputs:
+            code = f"v[{inputs.index(symbol)}]"
+        elif symbol and (symbol[0].isalpha() or symbol[0] == "_"):
+            raise Failure(f"{where}: function '{text}' names {symbol}, which is no input")
+        else:
+            fail()
+        while symbols[at] == "'":
+            at += 1
+            code = f"(1^{code})"
+        return code
+
+    def exclusive():
+        nonlocal at
+        code = unary()
+        while symbols[at] == "^":
+            at += 1
+            code = f"({code}^{unary()})"
+        return code
+
+    def both():
+        nonlocal at
+        code = exclusive()
+        while True:
+            symbol = symbols[at]
+            if symbol in ("*", "&"):
+                at += 1
+            elif not (symbol in ("(", "!", "0", "1") or symbol[:1].isalpha() or symbol[:1] == "_"):
+                return code
+            code = f"({code}&{exclusive()})"
+
+    def either():
+        nonlocal at
+        code = both()
+        while symbols[at] in ("+", "|"):
+            at += 1
+            code = f"({code}|{both()})"
+        return code
+
+    code = either()
+    if symbols[at] != "":
+        fail()
+    return eval(f"lambda v: {code}")
+
+
+class Logic:
+    def __init__(self):
+        self.tables = {}
+        self.solved = {}
+
+    def tables_of(self, cell):
+        if cell.name not in self.tables:
+            inputs = [pin for pin, direction in cell.pins.items() if direction == "input"]
+            if len(inputs) > 10:
+                raise Failure(f"{cell.name}: {len(inputs)} inputs, too many to tabulate")
+            tables = {}
+            for pin, direction in cell.pins.items():
+                if direction == "output":
+                    function = compile_function(cell.functions[pin], inputs, f"{cell.name}/{pin}")
+                    tables[pin] = [function([(row >> bit) & 1 for bit in range(len(inputs))]) & 1
+                                   for row in range(1 << len(inputs))]
+            self.tables[cell.name] = (inputs, tables)
+        return self.tables[cell.name]
+
+    def evaluate(self, cell, levels):
+        inputs, tables = self.tables_of(cell)
+        key = (cell.name, tuple(levels.get(pin) for pin in inputs))
+        if key not in self.solved:
+            self.solved[key] = self.solve(inputs, tables, key[1])
+        return self.solved[key]
+
+    @staticmethod
+    def solve(inputs, tables, levels):
+        rows = range(1 << len(inputs))
+
+        def fits(row, free=None):
+            return all(level is None or bit == free or (row >> bit) & 1 == level
+                       for bit, level in enumerate(levels))
+
+        outputs = {}
+        for pin, table in tables.items():
+            values = {table[row] for row in rows if fits(row)}
+            outputs[pin] = values.pop() if len(values) == 1 else None
+
+        # An input is judged with its own constant lifted, so that a change on
+        # a tied pin still counts as reaching the outputs it would sensitize.
+        paths = {}
+        for bit, pin in enumerate(inputs):
+            paths[pin] = [out for out, table in tables.items()
+                          if any(table[row] != table[row | 1 << bit]
+                                 for row in rows if not (row >> bit) & 1 and fits(row, bit))]
+        return outputs, paths
+
+
 # NETLIST
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -438,7 +564,7 @@ class Graph:
 
 
 # CONES
-OBSERVED, SCAN_IN = 1, 2
+OBSERVED, SCAN_IN, BLOCKED = 1, 2, 4
 KNOWN = 1
 SCAN_REGISTERS, OTHER_REGISTERS = "scan registers", "other registers"
 CLASSES = [SCAN_REGISTERS, OTHER_REGISTERS, "gates", "buffers and inverters", "tie cells"]
@@ -458,17 +584,53 @@ def data_pins(cell):
     return [pin for pin in cell.pins if pin in names]
 
 
-def analyse(graph):
+def held_ports(netlist, graph, settings):
+    levels = {}
+    for setting in settings:
+        name, equals, level = (part.strip() for part in setting.partition("="))
+        if not equals or level not in ("0", "1"):
+            raise Failure(f"constant '{setting}' must read port=0 or port=1")
+        bits = bits_of(netlist, name)
+        if not all(netlist.ports.get(bit) == "input" for bit in bits):
+            raise Failure(f"constant {name}={level} names no input port of {netlist.module}")
+        for bit in bits:
+            levels[graph.net(bit)] = int(level)
+    return levels
+
+
+def analyse(graph, held=None):
     nodes = graph.nodes
     macro_types = sorted({node[1].name for node in nodes if node[2] == MACRO})
     if not macro_types:
         raise Failure("no SRAM in the netlist")
     ports = sorted({pin for node in nodes if node[2] == MACRO for pin, _ in node[3]})
-    type_bit = {name: 1 << (2 + number) for number, name in enumerate(macro_types)}
-    port_bit = {name: 1 << (2 + len(macro_types) + number) for number, name in enumerate(ports)}
+    type_bit = {name: 1 << (3 + number) for number, name in enumerate(macro_types)}
+    port_bit = {name: 1 << (3 + len(macro_types) + number) for number, name in enumerate(ports)}
     sram_mask = sum(type_bit.values())
     order = graph.combinational_order()
     primary = set(graph.outputs)
+
+    # Constants from held ports, tie cells and literals
+    logic = Logic()
+    tied = {}
+    for bit in ("1'b0", "1'b1"):
+        if bit in graph.names:
+            tied[graph.net(bit)] = int(bit[-1])
+    level = dict(tied)
+    level.update(held or {})
+    paths = {}  # cell -> input pin -> output nets a change can reach, None when blocked
+    for index in order:
+        _, cell, _, inputs, outputs = nodes[index]
+        out_levels, out_paths = logic.evaluate(cell, {pin: level[net] for pin, net in inputs if net in level})
+        tied_levels, _ = logic.evaluate(cell, {pin: tied[net] for pin, net in inputs if net in tied})
+        connected = dict(outputs)
+        for pin, net in outputs:
+            if out_levels[pin] is not None:
+                level[net] = out_levels[pin]
+            if tied_levels[pin] is not None:
+                tied[net] = tied_levels[pin]
+        paths[index] = {pin: [connected[out] for out in out_paths[pin] if out in connected]
+                        if out_paths[pin] else None for pin, _ in inputs}
 
     # Backward walk from the sinks
     def sink_flags(index, pin):
@@ -483,41 +645,53 @@ def analyse(graph):
 
     reach = {}
 
+    def load_flags(load, pin):
+        if nodes[load][2] not in COMBINATIONAL:
+            return sink_flags(load, pin)
+        nets = paths[load][pin]
+        if nets is None:
+            return BLOCKED
+        flags = 0
+        for net in nets:
+            flags |= reach[net]
+        return flags
+
     def net_reach(net):
         flags = OBSERVED if net in primary else 0
         for load, pin in graph.loads.get(net, ()):
-            flags |= reach[load] if nodes[load][2] in COMBINATIONAL else sink_flags(load, pin)
+            flags |= load_flags(load, pin)
         return flags
 
     for index in reversed(order):
-        reach[index] = 0
         for _, net in nodes[index][4]:
-            reach[index] |= net_reach(net)
+            reach[net] = net_reach(net)
 
     # Forward walk from the sources
     source = {}
 
     def net_source(net):
+        if net in level:
+            return 0
         index = graph.driver.get(net)
         if index == "constant":
             return 0
         if not isinstance(index, int):
             return KNOWN
         _, cell, kind, _, _ = nodes[index]
-        if kind == TIE:
-            return 0
         if kind == MACRO:
             return type_bit[cell.name]
-        return source[index] if kind in COMBINATIONAL else KNOWN
+        return source.get(net, 0) if kind in COMBINATIONAL else KNOWN
 
     for index in order:
-        source[index] = 0
-        for _, net in nodes[index][3]:
-            source[index] |= net_source(net)
+        for pin, net in nodes[index][3]:
+            flags = net_source(net)
+            for out in paths[index][pin] or ():
+                source[out] = source.get(out, 0) | flags
 
     # Tally by class and cone
     result = dict(macro_types=macro_types, ports=ports, type_bit=type_bit, port_bit=port_bit,
-                  totals=Counter(), pins=Counter(), macros=Counter(), reached=Counter(), cells=[])
+                  totals=Counter(), pins=Counter(), macros=Counter(), reached=Counter(), cells=[],
+                  held=Counter(), fixed=Counter(), stopped=Counter(), tied=Counter())
     for index, (name, cell, kind, inputs, outputs) in enumerate(nodes):
         label = tally_class(cell, kind)
         result["totals"][label] += 1
@@ -525,43 +699,87 @@ def analyse(graph):
             result["macros"][cell.name] += 1
         if kind in (PHYSICAL, MACRO):
             continue
-        pins = len(inputs) + len(outputs)
-        result["pins"]["all"] += pins
+        pins = inputs + outputs
+        result["pins"]["all"] += len(pins)
         if kind in COMBINATIONAL:
-            ends, starts, x_pins = reach[index], source[index], pins
+            ends = starts = 0
+            for _, net in outputs:
+                ends |= reach[net]
+                starts |= source.get(net, 0)
         elif kind in (REGISTER, LATCH):
             # Every register's Q reaches the next scan-in pin, so a register is
             # judged by its functional fanout and the scan path is left out.
             ends = OBSERVED if any(net in primary for _, net in outputs) else 0
             for _, net in outputs:
                 for load, pin in graph.loads.get(net, ()):
-                    ends |= (reach[load] if nodes[load][2] in COMBINATIONAL else sink_flags(load, pin)) & ~SCAN_IN
-            data = [net for pin, net in inputs if pin in data_pins(cell)]
+                    ends |= load_flags(load, pin) & ~SCAN_IN
+            data = [position for position, (pin, _) in enumerate(inputs) if pin in data_pins(cell)]
             starts = 0
-            for net in data:
-                starts |= net_source(net)
-            x_pins = len(data)
+            for position in data:
+                starts |= net_source(inputs[position][1])
         else:
+            ends = OBSERVED
             starts = 0
             for _, net in inputs:
                 starts |= net_source(net)
             if starts & sram_mask:
                 result["reached"][kind] += 1
-            continue
+                starts = 0
+
+        cones = []
         if ends & sram_mask and not ends & (OBSERVED | SCAN_IN):
-            result["cells"].append(("input", label, cell.name, name, ends))
-            if kind in COMBINATIONAL:
-                result["pins"]["input"] += pins
+            cones.append("input")
+        elif not ends & (OBSERVED | SCAN_IN) and ends & BLOCKED:
+            cones.append("blocked")
         elif not ends & (OBSERVED | SCAN_IN) and kind in COMBINATIONAL:
-            result["cells"].append(("unloaded", label, cell.name, name, ends))
-        if starts & sram_mask:
-            cone = "x partly" if starts & KNOWN else "x only"
-            result["cells"].append((cone, label, cell.name, name, starts))
-            if cone == "x only":
-                result["pins"]["x"] += x_pins
+            cones.append("unloaded")
+        # A gate whose every path is blocked captures nothing, known or not,
+        # so it is counted as blocked rather than as part of an X cone.
+        if starts & sram_mask and not (kind in COMBINATIONAL and "blocked" in cones):
+            cones.append("x partly" if starts & KNOWN else "x only")
+        for cone in cones:
+            result["cells"].append((cone, label, cell.name, name, starts if cone.startswith("x") else ends))
+
+        # Pin sites, each counted once
+        spent = set()
+        if kind in COMBINATIONAL and {"input", "x only"} & set(cones):
+            result["pins"]["input" if "input" in cones else "x"] += len(pins)
+            spent = set(range(len(pins)))
+        elif "x only" in cones:
+            result["pins"]["x"] += len(data)
+            spent = set(data)
+        whole = kind in COMBINATIONAL and "blocked" in cones
+        changed = False
+        for position, (pin, net) in enumerate(pins):
+            if position in spent:
+                continue
+            # A pin that tie cells alone fix is left as today. Its stuck-at
+            # fault at the tied level is untestable, but the opposite one can be
+            # tested (RESET_B tied high on registers without reset, for example).
+            if net in level and net not in tied:
+                result["fixed"][label] += 1
+                changed = True
+            elif whole or (position < len(inputs) and kind in COMBINATIONAL and paths[index][pin] is None):
+                result["stopped"][label] += 1
+                changed = True
+            elif net in tied:
+                result["tied"][label] += 1
+        if kind in COMBINATIONAL and outputs and all(net in level for _, net in outputs) \
+                and any(net not in tied for _, net in outputs):
+            result["held"][label] += 1
+            result["cells"].append(("fixed", label, cell.name, name, 0))
+        elif changed and "blocked" not in cones:
+            result["cells"].append(("pins held", label, cell.name, name, 0))
     for net in graph.outputs:
         if net_source(net) & sram_mask:
             result["reached"]["primary output"] += 1
+    for _, _, kind, _, outputs in nodes:
+        if kind == MACRO:
+            for _, net in outputs:
+                if graph.loads.get(net) or net in primary:
+                    result["reached"]["output bits"] += 1
+                    if net_reach(net) & (OBSERVED | SCAN_IN):
+                        result["reached"]["observed bits"] += 1
     return result
 
 
@@ -604,7 +822,8 @@ def report(result, netlist_path):
 
     lines = [f"sram_cones: {netlist_path}",
              "SRAMs: " + ", ".join(f"{result['macros'][name]} x {name}" for name in types),
-             f"left out: {totals[PHYSICAL]} physical cells, {totals[CLOCK_GATE]} clock gates, {totals[MACRO]} SRAMs"]
+             f"left out: {totals[PHYSICAL]} physical cells, {totals[CLOCK_GATE]} clock gates, {totals[MACRO]} SRAMs",
+             "held ports: " + (", ".join(result["settings"]) or "none")]
 
     lines += ["", "Input cones: every path ends at SRAM inputs",
               f"{'':24}{'total':>9}{'cone':>9}{'share':>9}" + type_columns]
@@ -636,15 +855,33 @@ def report(result, netlist_path):
     lines.append("Registers are counted by their data pins. The columns by type count the 'only' cells.")
     lines.append(f"SRAM outputs reach {reached[CLOCK_GATE]} clock gates, {reached[MACRO]} SRAMs "
                  f"and {reached['primary output']} primary outputs")
+    lines.append(f"SRAM output bits with a sensitized path to a register or output: "
+                 f"{reached['observed bits']} of {reached['output bits']} connected")
+
+    held, fixed, stopped = result["held"], result["fixed"], result["stopped"]
+    blocked = Counter(label for cone, label, _, _, _ in result["cells"] if cone == "blocked")
+    lines += ["", "Constants: held ports with tie cells and literals, carried through the gates",
+              f"{'':24}{'total':>9}{'fixed':>9}{'blocked':>9}{'pins':>9}{'pins':>9}",
+              f"{'':24}{'':>9}{'cells':>9}{'cells':>9}{'fixed':>9}{'blocked':>9}"]
+    for label in classes + ([CLOCK_GATE] if fixed[CLOCK_GATE] else []):
+        lines.append(f"{label:24}{totals[label]:9d}{held[label]:9d}{blocked[label]:9d}"
+                     f"{fixed[label]:9d}{stopped[label]:9d}")
+    lines.append("Fixed cells have every output at a constant of a held port. Blocked cells reach no register,")
+    lines.append("output or SRAM through a sensitized path. Pins are counted outside the input and X cones.")
+    lines.append(f"tie cells and literals alone fix {sum(result['tied'].values())} more pins, which are not counted")
 
     pins = result["pins"]
-    lost = pins["input"] + pins["x"]
+    constant = sum(fixed.values()) + sum(stopped.values())
+    lost = pins["input"] + pins["x"] + constant
     lines += ["", f"stuck-at sites (cell pins, two faults each): {pins['all']} in all, "
-              f"{pins['input']} in input cones, {pins['x']} in X cones, {share(lost, pins['all'])} together"]
+              f"{pins['input']} in input cones, {pins['x']} in X cones, {constant} fixed or blocked by constants, "
+              f"{share(lost, pins['all'])} together"]
 
     lines += ["", f"sram_cones: {totals[MACRO]} SRAMs, input cones {sum(input_count[label] for label in logic)} "
               f"gates and buffers with {input_count['tie cells']} tie cells, X cones {x_count[SCAN_REGISTERS]} "
-              f"scan registers with {sum(x_count[label] for label in logic)} gates and buffers"]
+              f"scan registers with {sum(x_count[label] for label in logic)} gates and buffers",
+              f"sram_cones: constants fix {sum(fixed.values())} pins and block {sum(stopped.values())}, "
+              f"untested stuck-at sites {lost} of {pins['all']} ({share(lost, pins['all'])})"]
     return "\n".join(lines)
 
 
@@ -659,6 +896,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--top")
     parser.add_argument("--list", help="write every counted cell with its cone")
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT=LEVEL",
+                        help="hold an input port at 0 or 1 in every pattern")
     parser.add_argument("netlist")
     options = parser.parse_args()
     try:
@@ -667,7 +906,8 @@ def main():
             read_liberty(path, cells)
         netlist = parse_netlist(options.netlist, options.top)
         graph = Graph(netlist, cells)
-        result = analyse(graph)
+        result = analyse(graph, held_ports(netlist, graph, options.constant))
+        result["settings"] = options.constant
         print(report(result, options.netlist))
         if options.list:
             write_list(result, options.list)

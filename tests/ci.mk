@@ -20,7 +20,7 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck
 	$(MAKE) equiv
 	$(MAKE) eco-ci
-	@echo "ci: 25 passed, 0 failed"
+	@echo "ci: 26 passed, 0 failed"
 
 # The ECO on the database that CI routed: the patched sources' checks, the
 # ECO stages with their router DRC, antenna and timing gates, the bypass
@@ -30,7 +30,7 @@ eco-ci:
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
 	$(MAKE) eco-synth
 	$(MAKE) eco-route-gate
-	$(MAKE) sram-bypass
+	$(MAKE) sram-bypass sram-bypass-cases
 	$(ECO_CHECK_MAKE) sram-cones
 	$(ECO_CHECK_MAKE) equiv
 
