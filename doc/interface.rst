@@ -116,7 +116,7 @@ Ports
      - 1
      - north
      -
-     - test mode: bypasses the reset synchronizers; 0 in mission mode
+     - test mode: bypasses the reset synchronizers and gives each SRAM's bypass word as its read data; 0 in mission mode
    * - ``scan_en``
      - in
      - 1
@@ -359,6 +359,30 @@ Memories
      - the same for interferer 1
 
 Every other address gives an error.
+
+SRAM test bypass
+^^^^^^^^^^^^^^^^
+
+From release 1.3, while ``scan_mode`` is 1, the read data of every SRAM wrapper is its bypass word, built from the macro's inputs in the same cycle. The capture registers behind the window, replica and kernel SRAMs then load it on a capture edge. While ``scan_mode`` is 0 the read data is the macro's output, as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read data bit
+     - ``scan_mode`` 0
+     - ``scan_mode`` 1
+   * - 7 to 0
+     - ``A_DOUT``
+     - ``A_DIN`` XOR ``A_ADDR``, bit for bit
+   * - 8
+     - ``A_DOUT[8]``
+     - ``A_DIN[8]`` XOR ``A_MEN``
+   * - 9
+     - ``A_DOUT[9]``
+     - ``A_DIN[9]`` XOR ``A_WEN``
+   * - 63 to 10 (window), 31 to 10 (replica, kernel)
+     - ``A_DOUT``
+     - ``A_DIN``
 
 Where requests meet
 -------------------

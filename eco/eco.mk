@@ -103,7 +103,7 @@ ECO_CHECK_MAKE = $(ECO_MAKE) TESTS_DIR=$(ECO_DIR)/tests EQUIV_DIR=$(ECO_DIR)/equ
   SCAN_CHAIN_LOG=$(FROZEN_FLOW)/logs/2_place.log CHECK_STAGES=final PORT_TABLE_OUT=$(ECO_DIR)/reports/port_table \
   WINDOWS_OUT=$(ECO_DIR)/reports/test_windows
 ECO_CHECKS := check-floorplan check-clock-tree check-feed-points scan-enable scan-enable-cases sram-cones sram-bypass \
-  port-table test-windows scan-sim scan-capture scan-capture-cases throughput xcheck equiv
+  port-table test-windows liberty-figures scan-sim scan-capture scan-capture-cases throughput xcheck equiv
 eco-checks: eco-views
 	@$(MAKE) --no-print-directory eco-measure ECO_MEASURE_DEF=$(ECO_FLOW)/5_final.def ECO_MEASURE_OUT=$(ECO_DIR)/reports/sram_reads_after.tsv
 	@$(ECO_CHECK_MAKE) $(ECO_CHECKS)
@@ -120,3 +120,7 @@ signoff: eco-synth eco-layout
 	$(MAKE) eco-checks eco-route-gate
 	$(MAKE) power-area POWER_AREA_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_AREA_OUT=$(ECO_DIR)/reports/power_area.rst \
 	  POWER_AREA_STAGES="release_1.2=$(FROZEN_FLOW)/5_final.def final=$(ECO_FLOW)/5_final.def"
+
+# One of the checks above on the ECO's layout, as it stands.
+eco-check-%:
+	@$(ECO_CHECK_MAKE) $*

@@ -13,10 +13,15 @@ set tap_master sg13g2_buf_1
 set address_bits 8
 
 # SELECT TREE
-# Leaves drive eight mux selects along one macro's pin edge, the levels
-# above at most eight buffers within a square of select_span microns.
+# Leaves drive eight mux selects along one macro's pin edge, and a buffer
+# beside each macro drives its leaves. The levels above group at most eight
+# of these within a square of select_span microns, and the root at the port
+# drives millimetres of wire to them: with sg13g2_buf_4 there, a slew of
+# 2.543 ns reached a trunk buffer's input at the slow corner, over the
+# 2.507 ns limit.
 set leaf_master sg13g2_buf_2
 set branch_master sg13g2_buf_4
+set trunk_master sg13g2_buf_16
 set select_fanout 8
 set select_span 1000.0
 

@@ -261,6 +261,7 @@ if {$step eq "insert"} {
 
   set leaf_cell [$db findMaster $leaf_master]
   set branch_cell [$db findMaster $branch_master]
+  set trunk_cell [$db findMaster $trunk_master]
   set buffers 0
   set points {}
   foreach sram_selects $selects {
@@ -285,7 +286,7 @@ if {$step eq "insert"} {
         lappend upper [lindex $group 0]
         continue
       }
-      lappend upper [drive_group $branch_cell $group scan_mode_select_${level}_$buffers]
+      lappend upper [drive_group $trunk_cell $group scan_mode_select_${level}_$buffers]
       incr buffers
     }
     set points $upper

@@ -15,13 +15,9 @@ def = "build/eco/flow/5_final.def"
 gds = "build/eco/flow/raglan_elr.gds"
 
 # The ECO changes no port, pin, outline, clock tree or start cell's place.
-# Fill is taken out where the new cells go and placed again by the finish
-# stage; it holds no logic.
 [frozen]
 start = "build/flow/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the bypass cells and are placed again after the ECO"
 
 # A stack of 33 groups is too long to repeat on the netlists, so it runs on the RTL alone.
 [[extra_bench]]
