@@ -114,12 +114,18 @@ eco-checks: eco-views
 # ECO on it, the delivered design's whole sign-off run, and the project's
 # own checks of what sign-off does not judge.
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+# The project's checks run whatever sign-off's verdict, and the target fails
+# if either failed.
 .PHONY: signoff
 signoff: eco-synth eco-layout
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-route-gate
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks eco-route-gate || status=1; \
 	$(MAKE) power-area POWER_AREA_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_AREA_OUT=$(ECO_DIR)/reports/power_area.rst \
-	  POWER_AREA_STAGES="release_1.2=$(FROZEN_FLOW)/5_final.def final=$(ECO_FLOW)/5_final.def"
+	  POWER_AREA_STAGES="release_1.2=$(FROZEN_FLOW)/5_final.def final=$(ECO_FLOW)/5_final.def" || status=1; \
+	python3 scripts/worst_paths.py $(ECO_SIGNOFF_OUT)/report.json --rst $(ECO_DIR)/reports/worst_paths.rst \
+	  --run "$(ECO_SIGNOFF_OUT)" || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; exit $$status
 
 # One of the checks above on the ECO's layout, as it stands.
 eco-check-%:
