@@ -27,8 +27,8 @@ ci: ci-sources route-gate-cases route-gate
 # capture test and the ECO netlist's equivalence with the patched RTL.
 .PHONY: eco-ci
 eco-ci:
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
 	$(MAKE) eco-synth
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
 	$(MAKE) eco-route-gate
 	$(MAKE) sram-bypass sram-bypass-cases
 	$(ECO_CHECK_MAKE) sram-cones
