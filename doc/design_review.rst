@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, and a fifth from reading release 1.1 the same way. The design change of release 1.2 has a row of its own. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, a fifth from reading release 1.1 the same way, and a sixth from reading release 1.2 and repeating its sign-off. The design change of release 1.2 has a row of its own, and the SRAM test bypass of release 1.3 was reviewed as a change to the plan. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
 
 First review
 ------------
@@ -331,3 +331,70 @@ Release 1.2 design change
      - The loop unit's 771 ungated registers drew 4.3 mW of the workload's 81.2 mW on layout run 10 while their data changed in no cycle of the workload (Power and area of release 1.1). Synthesis keeps each register's enable as a hold multiplexer, so no clock gate covered them.
      - Two clock gates in the loop unit: the capture registers of Z, I and E take their clock only with a valid result, and the datapath and record registers only while a station is updated. Each gate's enable covers every write of the registers behind it, so the function is unchanged. A gate's enable held at 1 by a fault changes no output, and one held at 0 stops the records.
      - Design bench 14 of 14, coverage unchanged (98.6% and 97.7%), mutants 27 of 30 and 18 of 20 with the same survivors, equivalence of RTL and final netlist, and workload power 71.0 mW on layout run 14 against 75.4 mW on run 11 without the gates. Done.
+
+Release 1.2 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - K1
+     - serious
+     - Several rows of the README's table, which claimed run 14, were run 10's: setup +0.607 ns (run 14: +0.311 ns), hold +0.110 ns (+0.029 ns), capture setup, the ``scan_en`` row and the insertion delay. The status said the design was unchanged in release 1.2, while ``2cbe306`` changed the loop unit.
+     - Every row of the README's table is read from the delivered layout, the ECO of release 1.3, and names its run. The RTL history lists the freeze, ``47396bc``, ``2cbe306`` and the ECO's patch.
+     - README rows against the release run's report, runs/signoff.csv and the project checks of the ECO's layout (Release 1.3). Done.
+   * - K2
+     - moderate
+     - The worst setup path is the core reset's release through 36 buffers in series, recovery at an interferer's ``capture_pending``, +0.311 ns at the slow corner, and no record named the worst path.
+     - A designed reset distribution is a flow change. Release 1.2's layout scripts are frozen for the ECO, so it waits for the next release. The release record names the worst path of every check, mode and corner.
+     - Release 1.3 record, worst paths (sign-off's report): recovery +0.312 ns on the same path. Open, listed in the README.
+   * - K3
+     - moderate
+     - After power recovery, data slews reach 2.24 ns, and an ``sg13g2_inv_1`` drives 204 fF on the worst data path of ``clk``. The constraints set no transition limit.
+     - A derived transition limit in the constraints is a flow change and waits for the next release, for the same reason as K2.
+     - Release 1.3 record, slews (sign-off's max_slew report, worst 20 pins). Open, listed in the README.
+   * - K4
+     - minor
+     - Run 14's global-route overflow was not read, the release run was made in a checkout without the lock beside it, and the chain table, the Liberty clock arcs, the Liberty area and the SRAM cone table of the integration notes were run 10's.
+     - Overflow read for run 14 and the ECO, the release run made in a checkout whose lock sign-off compares, and the four figures read on the delivered views (``make liberty-figures``, the chain table of ``make views``, ``make sram-cones``).
+     - runs/runs.rst, Release 1.3 record and Integration notes. Done.
+
+SRAM test bypass (release 1.3)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - moderate
+     - The interferers sit inside ``elr_cross_rate``, which had no ``scan_mode`` input. A patch that added ``scan_mode`` only to the units named in the plan would leave both replica wrappers' select undriven, so the patched RTL would lack the replica bypass that the ECO database has, and equivalence would fail with ``scan_mode`` at 1.
+     - ``scan_mode`` passes through ``elr_cross_rate`` to both interferers (eco/sram_bypass.patch).
+     - Sign-off's rtl on the ECO database with ``scan_mode`` free: 7 of 7. The equivalence of the ECO netlist with the patched RTL's synthesis and of that with the patched RTL, both with ``scan_mode`` free: EQUIVALENT twice (``make eco-check-equiv``). Sign-off's equiv leaves 27 product registers of interferer 0's multiplier undecided between two syntheses of it and stays open on a 'tool:' row (Release 1.3). ``make sram-bypass`` passes on both replica SRAMs with the other nine. Done, with sign-off's equiv open on the tool row.
+   * - E2
+     - moderate
+     - Not every ``A_DOUT`` net ends at a capture register, and a mux placed at the register would need long taps of ``A_DIN``.
+     - Each mux sits at its ``A_DOUT`` pin and drives the existing net, buffers included. Every tap stays at the macro. The address and enable pins lie mid-edge, up to 380 um from ``A_DIN[0]``, so they reach the XOR gates through a buffer at the pin: tapped directly, they put ``A_ADDR`` at 0.870 ns against its 0.595 ns limit in the first ECO trial.
+     - ``make eco-measure`` before and after: worst SRAM input slew 0.321 ns before and 0.443 ns after (``A_DIN[6]`` of window SRAM 5, limit 0.595 ns at the slow corner); the SRAM read paths' worst setup slack 0.914 ns before and 0.747 ns after, both at the kernel SRAM. Sign-off's electrical check passes. Done.
+   * - E3
+     - moderate
+     - ``scan_mode`` is 1 in every pattern, so the muxes' ``A0`` legs, selects and the ``scan_mode`` tree are untestable by scan, and a count that treats paths blocked by ``scan_mode`` as observed overstates the gain.
+     - ``make sram-cones`` holds ``scan_mode`` at 1 and counts the sites that it fixes or blocks as untested. The integration notes state that a mission-mode read of every SRAM bit, which production test must include, is their only cover.
+     - ``make sram-cones``: 0.84% of stuck-at sites untested on run 14 and 0.83% on the ECO netlist with ``scan_mode`` held, 0.49% if read free; its bypass case and a constant on no port fail as they must (``make sram-cones-cases``). Done.
+   * - E4
+     - minor
+     - 608 mux2_1 and 110 xor2_1 are 12,628 um2, and 608 selects at a fanout of 8 need at least 89 buffers: about 810 cells, not 750.
+     - Figures corrected in the plan. The ECO added 110 tap buffers for E2 and 92 select buffers.
+     - Sign-off's cells_added: 922 (920 by the ECO script and 2 hold buffers), against the goal of 1,200; cell area 1,956,807 um2. Done.
+

@@ -1,6 +1,6 @@
-.. Written by scripts/test_windows.py (make test-windows, layout run 14) from the tables of scripts/test_windows.tcl. Do not edit.
+.. Written by scripts/test_windows.py (make test-windows, release 1.3's layout) from the tables of scripts/test_windows.tcl. Do not edit.
 
-Mean register clock arrival after the pin's edge, which the constraints count from: clk 0.885 ns at the fast corner, pclk 0.213 ns at the fast corner, clk 2.068 ns at the slow corner, pclk 0.511 ns at the slow corner.
+Mean register clock arrival after the pin's edge, which the constraints count from: clk 0.886 ns at the fast corner, pclk 0.213 ns at the fast corner, clk 2.069 ns at the slow corner, pclk 0.511 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -18,9 +18,9 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - 14
      - pclk
      - +0.030
-     - +39.364
+     - +39.361
      - +0.056
-     - +39.654
+     - +39.653
    * - shift
      - ``apb_prdata[*]`` (output)
      - 32
@@ -28,7 +28,7 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - +1.151
      - +1.665
      - +0.464
-     - +0.632
+     - +0.633
    * - shift
      - ``apb_pready`` (output)
      - 1
@@ -42,33 +42,33 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - 1
      - pclk
      - -0.309
-     - +37.847
+     - +37.848
      - -0.076
      - +39.050
    * - shift
      - ``apb_pslverr`` (output)
      - 1
      - pclk
-     - +1.243
-     - +1.426
-     - +0.485
-     - +0.554
+     - +1.234
+     - +1.414
+     - +0.482
+     - +0.550
    * - shift
      - ``apb_pwdata[*]`` (input)
      - 32
      - pclk
      - +0.052
-     - +39.276
+     - +39.277
      - +0.062
      - +39.626
    * - shift
      - ``apb_pwrite`` (input)
      - 1
      - pclk
-     - -0.009
-     - +39.540
+     - -0.008
+     - +39.541
      - +0.042
-     - +39.714
+     - +39.715
    * - shift
      - ``fe_blank[*]`` (output)
      - 2
@@ -98,7 +98,7 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - 16
      - clk
      - +1.692
-     - +41.052
+     - +41.053
      - +0.785
      - +40.378
    * - shift
@@ -121,31 +121,31 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - ``meas_ready`` (input)
      - 1
      - clk
-     - +1.283
+     - +1.288
      - +39.034
-     - +0.669
+     - +0.671
      - +39.574
    * - shift
      - ``meas_valid`` (output)
      - 1
      - clk
-     - +3.087
-     - +3.474
-     - +1.321
-     - +1.481
+     - +3.092
+     - +3.478
+     - +1.323
+     - +1.484
    * - shift
      - ``scan_in[*]`` (input)
      - 15
      - clk
-     - +1.698
-     - +40.339
-     - +0.797
-     - +40.191
+     - +1.696
+     - +40.351
+     - +0.790
+     - +40.195
    * - shift
      - ``scan_in[*]`` (input)
      - 1
      - pclk
-     - +0.218
+     - +0.219
      - +39.793
      - +0.126
      - +39.811
@@ -153,32 +153,32 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - ``scan_out[*]`` (output)
      - 15
      - clk
-     - +2.694
-     - +4.355
-     - +1.113
-     - +1.743
+     - +2.696
+     - +4.439
+     - +1.114
+     - +1.774
    * - shift
      - ``scan_out[*]`` (output)
      - 1
      - pclk
      - +1.157
      - +1.318
-     - +0.460
+     - +0.461
      - +0.521
    * - capture
      - ``apb_paddr[*]`` (input)
      - 14
      - pclk
      - +0.030
-     - +39.364
+     - +39.361
      - +0.056
-     - +39.654
+     - +39.653
    * - capture
      - ``apb_prdata[*]`` (output)
      - 32
      - pclk
      - +1.151
-     - +1.665
+     - +1.666
      - +0.464
      - +0.633
    * - capture
@@ -194,33 +194,33 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - 1
      - pclk
      - -0.309
-     - +37.847
+     - +37.848
      - -0.076
      - +39.050
    * - capture
      - ``apb_pslverr`` (output)
      - 1
      - pclk
-     - +1.243
-     - +1.426
-     - +0.485
-     - +0.554
+     - +1.234
+     - +1.414
+     - +0.482
+     - +0.550
    * - capture
      - ``apb_pwdata[*]`` (input)
      - 32
      - pclk
      - +0.052
-     - +39.276
+     - +39.277
      - +0.062
      - +39.626
    * - capture
      - ``apb_pwrite`` (input)
      - 1
      - pclk
-     - -0.009
-     - +39.540
+     - -0.008
+     - +39.541
      - +0.042
-     - +39.714
+     - +39.715
    * - capture
      - ``fe_blank[*]`` (output)
      - 2
@@ -250,7 +250,7 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - 16
      - clk
      - +1.692
-     - +41.052
+     - +41.053
      - +0.785
      - +40.378
    * - capture
@@ -273,47 +273,47 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - ``meas_ready`` (input)
      - 1
      - clk
-     - +1.283
+     - +1.288
      - +39.034
-     - +0.669
+     - +0.671
      - +39.574
    * - capture
      - ``meas_valid`` (output)
      - 1
      - clk
-     - +3.087
-     - +3.474
-     - +1.321
-     - +1.481
+     - +3.092
+     - +3.478
+     - +1.323
+     - +1.484
    * - capture
      - ``scan_en`` (input)
      - 1
      - clk
-     - +0.027
-     - +36.656
-     - +0.101
-     - +38.689
+     - +0.032
+     - +36.625
+     - +0.106
+     - +38.682
    * - capture
      - ``scan_en`` (input)
      - 1
      - pclk
-     - -1.691
-     - +36.983
+     - -1.692
+     - +36.970
      - -0.719
-     - +38.633
+     - +38.628
    * - capture
      - ``scan_in[*]`` (input)
      - 15
      - clk
-     - +1.698
-     - +40.339
-     - +0.797
-     - +40.191
+     - +1.696
+     - +40.351
+     - +0.790
+     - +40.195
    * - capture
      - ``scan_in[*]`` (input)
      - 1
      - pclk
-     - +0.218
+     - +0.219
      - +39.793
      - +0.126
      - +39.811
@@ -321,15 +321,15 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - ``scan_out[*]`` (output)
      - 15
      - clk
-     - +2.694
-     - +4.355
-     - +1.113
-     - +1.743
+     - +2.696
+     - +4.439
+     - +1.114
+     - +1.774
    * - capture
      - ``scan_out[*]`` (output)
      - 1
      - pclk
      - +1.157
      - +1.318
-     - +0.460
+     - +0.461
      - +0.521

@@ -48,8 +48,11 @@ fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         - 
 13               trial    GDS, reading  +0.178     0     +0.077     -         0    2,841,146   118,101  Release 1.2
 13               trial    sign-off      +0.319     0     +0.075     -         -    2,841,146   118,101  Release 1.2
 14               5679e04  placement     +0.00      0     -          -         -    2,760,024   -        Release 1.2
-14               5679e04  GDS, reading  +0.177     0     +0.032     -         0    2,836,200   117,306  Release 1.2
-14               5679e04  sign-off      +0.311     0     +0.029     -         0    2,836,200   117,306  Release 1.2
+14               5679e04  global route  +0.11      0     +0.05      0         -    2,848,505   -        Release 1.3
+14               5679e04  GDS, reading  +0.177     0     +0.032     0         0    2,836,200   117,306  Release 1.2
+14               5679e04  sign-off      +0.311     0     +0.029     0         0    2,836,200   117,306  Release 1.2
+ECO 1            dd99c26  ECO, reading  +0.165     0     +0.032     0         0    2,850,717   118,217  Release 1.3
+ECO 1            dd99c26  sign-off      +0.312     0     +0.030     0         0    2,850,717   118,217  Release 1.3
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -96,6 +99,16 @@ of the checks that give those figures, because sign-off refuses
 record check compares with it. Global-route
 overflow counts edges over their full capacity; every edge over the adjusted
 capacity still had free tracks.
+
+Run 14's global route was read again for release 1.3 (logs/4_1_groute.log
+of a rebuild at 8 threads, equal to run 14): 737 gcell edges over the
+adjusted capacity by 1,958 tracks before its repairs and 684 by 1,348
+after, all with free tracks, so its overflow is 0. ECO 1 is the SRAM test
+bypass on run 14's final database (Release 1.3). Its reading row is the
+flow's timing under sign-off's reading after the ECO stage and the finish
+stage, and its incremental global route left 2 edges over the adjusted
+capacity by 2 tracks, with free tracks. Its sign-off row is the ``--record``
+run on the ECO's layout, which the release run repeated.
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in

@@ -220,8 +220,9 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 The netlists are release 1.2's final netlist as rebuilt in the build folder
-(``build/flow/5_final.v``, sha256 ``ffe5bb76``) and the ECO's final netlist
-(``build/eco/flow/5_final.v``, sha256 ``9840293d``). Each run took about
+(``build/flow/5_final.v``, sha256 ``ffe5bb76``) and release 1.3's final netlist
+(``build/eco/flow/5_final.v``, sha256 ``b4371aaf``, the same in the
+release run's build). Each run took about
 10 s. On release 1.2's netlist, with ``scan_mode`` at 1::
 
   SRAM output bits with a sensitized path to a register or output: 608 of 608 connected

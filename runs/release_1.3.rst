@@ -1,0 +1,170 @@
+Release 1.3
+===========
+
+Release 1.3 adds the SRAM test bypass of the plan (Raglan-ELR plan, SRAM
+test bypass) to release 1.2's routed database as a functional ECO. Release
+1.2's RTL (``2cbe306``), constraints and layout scripts (``5679e04``) are
+unchanged, and ``make`` still rebuilds layout run 14 from them. The RTL
+change is the patch eco/sram_bypass.patch, which ``make eco-src`` applies to
+a copy of rtl/ under ``build/eco/src``. The frozen synthesis script
+synthesizes the patched RTL (``make eco-synth``) for the equivalence checks
+and as the synthesized netlist of signoff/raglan_elr_eco.toml. The ECO
+stage (eco/sram_bypass.tcl, ``make eco-layout``) reads run 14's final
+database and writes its own, and release 1.2's finish stage, GDS merge and
+views run on the ECO's folders.
+
+Read paths before the change
+----------------------------
+
+``make eco-measure`` times run 14's final layout as sign-off reads it, on
+sign-off's parasitics at the slow corner in ``func``, and lists every
+``A_DOUT`` net with its loads, routed length and load, and the setup slack
+through the pin (``build/eco/reports/sram_reads_before.tsv``)::
+
+  SRAM                                                pins buffered  wire um  load fF  worst ns  mean ns
+  g_station[0].u_stacker_slice.u_window_ram.u_macro     64        0     85.0     14.3     1.548    1.568
+  g_station[1].u_stacker_slice.u_window_ram.u_macro     64        0     57.8     13.2     1.417    1.437
+  g_station[2].u_stacker_slice.u_window_ram.u_macro     64        0     75.7     12.6     1.520    1.530
+  g_station[3].u_stacker_slice.u_window_ram.u_macro     64        0     82.5     15.0     1.526    1.549
+  g_station[4].u_stacker_slice.u_window_ram.u_macro     64        1    126.2     20.2     0.984    1.359
+  g_station[5].u_stacker_slice.u_window_ram.u_macro     64        0    158.8     23.2     1.283    1.329
+  g_station[6].u_stacker_slice.u_window_ram.u_macro     64        0     68.6     14.3     1.255    1.272
+  g_station[7].u_stacker_slice.u_window_ram.u_macro     64        0     93.0     15.5     1.263    1.288
+  u_correlator.u_kernel_ram.u_macro                     32        4     47.4     11.9     0.914    1.428
+  u_cross_rate.g_interferer[0]...u_replica_ram.u_macro  32        0    210.9     30.8     1.389    1.458
+  u_cross_rate.g_interferer[1]...u_replica_ram.u_macro  32        1     69.7     14.3     1.177    1.476
+  sram reads: 608 nets, 6 through buffers, 0 with other loads, worst setup 0.914 ns
+
+Every ``A_DOUT`` net has one capture register, and 6 reach it through a
+repair buffer. No net carries more than 31 fF, and the worst read path keeps
+0.914 ns, so the smallest mux (sg13g2_mux2_1, about 0.2 ns at the slow
+corner) serves every bit, at its ``A_DOUT`` pin, driving the existing net.
+
+The ECO stage
+-------------
+
+Two steps, each writing its database (``eco_1_insert_placed.odb``,
+``eco_1_insert.odb``, ``eco_2_repair.odb``), then release 1.2's finish
+stage (fill, wiring and DRC checks, extraction, ``5_final``):
+
+- Insert. Fill is taken out and every placed cell locked. The script finds
+  the eleven macros by master and their ``A_DOUT``, ``A_DIN``, ``A_ADDR``,
+  ``A_MEN`` and ``A_WEN`` pins, and the ``scan_mode`` port. Each
+  ``A_DOUT`` pin moves to a new net into a mux's ``A0`` leg, and the mux
+  drives the pin's old net. Bits 10 and up take ``A_DIN`` on ``A1``, bits 0
+  to 9 an XOR gate of ``A_DIN`` with ``A_ADDR``, ``A_MEN`` or ``A_WEN``,
+  which reach it through a buffer at their own pin. The selects hang on a
+  tree grouped by place: a leaf for every 8 selects along a macro's edge, a
+  buffer for each macro's leaves, then groups of at most 8 within 1 mm,
+  rooted at the port. The new cells are legalized around the locked ones,
+  the touched nets lose their wires, and global and detailed routing take
+  them up incrementally, with antennas checked and repaired.
+- Repair. On sign-off's parasitics and aim, hold is repaired at the ends
+  that miss the ECO stage's margin of release 1.2 (0.03 ns). Setup would be
+  repaired only if the change took the worst slack under 0.15 ns, which it
+  did not. The new cells are legalized with every other cell locked and
+  routed again.
+
+The stage runs in about 3 minutes at 8 threads::
+
+  eco: 92 select buffers in 4 levels
+  eco: 920 cells added
+  eco: 1327 wires taken up
+  [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 257.   (first pass of the insert step; 0 after the third)
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO RSZ-0046] Found 2 endpoints with hold violations.
+  eco: 2 cells added by repair
+  Sign-off reading: worst setup slack 0.165
+  Sign-off reading: worst hold slack 0.032
+
+The two hold buffers went to scan-data inputs of shift paths
+(``u_regfile.response_data[10]``, ``u_record_fifo.reserved[2]``), read at
+0.027 ns after the reroute against the 0.03 ns margin. The new capture paths
+needed none.
+
+Trials that decided the stage
+-----------------------------
+
+- First insertion, every tap direct. ``A_ADDR``, ``A_MEN`` and ``A_WEN``
+  lie mid-edge, up to 380 um from ``A_DIN[0]`` to ``A_DIN[9]`` where the
+  XOR gates sit, and the flow's SRAM pin report gave ``A_ADDR[4]`` of window
+  SRAM 3 0.870 ns against its 0.595 ns limit. A buffer (sg13g2_buf_1) at each
+  of these pins now drives the long wire, which adds 110 cells.
+- Select tree. Halving the selects by place until a group fit gave 115
+  buffers in 7 levels, and a fanout-aligned split 193 in 13, because
+  groups far apart never merged. Merging the nearest groups within the
+  fanout and span gave 92 buffers in 4 levels.
+- Names. Sign-off's netlist reader refused the first ECO netlist, where a
+  tap buffer and its net had one name. Nets and cells now differ.
+- Root drive. With sg13g2_buf_4 at the root, beside the port, sign-off read
+  2.543 ns of slew at a level-2 buffer's input at the slow corner, over the
+  2.507 ns limit. The two upper levels are sg13g2_buf_16.
+
+Before and after
+----------------
+
+======================================  ==============  ==============
+Figure                                  run 14          release 1.3
+======================================  ==============  ==============
+setup, slow, func (sign-off)            +0.311 ns       +0.312 ns
+hold, fast, every mode (sign-off)       +0.029 ns       +0.030 ns
+worst SRAM read path, slow              +0.914 ns       +0.747 ns
+worst SRAM input slew, slow             0.321 ns        0.443 ns
+power on the workload, typical          71.016 mW       71.094 mW
+cell area                               1,942,290 um2   1,956,807 um2
+placed cells without fill               117,295         118,217
+cells added (sign-off's frozen check)   -               922
+global-route overflow                   0               0
+router DRC                              0               0
+untested stuck-at sites, scan_mode 1    0.84%           0.83%
+======================================  ==============  ==============
+
+The SRAM figures come from ``make eco-measure`` on each layout, the
+untested share from ``make sram-cones`` (SRAM cones under scan, scan_mode
+held at 1), the others from sign-off's runs of each release and ``make
+power-area``. Run 14's global route left 737 gcell edges over the adjusted
+capacity by 1,958 tracks before its repairs and 684 by 1,348 after, all
+with free tracks, so no overflow (logs/4_1_groute.log). The worst SRAM
+input slew after the ECO is ``A_DIN[6]`` of window SRAM 5, which takes an
+XOR gate's input beside the macro; the limit is 0.595 ns.
+
+The bypass barely changes the untested share: it takes 1,412 sites out of
+the SRAM cones and adds about as many of its own (the selects, the ``A0``
+legs and the select tree), which scan can't test. What it gains is that the
+608 capture registers load a known value and the logic in front of the
+SRAMs is observed.
+
+Sign-off
+--------
+
+@SIGNOFF@
+
+The worst path of every check, mode and corner in the release run, from
+``python3 scripts/worst_paths.py`` on its report:
+
+.. include:: release_1.3_paths.rst
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off's equivalence leaves 27 product registers of interferer 0's
+  multiplier undecided. The ECO netlist keeps release 1.2's synthesis of the
+  multiplier, and the patched RTL's synthesis builds the same product with
+  other gates (1,142 cells in its cone against 1,070), which sign-off's SAT
+  step does not settle within its conflict limit; at patience 4 it settled 5
+  more in 24 minutes. No point differs. The row stands in signoff/pending
+  with a 'tool:' reason, and ``make eco-check-equiv`` stands in: the ECO
+  netlist against the patched synthesis, register by register, and the
+  patched synthesis against the patched RTL, both EQUIVALENT with
+  ``scan_mode`` free.
+- Mutant survivors in the release run: @SURVIVORS@. The new one, the bypass
+  word's bit 24 stuck at 0 in a replica wrapper, shows only with
+  ``scan_mode`` at 1, which the locked design bench never drives; ``make
+  sram-bypass`` checks that bit on the netlist, but no bench counts for
+  the mutants there.
+- K2 and K3 of the release 1.2 review are flow changes and are not made:
+  the worst setup path is still the core reset's release through a string
+  of repair buffers (+0.312 ns), and the constraints still set no
+  transition limit.
+- The DRC deck's density rules were not run, as before.
