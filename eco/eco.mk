@@ -16,7 +16,7 @@ ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 FROZEN_FLOW := build/flow
 FROZEN_FINAL := $(FROZEN_FLOW)/5_final.odb
 
-.PHONY: eco-src eco-synth eco-measure eco-layout eco-views eco-checks eco-ci signoff-eco
+.PHONY: eco-slews eco-src eco-synth eco-measure eco-layout eco-views eco-checks eco-ci signoff-eco
 
 # PATCHED SOURCES
 eco-src: $(ECO_RTL)
@@ -49,6 +49,22 @@ eco-measure:
 	  || { grep -h "^FAIL\|^Error" $(ECO_MEASURE_OUT:.tsv=.log) || tail -5 $(ECO_MEASURE_OUT:.tsv=.log); exit 1; }
 	@grep -h "^sram reads:" $(ECO_MEASURE_OUT:.tsv=.log)
 	@python3 eco/sram_reads.py $(ECO_MEASURE_OUT)
+
+# Data slews above a listing limit at the slow corner, on sign-off's
+# parasitics, for run 14 and the ECO. The constraints set no transition
+# limit, so only the Liberty limits judge them.
+SLEWS_LISTING_LIMIT ?= 1.5
+eco-slews:
+	$(call need_file,$(FROZEN_FLOW)/5_final.def,eco-slews)
+	$(call need_file,$(ECO_FLOW)/5_final.def,eco-slews)
+	@mkdir -p $(ECO_DIR)/reports/slews_release_1.2 $(ECO_DIR)/reports/slews_final
+	@for side in release_1.2=$(FROZEN_FLOW) final=$(ECO_FLOW); do \
+	  out=$(ECO_DIR)/reports/slews_$${side%%=*}; \
+	  CHECK_DEF=$${side#*=}/5_final.def CHECK_CORNER=slow FLOW_REPORTS=$$out SLEWS_OUT=$$out/max_slew.rpt \
+	    SLEWS_LISTING_LIMIT=$(SLEWS_LISTING_LIMIT) $(call run_pnr,scripts/slews.tcl,$$out/slews.log) \
+	    || { tail -5 $$out/slews.log; exit 1; }; \
+	  grep -h "^slews:" $$out/slews.log || { echo "eco-slews: no result in $$out/slews.log"; exit 1; }; \
+	done
 
 # ECO STAGES
 # The cells are added and routed on release 1.2's final database, then hold
