@@ -138,12 +138,120 @@ SRAMs is observed.
 Sign-off
 --------
 
-@SIGNOFF@
+The release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+clean checkout of ``6707952`` beside the project's lock, with an empty
+``build/``: it built release 1.2's layout again from synthesis (run 14, whose
+final DEF came out byte for byte as in the working build), applied the
+patch, synthesized the patched RTL, ran the ECO stage, signed off
+``raglan_elr_eco`` under the release bars, wrote the views from the ECO's
+database and ran the project's checks on it. It took 73 minutes, 28 of them
+in sign-off. The ``--record`` run of the same layout is ``0835cbb``
+(runs/signoff.csv), whose figures the release run's record check compared,
+19 of 19. Sign-off 1.6d, excerpt of its log::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  structure    7 of 7 items passed, 70 s
+  PASS  bench        14 of 14 items passed, 80 s
+  PASS  placement    3 of 3 items passed, 82 s
+  PASS  grid         7 of 7 items passed, 126 s
+  PASS  antenna      1 of 1 items passed, 146 s
+  PASS  crossings    10 of 10 items passed, 288 s
+  PASS  coverage     3 of 3 items passed, 350 s
+  PASS  parasitics   3 of 3 items passed, 459 s
+  PASS  electrical   28 of 28 items passed, 459 s
+  PASS  corners      15 of 15 items passed, 496 s
+  PASS  slack        57 of 57 items passed, 496 s
+  PASS  frozen       6 of 6 items passed, 600 s
+  PASS  exceptions   3 of 3 items passed, 838 s
+  PASS  constrained  26 of 26 items passed, 838 s
+  PASS  clocks       24 of 24 items passed, 838 s
+  PASS  sdc          30 of 30 items passed, 838 s
+  ERROR equiv        5 of 6 items passed, 926 s
+          error registers: 27 of 15414 registers' next states are undecided:
+          u_cross_rate.g_interferer[0].u_interferer.product[10], ... and 22 more [open: tool: ...]
+  PASS  rtl          7 of 7 items passed, 1048 s
+          note: not a full proof: 106 of 49095 compare points rest on 20000 random cycles
+  PASS  power        4 of 4 items passed, 1124 s
+  PASS  routing      6 of 6 items passed, 1154 s
+  PASS  gatesim      20 of 20 items passed, 1161 s
+  PASS  macros       11 of 11 items passed, 1182 s
+  PASS  lvs          11 of 11 items passed, 1226 s
+  PASS  drc          3 of 3 items passed, 1425 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: density was not checked
+  PASS  ir           2 of 2 items passed, 1432 s
+  PASS  mutants      2 of 2 items passed, 1665 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL raglan_elr_eco (not signed off): 30 passed; failed: equiv; not applicable: rebuilt, levels, faults
+
+The release bars allow nothing open, so the equivalence row of
+signoff/pending makes the verdict FAIL, not OPEN; every other check passed
+or had nothing to judge. Sign-off's frozen figures: 922 cells added, 0
+removed, 0 resized, 0 moved, 2,454 nets rerouted; ports, pins, pin order,
+outline, clock tree and placement 0 changes each. Goals 8 of 8: cell area
+1,956,807 um2 (at most 2,000,000), power 71.094 mW (at most 74), setup
++0.312 ns (at least +0.10), hold +0.030 ns (at least 0), cells added 922
+(at most 1,200), throughput 99,792 (at most 105,600) and the die area.
+Static IR drop: VDD 0.094% (1.13 mV), VSS 0.073% (0.875 mV), limit 3%.
+Mutants: 26 of 30 of all (86.7%) and 18 of 20 of the control mutants (90%)
+killed by the design's bench.
+
+Setup and hold by mode, at the slow and fast corners (ns):
+
+=========  ===========  ===========  ===========  ===========
+mode       setup slow   hold slow    setup fast   hold fast
+=========  ===========  ===========  ===========  ===========
+func       +0.312       +0.183       +1.786       +0.030
+shift      +26.873      +0.183       +28.648      +0.030
+capture    +24.323      +0.183       +27.692      +0.030
+=========  ===========  ===========  ===========  ===========
+
+Run 14 under release 1.2's release run: setup +0.311 ns in ``func``, hold
++0.029 ns at the fast corner.
+
+The project's checks in the same make, on the ECO's layout, all passed:
+the views and their checks (slow and fast models within 7.1 and 7.4 ps
+of flat timing),
+floorplan, clock tree (clk 2.354 ns insertion at the slow corner, registers
+1.895 to 2.354 ns), feed points, the scan enable network (worst hold
++0.736 ns at the fast corner; its bad case fails as it must), the SRAM
+cones (0.83%), the bypass capture test (11 of 11, 19,456 bits over 32
+patterns; release 1.2's netlist and the four bad procedures fail), the
+port table (258 ports, no negative slack), the test-pin windows, the
+Liberty figures, scan shift and capture (16 of 16 each; the four timing
+cases fail), throughput 99,792, the four-state reset (5 and 5), the
+equivalence of the patched RTL's synthesis with the RTL and of the ECO
+netlist with that synthesis (both EQUIVALENT), the route gate on both ECO
+steps (6 of 6 each) and the power-area tables.
 
 The worst path of every check, mode and corner in the release run, from
 ``python3 scripts/worst_paths.py`` on its report:
 
 .. include:: release_1.3_paths.rst
+
+Slews
+-----
+
+The constraints set no transition limit, so data slews are judged only by
+the Liberty limits, which every pin meets. ``make eco-slews`` lists the pins
+above 1.5 ns at the slow corner on sign-off's parasitics: 43 on run 14 and
+51 on the ECO's layout, the worst at the same buffer input after the power
+recovery stage (2.260 and 2.257 ns, Liberty limit 2.51 ns). The eight pins
+that join the list belong to cells of release 1.2, none added by the ECO::
+
+  Pin                                     Limit     Slew    Slack
+  ---------------------------------------------------------------
+  rebuffer7746/A                          1.500    2.257   -0.757 (VIOLATED)
+  _098111_/Y                              1.500    2.254   -0.754 (VIOLATED)
+  rebuffer7772/A                          1.500    1.808   -0.308 (VIOLATED)
+  _098141_/Y                              1.500    1.807   -0.307 (VIOLATED)
+
+(VIOLATED marks the listing limit, not a limit of the design.)
 
 What failed or went unchecked
 -----------------------------
