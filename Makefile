@@ -571,6 +571,7 @@ include tests/ci.mk
 include tests/equiv.mk
 include tests/power_area.mk
 include tests/sram_bypass.mk
+include tests/corr_lane.mk
 include eco/eco.mk
 
 # TIMING READING

@@ -5,7 +5,8 @@
 # routed layout, the IR feed points, the scan enable network in capture with
 # its bad case from the clock pins' edges, the test-pin windows' bad cases, the
 # cells that only the SRAMs see, the power record's bad cases, the scan
-# benches with their bad timing cases, the throughput and reset simulations
+# benches with their bad timing cases, the correlator lane's unit test with
+# its mutant, the throughput and reset simulations
 # of the final netlist, and its equivalence with the RTL. Each
 # step stops the run on a failure that signoff/pending does not list.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -17,10 +18,10 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) check-floorplan
 	$(MAKE) check-clock-tree check-feed-points scan-enable scan-enable-cases test-windows-cases
 	$(MAKE) sram-cones-cases sram-cones power-area-cases
-	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck
+	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck corr-lane corr-lane-cases
 	$(MAKE) equiv
 	$(MAKE) eco-ci
-	@echo "ci: 26 passed, 0 failed"
+	@echo "ci: 28 passed, 0 failed"
 
 # The ECO on the database that CI routed: the patched sources' checks, the
 # ECO stages with their router DRC, antenna and timing gates, the bypass
