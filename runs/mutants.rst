@@ -196,3 +196,45 @@ These points stay open:
 
 - The specification states no clock tolerance. The bench shows the crossing at 16.7, 18, 20 and 21.3 ns, not at every ratio.
 - Sign-off's bench and mutants run with seed 1 alone, so there each new run meets the crossing from one starting phase.
+
+Release 1.3 draw
+----------------
+
+The patched RTL of release 1.3 changes the draw. The release run on the
+ECO's layout left survivors 16, 28, 31 and 32 of the whole draw and 98 and
+111 of the control draw (26 of 30 and 18 of 20, above the bars of 26 and
+14)::
+
+  note: survivor 16 (all): elr_sram_256x32.sv:19: u_cross_rate.g_interferer[1].u_interferer.u_replica_ram.bypass_word[24] stuck at 0 (Yosys's $xor, pin Y, bit 24 of 32)
+  note: survivor 32 (all): elr_corr_lane.sv:46: u_correlator.g_lane[10].u_lane.level2[26] inverted in 'a ^ b ^ c', in the logic of u_correlator.g_lane[10].u_lane.save_sum (Yosys's $xor, pin B, bit 26 of 40)
+
+Two are new:
+
+- Survivor 16 changes a bit of a replica SRAM's bypass word, which is read
+  only with ``scan_mode`` at 1. The design's bench keeps ``scan_mode`` at 0,
+  as mission mode does. ``make sram-bypass`` checks every bypass bit of the
+  eleven SRAMs on the ECO's netlist, each at 0 and at 1.
+- Survivor 32 inverts bit 26 of the second operand of lane 10's save sum.
+  Every product of that lane is then off by 2^26, so the lane's results are
+  wrong. They never reach a port in the design's bench, because the loop
+  unit reads the correlation at offsets 48 and 48 + ``LOOP_QOFF`` alone,
+  which are lanes 0 and 12 or 13 at the values that the bench writes. Lane
+  10 would be seen only with ``LOOP_QOFF`` at 10, 26 or 42.
+
+The design's bench is locked, so survivor 32 gets a unit test of its own.
+``make corr-lane`` runs one lane against a model of its registers in the
+testbench, with random samples, taps and control sequences, values at the
+extremes and passes that drive the accumulator into both limits.
+``make corr-lane-cases`` applies survivor 32's edit to a copy of the lane
+and requires the testbench to fail::
+
+  corr_lane: accumulator limits reached 2034 times high, 883 times low
+  corr_lane: 7989 results checked, 0 failed
+  ERROR: tb/corr_lane_tb.sv:131: 139.986 ns: result_out is 000000f8d78c8a4a, expected 000000f8d38c8a4a
+  corr_lane: 7989 results checked, 7393 failed
+  corr-lane-cases: the inverted save-sum bit fails, as it must
+
+The unit test does not count in sign-off's mutants check, which runs the
+design's bench alone, so survivor 32 stays a listed survivor there.
+Survivors 28 and 98 are still caught only by ``deep_stack``, and 31 and
+111 stay with their reasons above.

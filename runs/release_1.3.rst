@@ -266,11 +266,16 @@ What failed or went unchecked
   netlist against the patched synthesis, register by register, and the
   patched synthesis against the patched RTL, both EQUIVALENT with
   ``scan_mode`` free.
-- Mutant survivors in the release run: @SURVIVORS@. The new one, the bypass
-  word's bit 24 stuck at 0 in a replica wrapper, shows only with
+- Mutant survivors in the release run: 16, 28, 31 and 32 of the whole
+  draw and 98 and 111 of the control draw. 16 and 32 are new. Survivor 16,
+  the bypass word's bit 24 stuck at 0 in a replica wrapper, shows only with
   ``scan_mode`` at 1, which the locked design bench never drives; ``make
-  sram-bypass`` checks that bit on the netlist, but no bench counts for
-  the mutants there.
+  sram-bypass`` checks that bit on the netlist. Survivor 32 corrupts every
+  product of correlator lane 10, whose results the loop unit never reads
+  at the bench's ``LOOP_QOFF`` values; the lane's unit test (``make
+  corr-lane``) fails on it (Mutation and coverage runs, Release 1.3 draw). Neither
+  test counts in sign-off's mutants check, which runs the design's bench
+  alone.
 - K2 and K3 of the release 1.2 review are flow changes and are not made:
   the worst setup path is still the core reset's release through a string
   of repair buffers (+0.312 ns), and the constraints still set no
