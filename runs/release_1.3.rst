@@ -260,8 +260,11 @@ What failed or went unchecked
   multiplier undecided. The ECO netlist keeps release 1.2's synthesis of the
   multiplier, and the patched RTL's synthesis builds the same product with
   other gates (1,142 cells in its cone against 1,070), which sign-off's SAT
-  step does not settle within its conflict limit; at patience 4 it settled 5
-  more in 24 minutes. No point differs. The row stands in signoff/pending
+  step does not settle within its conflict limit. At patience 4 it settled
+  5 more in 24 minutes, and at patience 16 the same 22 stayed undecided
+  after 22 minutes (``signoff run --only equiv`` of the ECO's configuration
+  with ``patience = 16`` added, on a rebuild of the same layout), so more
+  time does not settle them. No point differs. The row stands in signoff/pending
   with a 'tool:' reason, and ``make eco-check-equiv`` stands in: the ECO
   netlist against the patched synthesis, register by register, and the
   patched synthesis against the patched RTL, both EQUIVALENT with

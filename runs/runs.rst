@@ -90,7 +90,7 @@ and run 12 the flow of ``6dea37f``. Run 13 adds the loop unit's clock gates
 from a clean checkout of ``5679e04``, whose hold repairs pad no end that
 meets the margin. Runs 11 to 13 were built at 6 threads from copies of the
 working tree and timed by ``signoff run --only`` of the checks that give
-the record's figures (runs 11 and 13). Global-route overflow was not read for runs 11 to 14.
+the record's figures (runs 11 and 13). Global-route overflow was not read for runs 11 to 13, and run 14's only for release 1.3 (below).
 
 runs/signoff.csv holds the main figures of the last recorded run. It is
 written by ``signoff run --record`` (run 14 at ``5679e04``; before it run 10 at ``fbba059`` and run 8 at ``7270b60``, with ``--only``
