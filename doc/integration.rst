@@ -60,6 +60,8 @@ Pins
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge. The LEF carries each pin's antenna areas.
 
+Release 1.3 keeps release 1.2's pins and abstract. The LEF written from the ECO's final database differs from the one written from run 14's only in the antenna figures of ``scan_mode``, whose net now reaches the bypass's select tree (gate area 1.63 um2 on Metal4, 0.18 um2 before). The two files were compared line by line (``make views`` on each database), and sign-off's frozen check finds no change of port, pin, pin order or outline.
+
 .. list-table::
    :header-rows: 1
 
