@@ -229,6 +229,36 @@ equivalence of the patched RTL's synthesis with the RTL and of the ECO
 netlist with that synthesis (both EQUIVALENT), the route gate on both ECO
 steps (6 of 6 each) and the power-area tables.
 
+Plain whole run and CI
+----------------------
+
+The plain whole run, ``signoff run signoff/raglan_elr_eco.toml --out
+build/signoff/raglan_elr_eco.plain -j 8`` on the release run's build, ran
+the DRC deck's extra rules that the release bars leave out. It took 49
+minutes and gave the release run's figures in every digit that
+runs/signoff.csv keeps. Its DRC item reads "ran 862 KLayout rules", against
+590 in the release run, with no marker::
+
+  PASS  drc          3 of 3 items passed, 3780 s
+          note: density was not checked
+  OPEN  equiv        5 of 6 items passed, 984 s
+  SIGNOFF OPEN raglan_elr_eco (not signed off): 30 passed; open: equiv; not applicable: rebuilt, levels, faults
+
+=========================  ===========================================
+Run                        Verdict
+=========================  ===========================================
+Release run                SIGNOFF FAIL, 30 passed, failed: equiv (open
+                           on its tool row, which the release bars do
+                           not allow); lock compared 2 of 2; goals 8 of
+                           8; frozen 6 of 6
+Plain whole run            SIGNOFF OPEN, 30 passed, open: equiv; drc
+                           with the extra rules 3 of 3; density not
+                           checked
+Project checks             all passed in the release run's make (above)
+CI (``.ci/run``)           clean clone of ``8235b32``, empty HOME:
+                           ``ci: 28 passed, 0 failed`` in 28 minutes
+=========================  ===========================================
+
 The worst path of every check, mode and corner in the release run, from
 ``python3 scripts/worst_paths.py`` on its report:
 
