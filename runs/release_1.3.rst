@@ -108,7 +108,10 @@ Before and after
 Figure                                  run 14          release 1.3
 ======================================  ==============  ==============
 setup, slow, func (sign-off)            +0.311 ns       +0.312 ns
+setup, slow, shift (sign-off)           +26.87 ns       +26.87 ns
+setup, slow, capture (sign-off)         +24.36 ns       +24.32 ns
 hold, fast, every mode (sign-off)       +0.029 ns       +0.030 ns
+hold cells added                        119 (run 14)    2 (ECO)
 worst SRAM read path, slow              +0.914 ns       +0.747 ns
 worst SRAM input slew, slow             0.321 ns        0.443 ns
 power on the workload, typical          71.016 mW       71.094 mW
