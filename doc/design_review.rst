@@ -358,7 +358,7 @@ Release 1.2 findings
      - moderate
      - After power recovery, data slews reach 2.24 ns, and an ``sg13g2_inv_1`` drives 204 fF on the worst data path of ``clk``. The constraints set no transition limit.
      - A derived transition limit in the constraints is a flow change and waits for the next release, for the same reason as K2.
-     - Release 1.3 record, slews (``make eco-slews``): 51 pins above 1.5 ns at the slow corner on the ECO's layout, the worst 2.257 ns at ``rebuffer7746/A`` (run 14: 43 pins, 2.260 ns). Open, listed in the README.
+     - Release 1.3 record, slews (``make eco-slews``, worst 20 pins before and after): 51 pins above 1.5 ns at the slow corner on the ECO's layout, the worst 2.257 ns at ``rebuffer7746/A`` (run 14: 43 pins, 2.260 ns). Open, listed in the README.
    * - K4
      - minor
      - Run 14's global-route overflow was not read, the release run was made in a checkout without the lock beside it, and the chain table, the Liberty clock arcs, the Liberty area and the SRAM cone table of the integration notes were run 10's.

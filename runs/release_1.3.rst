@@ -275,16 +275,35 @@ the Liberty limits, which every pin meets. ``make eco-slews`` lists the pins
 above 1.5 ns at the slow corner on sign-off's parasitics: 43 on run 14 and
 51 on the ECO's layout, the worst at the same buffer input after the power
 recovery stage (2.260 and 2.257 ns, Liberty limit 2.51 ns). The eight pins
-that join the list belong to cells of release 1.2, none added by the ECO::
+that join the list belong to cells of release 1.2, none added by the ECO.
+Some slews on release 1.2's cells rose by up to 0.2 ns; the cause was not
+traced net by net.
+The worst 20 pins on the ECO's layout, before and after:
 
-  Pin                                     Limit     Slew    Slack
-  ---------------------------------------------------------------
-  rebuffer7746/A                          1.500    2.257   -0.757 (VIOLATED)
-  _098111_/Y                              1.500    2.254   -0.754 (VIOLATED)
-  rebuffer7772/A                          1.500    1.808   -0.308 (VIOLATED)
-  _098141_/Y                              1.500    1.807   -0.307 (VIOLATED)
-
-(VIOLATED marks the listing limit, not a limit of the design.)
+==============================  ===========  ===========
+pin                             run 14 (ns)  ECO (ns)
+==============================  ===========  ===========
+``rebuffer7746/A``              2.260        2.257
+``_098111_/Y``                  2.257        2.254
+``rebuffer7772/A``              1.707        1.808
+``_098141_/Y``                  1.706        1.807
+``rebuffer7778/A``              1.605        1.802
+``_159237_/A1``                 1.800        1.801
+``remap23164/A1``               1.800        1.801
+``_098147_/Y``                  1.604        1.801
+``_141398_/A1``                 1.706        1.706
+``_141429_/B2``                 1.706        1.706
+``_087027_/A``                  1.572        1.676
+``_087026_/Y``                  1.570        1.674
+``_115616_/C``                  1.638        1.639
+``remap25052/Y``                1.637        1.638
+``rebuffer7789/A``              1.634        1.634
+``_098158_/Y``                  1.633        1.633
+``rebuffer7775/A``              1.581        1.631
+``_098144_/Y``                  1.580        1.629
+``_115614_/C``                  1.622        1.622
+``remap25051/Y``                1.620        1.620
+==============================  ===========  ===========
 
 What failed or went unchecked
 -----------------------------
