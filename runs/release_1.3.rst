@@ -276,8 +276,10 @@ above 1.5 ns at the slow corner on sign-off's parasitics: 43 on run 14 and
 51 on the ECO's layout, the worst at the same buffer input after the power
 recovery stage (2.260 and 2.257 ns, Liberty limit 2.51 ns). The eight pins
 that join the list belong to cells of release 1.2, none added by the ECO.
-Some slews on release 1.2's cells rose by up to 0.2 ns; the cause was not
-traced net by net.
+Some slews on release 1.2's cells rose by up to 0.2 ns. The net that
+``_098147_`` drives has the same 946 um route in both layouts, so its rise
+comes from the gate's input slew or from new wires beside the route, which
+add coupling to the extraction; it was not traced further.
 The worst 20 pins on the ECO's layout, before and after:
 
 ==============================  ===========  ===========
