@@ -16,7 +16,7 @@ ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 FROZEN_FLOW := build/flow
 FROZEN_FINAL := $(FROZEN_FLOW)/5_final.odb
 
-.PHONY: eco-slews eco-src eco-synth eco-measure eco-layout eco-views eco-checks eco-ci signoff-eco
+.PHONY: eco-slews eco-src eco-synth eco-measure eco-layout eco-views eco-checks eco-ci signoff-eco eco-identity
 
 # PATCHED SOURCES
 eco-src: $(ECO_RTL)
@@ -30,10 +30,32 @@ $(ECO_RTL) &: $(ECO_SRC)/patch.stamp
 	@echo "eco: $(ECO_PATCH) applied to a copy of rtl/ in $(ECO_SRC)"
 
 # PATCHED SYNTHESIS
-# The frozen synthesis script on the patched RTL, for the equivalence checks
-# and as the synthesized netlist of the ECO's sign-off.
+# The frozen synthesis script on the patched RTL. Release 1.3 signed off
+# with it as the synthesized netlist; it maps logic that the patch leaves
+# alone anew, and nothing reads it now.
 eco-synth: $(ECO_RTL)
 	@$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth $(ECO_NETLIST)
+
+# LOGICAL ECO
+# Release 1.2's synthesized netlist, as the frozen synthesis script makes it,
+# with the bypass muxes and XOR gates added under the ECO stage's names, and
+# nothing else changed. It is the synthesized netlist of the ECO's sign-off,
+# the reference of the scan capture test and the netlist that the
+# equivalence checks prove equal to the patched RTL and to the ECO's layout.
+FROZEN_SYNTH := build/synth
+FROZEN_NETLIST := $(FROZEN_SYNTH)/$(TOP).v
+ECO_LOGICAL_DIR := $(ECO_DIR)/logical
+ECO_LOGICAL := $(ECO_LOGICAL_DIR)/$(TOP).v
+.PHONY: eco-logical
+eco-logical: $(ECO_LOGICAL)
+$(ECO_LOGICAL_DIR)/logical.stamp: $(FROZEN_NETLIST) eco/logical_eco.tcl eco/settings.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) FORCE
+	$(call stamp,$(PNR_STAMP))
+$(ECO_LOGICAL): $(ECO_LOGICAL_DIR)/logical.stamp
+	@echo "eco-logical: eco/logical_eco.tcl on $(FROZEN_NETLIST)"
+	@ECO_LOGICAL_INPUT=$(FROZEN_NETLIST) ECO_LOGICAL_OUTPUT=$@ \
+	  $(call run_pnr,eco/logical_eco.tcl,$(ECO_LOGICAL_DIR)/logical_eco.log) \
+	  || { tail -20 $(ECO_LOGICAL_DIR)/logical_eco.log; exit 1; }
+	@grep -h "^logical eco: [0-9]* muxes" $(ECO_LOGICAL_DIR)/logical_eco.log
 
 # READ PATHS BEFORE THE CHANGE
 # Each A_DOUT net of release 1.2's final layout with its loads, its routed
@@ -113,17 +135,113 @@ eco-route-gate: eco-layout
 
 # CHECKS ON THE ECO'S LAYOUT
 # The release's own checks with the ECO's folders. The chains are release
-# 1.2's, so their lengths come from its placement log. Equivalence leaves
-# scan_mode free, since the bypass is live in scan mode.
+# 1.2's, so their lengths come from its placement log. The logical ECO
+# netlist stands where release 1.2's checks read the synthesized netlist:
+# equivalence proves the patched RTL equal to it and it equal to the final
+# netlist, with scan_mode free since the bypass is live in scan mode, and
+# release 1.2's synthesis stages guide the first proof (a guide only: the
+# proof takes nothing in them as true).
 ECO_CHECK_MAKE = $(ECO_MAKE) TESTS_DIR=$(ECO_DIR)/tests EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_CONSTANTS=scan_en=0 \
+  SYNTH_NETLIST=$(ECO_LOGICAL) EQUIV_SYNTH_NETLIST=$(ECO_LOGICAL) EQUIV_STAGES=$(FROZEN_SYNTH)/reports/stages \
   SCAN_CHAIN_LOG=$(FROZEN_FLOW)/logs/2_place.log CHECK_STAGES=final PORT_TABLE_OUT=$(ECO_DIR)/reports/port_table \
   WINDOWS_OUT=$(ECO_DIR)/reports/test_windows
 ECO_CHECKS := check-floorplan check-clock-tree check-feed-points scan-enable scan-enable-cases sram-cones sram-bypass \
   port-table test-windows liberty-figures scan-sim scan-capture scan-capture-cases throughput xcheck equiv
-eco-checks: eco-views
+eco-checks: eco-views $(ECO_LOGICAL)
 	@$(MAKE) --no-print-directory eco-measure ECO_MEASURE_DEF=$(ECO_FLOW)/5_final.def ECO_MEASURE_OUT=$(ECO_DIR)/reports/sram_reads_after.tsv
 	@$(ECO_CHECK_MAKE) $(ECO_CHECKS)
+	@$(MAKE) --no-print-directory eco-logical-cases
 	@$(MAKE) --no-print-directory sram-bypass-cases sram-cones SRAM_CONES_OUT=$(FROZEN_FLOW)/reports/sram_cones
+
+# BAD LOGICAL ECO NETLISTS
+# Each case of tests/cases/logical_eco changes one connection of the logical
+# ECO netlist (tests/netlist_edit.py), and the proof against the patched RTL
+# must not pass on the copy. A case named in ECO_LOGICAL_DIFFERS must end with
+# a difference (exit 1); the others may end with no answer (exit 2) at the
+# case budget, which the records state. Each copy is proved in a folder of
+# its own.
+ECO_LOGICAL_CASES := $(sort $(wildcard tests/cases/logical_eco/*.txt))
+ECO_LOGICAL_DIFFERS ?= swapped_legs
+ECO_LOGICAL_CASE_WALL_S ?= 300
+ECO_LOGICAL_CASES_DIR := $(ECO_DIR)/logical_cases
+.PHONY: eco-logical-cases
+eco-logical-cases: $(ECO_LOGICAL) $(ECO_RTL)
+	@test -n "$(ECO_LOGICAL_CASES)" || { echo "eco-logical-cases: no case in tests/cases/logical_eco"; exit 1; }
+	@for case in $(ECO_LOGICAL_CASES); do \
+	  name=$$(basename $$case .txt); dir=$(ECO_LOGICAL_CASES_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  python3 tests/netlist_edit.py $(ECO_LOGICAL) $$case $$dir/netlist.v >$$dir/edit.log 2>&1 \
+	    || { cat $$dir/edit.log; echo "eco-logical-cases: $$name could not be applied"; exit 1; }; \
+	  status=0; $(ECO_CHECK_MAKE) EQUIV_DIR=$$dir EQUIV_SYNTH_NETLIST=$$dir/netlist.v EQUIV_WALL_S=$(ECO_LOGICAL_CASE_WALL_S) \
+	    equiv-synth >$$dir/proof.log 2>&1 || status=$$?; \
+	  verdict=$$(sed -n 's/^.*\] Verdict: \([A-Z-]*\) (exit \([0-9]\)).*$$/\1 \2/p' $$dir/synth/equiv.log 2>/dev/null | tail -1); \
+	  case "$$verdict" in \
+	    "NOT-EQUIVALENT 1") ;; \
+	    "INCONCLUSIVE 2") if echo " $(ECO_LOGICAL_DIFFERS) " | grep -q " $$name "; then \
+	        echo "eco-logical-cases: $$name ended with no answer, where a difference is required"; exit 1; fi ;; \
+	    *) cat $$dir/proof.log; echo "eco-logical-cases: $$name ended with status $$status and verdict '$$verdict'"; exit 1 ;; \
+	  esac; \
+	  if [ $$status -eq 0 ]; then echo "eco-logical-cases: $$name was proved equal, which it must not be"; exit 1; fi; \
+	  echo "eco-logical-cases: $$name not proved: $$verdict, $$(grep -h '^netlist_edit: [a-z]* ' $$dir/edit.log | head -1 | cut -d' ' -f2-)"; \
+	done
+
+# RELEASE 1.3'S LAYOUT
+# The ECO stage reads the same inputs as in release 1.3, so its final DEF
+# must come out byte for byte as release 1.3's, and its GDS too but for the
+# dates at which the GDS and each of its cells were written.
+ECO_DIGESTS := eco/release_1.3_digests.txt
+.PHONY: eco-identity eco-identity-cases
+eco-identity: eco-layout
+	@python3 scripts/gds_digest.py $(ECO_FLOW)/5_final.def $(ECO_FLOW)/$(TOP).gds --expect $(ECO_DIGESTS) \
+	  >$(ECO_DIR)/reports/identity.txt || { cat $(ECO_DIR)/reports/identity.txt; echo "eco-identity: not release 1.3's layout"; exit 1; }
+	@grep -v "^gds_digest: [^ ]* [0-9a-f]\{64\}" $(ECO_DIR)/reports/identity.txt
+
+# A small GDS (tests/gds_cases.py) passes as written and written at another
+# time, and fails with its box moved by one unit or without its end.
+ECO_IDENTITY_CASES := $(ECO_DIR)/tests/identity_cases
+eco-identity-cases:
+	@rm -rf $(ECO_IDENTITY_CASES)
+	@python3 tests/gds_cases.py $(ECO_IDENTITY_CASES)
+	@for case in good=identical dated="dates alone differ" moved=FAIL cut=FAIL; do \
+	  name=$${case%%=*}; want=$${case#*=}; status=0; \
+	  out=$$(python3 scripts/gds_digest.py $(ECO_IDENTITY_CASES)/$$name.gds --expect $(ECO_IDENTITY_CASES)/expect.txt) || status=$$?; \
+	  last=$$(echo "$$out" | tail -1); \
+	  if [ "$$want" = FAIL ]; then \
+	    if [ $$status -ne 1 ] || ! echo "$$last" | grep -q "^gds_digest: FAIL "; then echo "eco-identity-cases: $$name.gds ended $$status: $$last"; exit 1; fi; \
+	  elif [ $$status -ne 0 ] || [ "$$last" != "gds_digest: $$name.gds $$want" ]; then echo "eco-identity-cases: $$name.gds ended $$status: $$last"; exit 1; fi; \
+	  echo "eco-identity-cases: $$name.gds: $${last#gds_digest: }"; \
+	done
+
+# SPEF TOTALS
+# The delivered slow SPEF view against sign-off's slow extraction of the same
+# layout, from a whole sign-off run's folder: total capacitance and
+# resistance over every net and over the nets that both name.
+SPEF_TOTALS_VIEW ?= $(ECO_VIEWS)/$(TOP)_slow.spef
+SPEF_TOTALS_SIGNOFF ?= $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEF_TOTALS_OUT ?= $(ECO_DIR)/reports/spef_totals.txt
+.PHONY: spef-totals spef-totals-cases
+spef-totals:
+	$(call need_file,$(SPEF_TOTALS_VIEW),spef-totals)
+	$(call need_file,$(SPEF_TOTALS_SIGNOFF),spef-totals)
+	@mkdir -p $(dir $(SPEF_TOTALS_OUT))
+	@python3 scripts/spef_totals.py $(SPEF_TOTALS_VIEW) $(SPEF_TOTALS_SIGNOFF) >$(SPEF_TOTALS_OUT) \
+	  || { cat $(SPEF_TOTALS_OUT); echo "spef-totals: failed"; exit 1; }
+	@cat $(SPEF_TOTALS_OUT)
+
+# The small view of tests/cases/spef must give its two nets' 0.0336 pF and
+# 20 ohm, and a copy without its capacitance unit, with a net left open or
+# with a line that is not read must fail.
+SPEF_CASES := tests/cases/spef
+spef-totals-cases:
+	@python3 scripts/spef_totals.py $(SPEF_CASES)/good.spef $(SPEF_CASES)/good.spef | grep -E "^every net +$(SPEF_CASES)/good.spef +2 +0.0336 +0.0200$$" \
+	  >/dev/null || { echo "spef-totals-cases: good.spef does not total 2 nets, 0.0336 pF and 20 ohm"; exit 1; }
+	@echo "spef-totals-cases: good.spef totals 2 nets, 0.0336 pF and 20 ohm"
+	@for case in no_unit open_net unread_line; do \
+	  status=0; out=$$(python3 scripts/spef_totals.py $(SPEF_CASES)/$$case.spef $(SPEF_CASES)/good.spef) || status=$$?; \
+	  if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "^spef_totals: FAIL "; then \
+	    echo "spef-totals-cases: $$case.spef ended with status $$status: $$out"; exit 1; fi; \
+	  echo "spef-totals-cases: $$case.spef fails: $${out#spef_totals: FAIL }"; \
+	done
 
 # SIGN-OFF
 # Every result rebuilt from committed files, release 1.2's database and the
@@ -133,7 +251,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 # The project's checks run whatever sign-off's verdict, and the target fails
 # if either failed.
 .PHONY: signoff
-signoff: eco-synth eco-layout
+signoff: eco-logical eco-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks eco-route-gate || status=1; \
@@ -141,6 +259,7 @@ signoff: eco-synth eco-layout
 	  POWER_AREA_STAGES="release_1.2=$(FROZEN_FLOW)/5_final.def final=$(ECO_FLOW)/5_final.def" || status=1; \
 	python3 scripts/worst_paths.py $(ECO_SIGNOFF_OUT)/report.json --rst $(ECO_DIR)/reports/worst_paths.rst \
 	  --run "$(ECO_SIGNOFF_OUT)" || status=1; \
+	$(MAKE) --no-print-directory spef-totals spef-totals-cases eco-identity eco-identity-cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; exit $$status
 
 # One of the checks above on the ECO's layout, as it stands.

@@ -1,5 +1,7 @@
 # Release 1.3: release 1.2's routed database with the SRAM test bypass added
 # by the ECO stage (make eco-layout), on the patched RTL under build/eco/src.
+# The synthesized netlist is the logical ECO (make eco-logical): release
+# 1.2's synthesized netlist with the bypass muxes and XOR gates added.
 include = ["signoff/raglan_elr.limits.toml", "signoff/feed_points.toml"]
 name = "raglan_elr_eco"
 design = "eco/design.json"
@@ -10,7 +12,7 @@ design = "eco/design.json"
 workload = "test=workload"
 
 [files]
-synth = "build/eco/synth/raglan_elr.v"
+synth = "build/eco/logical/raglan_elr.v"
 def = "build/eco/flow/5_final.def"
 gds = "build/eco/flow/raglan_elr.gds"
 

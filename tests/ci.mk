@@ -21,19 +21,26 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck corr-lane corr-lane-cases
 	$(MAKE) equiv
 	$(MAKE) eco-ci
-	@echo "ci: 28 passed, 0 failed"
+	@echo "ci: 32 passed, 0 failed"
 
-# The ECO on the database that CI routed: the patched sources' checks, the
-# ECO stages with their router DRC, antenna and timing gates, the bypass
-# capture test and the ECO netlist's equivalence with the patched RTL.
+# The ECO on the database that CI routed: the logical ECO netlist on the
+# synthesized netlist that CI built, the patched sources' checks, the ECO
+# stages with their router DRC, antenna and timing gates, the bypass capture
+# test, the equivalence of the patched RTL with the logical ECO netlist and
+# of that with the ECO's final netlist, and the bad case that must end with a
+# difference (the case that ends with no answer takes five minutes and runs
+# in make signoff), release 1.3's final DEF and GDS with the digest check's
+# bad cases, and the SPEF totals' bad cases.
 .PHONY: eco-ci
 eco-ci:
-	$(MAKE) eco-synth
+	$(MAKE) eco-logical
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
 	$(MAKE) eco-route-gate
 	$(MAKE) sram-bypass sram-bypass-cases
 	$(ECO_CHECK_MAKE) sram-cones
 	$(ECO_CHECK_MAKE) equiv
+	$(MAKE) eco-logical-cases ECO_LOGICAL_CASES=tests/cases/logical_eco/swapped_legs.txt
+	$(MAKE) eco-identity eco-identity-cases spef-totals-cases
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
