@@ -192,6 +192,7 @@ eco-logical-cases: $(ECO_LOGICAL) $(ECO_RTL)
 ECO_DIGESTS := eco/release_1.3_digests.txt
 .PHONY: eco-identity eco-identity-cases
 eco-identity: eco-layout
+	@mkdir -p $(ECO_DIR)/reports
 	@python3 scripts/gds_digest.py $(ECO_FLOW)/5_final.def $(ECO_FLOW)/$(TOP).gds --expect $(ECO_DIGESTS) \
 	  >$(ECO_DIR)/reports/identity.txt || { cat $(ECO_DIR)/reports/identity.txt; echo "eco-identity: not release 1.3's layout"; exit 1; }
 	@grep -v "^gds_digest: [^ ]* [0-9a-f]\{64\}" $(ECO_DIR)/reports/identity.txt
@@ -251,7 +252,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 # The project's checks run whatever sign-off's verdict, and the target fails
 # if either failed.
 .PHONY: signoff
-signoff: eco-logical eco-layout
+signoff: eco-src eco-logical eco-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks eco-route-gate || status=1; \

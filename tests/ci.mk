@@ -33,7 +33,7 @@ ci: ci-sources route-gate-cases route-gate
 # bad cases, and the SPEF totals' bad cases.
 .PHONY: eco-ci
 eco-ci:
-	$(MAKE) eco-logical
+	$(MAKE) eco-src eco-logical
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
 	$(MAKE) eco-route-gate
 	$(MAKE) sram-bypass sram-bypass-cases
