@@ -29,7 +29,7 @@ raglan_elr_eco,max_delays_ns,66.666
 raglan_elr_eco,period_ns,6.666
 raglan_elr_eco,power_mw,71.0939
 raglan_elr_eco,setup_slack_ns,0.312428
-raglan_elr_eco,synth_cells,102327
+raglan_elr_eco,synth_cells,102015
 raglan_elr_eco,timed_endpoints,131993
 raglan_elr_eco,update_throughput,99792
 raglan_elr_eco,wire_length_um,6.85842e+06
