@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, a fifth from reading release 1.1 the same way, and a sixth from reading release 1.2 and repeating its sign-off. The design change of release 1.2 has a row of its own, and the SRAM test bypass of release 1.3 was reviewed as a change to the plan. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, a fifth from reading release 1.1 the same way, a sixth from reading release 1.2 and repeating its sign-off, and a seventh from reading release 1.3 the same way. The design change of release 1.2 has a row of its own, and the SRAM test bypass of release 1.3 was reviewed as a change to the plan. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
 
 First review
 ------------
@@ -381,7 +381,7 @@ SRAM test bypass (release 1.3)
      - moderate
      - The interferers sit inside ``elr_cross_rate``, which had no ``scan_mode`` input. A patch that added ``scan_mode`` only to the units named in the plan would leave both replica wrappers' select undriven, so the patched RTL would lack the replica bypass that the ECO database has, and equivalence would fail with ``scan_mode`` at 1.
      - ``scan_mode`` passes through ``elr_cross_rate`` to both interferers (eco/sram_bypass.patch).
-     - Sign-off's rtl on the ECO database with ``scan_mode`` free: 7 of 7. The equivalence of the ECO netlist with the patched RTL's synthesis and of that with the patched RTL, both with ``scan_mode`` free: EQUIVALENT twice (``make eco-check-equiv``). Sign-off's equiv leaves 27 product registers of interferer 0's multiplier undecided between two syntheses of it and stays open on a 'tool:' row (Release 1.3). ``make sram-bypass`` passes on both replica SRAMs with the other nine. Done, with sign-off's equiv open on the tool row.
+     - Sign-off's rtl on the ECO database with ``scan_mode`` free: 7 of 7. In release 1.3 the equivalence of the ECO netlist with the patched RTL's synthesis and of that with the patched RTL, both with ``scan_mode`` free: EQUIVALENT twice; from release 1.3.1 ``make eco-check-equiv`` proves the patched RTL equal to the logical ECO netlist and that equal to the final netlist, with ``scan_mode`` free (L1). Sign-off's equiv left 27 product registers of interferer 0's multiplier undecided between two syntheses of it, open on a 'tool:' row in release 1.3, and passes from release 1.3.1 on the logical ECO netlist (L1). ``make sram-bypass`` passes on both replica SRAMs with the other nine. Done.
    * - E2
      - moderate
      - Not every ``A_DOUT`` net ends at a capture register, and a mux placed at the register would need long taps of ``A_DIN``.
@@ -397,4 +397,32 @@ SRAM test bypass (release 1.3)
      - 608 mux2_1 and 110 xor2_1 are 12,628 um2, and 608 selects at a fanout of 8 need at least 89 buffers: about 810 cells, not 750.
      - Figures corrected in the plan. The ECO added 110 tap buffers for E2 and 92 select buffers.
      - Sign-off's cells_added: 922 (920 by the ECO script and 2 hold buffers), against the goal of 1,200; cell area 1,956,807 um2. Done.
+
+Release 1.3 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - L1
+     - serious
+     - Sign-off's equiv left 22 to 27 product registers of interferer 0's multiplier undecided, and release 1.3 stood unsigned on a 'tool:' row. The patch changes nothing in that cone, but the ECO's synthesized netlist was a new synthesis of the whole patched RTL, which maps the unchanged multiplier anew (1,142 cells in its cone against release 1.2's 1,070), so the check was asked to prove two syntheses of untouched logic equal. The three tries were one approach at three time-outs.
+     - The ECO's synthesized netlist is the logical ECO: release 1.2's synthesized netlist with the 608 muxes and 110 XOR gates added by query (eco/logical_eco.tcl, ``make eco-logical``), every other cell and name as release 1.2's synthesis left it. The equivalence tool proves the patched RTL equal to it with ``scan_mode`` free, sign-off's equiv proves it equal to the layout, and sign-off's rtl compares the layout with the patched RTL. The 'tool:' row is removed.
+     - Sign-off's equiv on the ECO's layout: 6 of 6 in 38 s, 15,414 of 15,414 registers proved (``--only equiv`` on the working build), and 6 of 6 in the release run, which ended SIGNOFF PASS under the release bars (Release 1.3.1). ``make eco-check-equiv``: the patched RTL against the logical ECO netlist EQUIVALENT in 15 s in the release run, and the logical ECO netlist against the final netlist EQUIVALENT register by register. ``make eco-logical-cases``: a mux with swapped legs ends NOT-EQUIVALENT; an XOR on the wrong address bit ends with no answer at the case budget, which fails the proof but names no difference (listed as a weakness). ``make eco-identity``: the ECO stage's final DEF equals release 1.3's byte for byte and its GDS differs in its date records alone. Done.
+   * - L2
+     - minor
+     - The integration notes gave a SPEF capacitance difference of 3.2% summed by hand, which no target reproduced.
+     - ``make spef-totals`` sums every net's total capacitance and resistance of the slow SPEF view and of sign-off's slow extraction in a whole run's folder (scripts/spef_totals.py), and the notes quote its output; a view without its unit, with a net left open or with a line that is not read fails (``make spef-totals-cases``).
+     - ``make spef-totals`` in release 1.3.1's release run: capacitance +3.2% (1,206.6 against 1,169.2 pF at the slow corner, 1,077.3 against 1,044.0 pF at nominal RC), resistance -0.5%; its bad cases fail (Release 1.3.1). Done.
+   * - L3
+     - moderate
+     - 1,785 repair buffers sit on tie nets (12,140 um2), and 2,949 registers stay outside every clock gate with 12.8 mW of internal power in groups that have an RTL enable.
+     - Ties placed per load group by the flow, with no buffering of constants, and the RTL's enables used for clock gating. A flow and RTL change, which needs a new full layout, so it waits for the next release together with K2 and K3.
+     - Tie buffer count and power by group before and after, in the next release. Open, listed in the README.
 

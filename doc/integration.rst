@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-The figures below come from the layout of release 1.3, which is release 1.2's routed database (layout run 14) with the SRAM test bypass added by an ECO (Release 1.3). Those marked "sign-off" are from sign-off's record run on that layout, and the IR drop from a sign-off run of its own on the same layout. Those marked "views" were measured on the views that ``make views`` wrote from the ECO's final database (Hand-off views). The port budgets and the test-pin windows were timed on those views by ``make port-table`` and ``make test-windows``, and the project's clock, scan-enable and SRAM cone checks were run on the same layout. Where a figure still comes from an older layout, it names its run.
+The figures below come from the layout of release 1.3, which is release 1.2's routed database (layout run 14) with the SRAM test bypass added by an ECO (Release 1.3). Release 1.3.1 delivers the same layout, whose final DEF the ECO stage writes again byte for byte, with the logical ECO netlist as its synthesized netlist (Release 1.3.1). Those marked "sign-off" are from sign-off's record run on that layout, and the IR drop from a sign-off run of its own on the same layout. Those marked "views" were measured on the views that ``make views`` wrote from the ECO's final database (Hand-off views). The port budgets and the test-pin windows were timed on those views by ``make port-table`` and ``make test-windows``, and the project's clock, scan-enable and SRAM cone checks were run on the same layout. Where a figure still comes from an older layout, it names its run.
 
 Views
 -----
@@ -54,6 +54,14 @@ Views
      - traced from ``scan_in`` to ``scan_out`` on the final layout: every scan register on one chain, no clock change without a lockup latch
 
 The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The netlists are scan-inserted and identical but for the fill, taps and antenna diodes.
+
+The delivered netlist is the ECO's final netlist. Its logic was compared with the RTL in three steps, each with ``scan_en`` at 0, ``scan_mode`` free and the scan outputs left out:
+
+- the patched RTL against the logical ECO netlist, which is release 1.2's synthesized netlist with the bypass muxes and XOR gates added and every other cell as that synthesis left it: equivalent, by the project's equivalence tool with registers matched by behaviour (``make eco-check-equiv``, first job);
+- the logical ECO netlist against the final netlist: equivalent register by register, by sign-off's equiv (15,414 of 15,414 registers, 135 outputs and 2,718 macro inputs) and by the second job of ``make eco-check-equiv``;
+- the patched RTL against the final netlist, by sign-off's rtl: passed, with the note "not a full proof: 106 of 49095 compare points rest on 20000 random cycles"; among those points are products of interferer 0's multiplier and timebase positions.
+
+The figures are from sign-off's release run of release 1.3.1, whose layout is release 1.3's (Release 1.3.1).
 
 Pins
 ----
@@ -697,7 +705,7 @@ Not checked
 -----------
 
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
-- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.3's layout it reads 3.2% above, 1,077.3 pF against 1,044.0 pF at nominal RC, summed over every net of the slow SPEF view and of sign-off's slow extraction in its record run. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
+- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.3.1's layout it reads 3.2% above, 1,206.6 pF against 1,169.2 pF at the slow corner (1,077.3 against 1,044.0 pF at nominal RC), summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the release run. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
 - The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on release 1.3's views ``make port-table`` chose other registers than the SDC views for both clocks at both corners. The budgets were not timed with the SDC views' own reference registers.
 - The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.

@@ -53,6 +53,7 @@ fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         - 
 14               5679e04  sign-off      +0.311     0     +0.029     0         0    2,836,200   117,306  Release 1.2
 ECO 1            dd99c26  ECO, reading  +0.165     0     +0.032     0         0    2,850,717   118,217  Release 1.3
 ECO 1            dd99c26  sign-off      +0.312     0     +0.030     0         0    2,850,717   118,217  Release 1.3
+ECO 1            30a6d0b  whole run     +0.312     0     +0.030     0         0    2,850,717   118,217  Release 1.3.1
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -93,7 +94,7 @@ working tree and timed by ``signoff run --only`` of the checks that give
 the record's figures (runs 11 and 13). Global-route overflow was not read for runs 11 to 13, and run 14's only for release 1.3 (below).
 
 runs/signoff.csv holds the main figures of the last recorded run. It is
-written by ``signoff run --record`` (run 14 at ``5679e04``; before it run 10 at ``fbba059`` and run 8 at ``7270b60``, with ``--only``
+written by ``signoff run --record`` (ECO 1 at ``0613088``, and at ``0835cbb`` for release 1.3; run 14 at ``5679e04``; before it run 10 at ``fbba059`` and run 8 at ``7270b60``, with ``--only``
 of the checks that give those figures, because sign-off refuses
 ``--record`` in a release run) and is not edited by hand; each whole run's
 record check compares with it. Global-route
@@ -108,7 +109,12 @@ bypass on run 14's final database (Release 1.3). Its reading row is the
 flow's timing under sign-off's reading after the ECO stage and the finish
 stage, and its incremental global route left 2 edges over the adjusted
 capacity by 2 tracks, with free tracks. Its sign-off row is the ``--record``
-run on the ECO's layout, which the release run repeated.
+run on the ECO's layout, which the release run repeated. Its whole-run row
+is release 1.3.1's ``--record`` run, a plain whole run with the DRC deck's
+extra rules on the same layout with the logical ECO netlist as the
+synthesized netlist (``30a6d0b``, SIGNOFF PASS), which wrote
+runs/signoff.csv at ``0613088``; the release run of release 1.3.1 repeated
+it (Release 1.3.1).
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in
