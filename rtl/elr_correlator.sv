@@ -4,6 +4,7 @@ module elr_correlator
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_mode,
   input  logic                                 scan_en,
 
   // STACKER SLICES
@@ -313,6 +314,7 @@ module elr_correlator
 
   elr_sram_256x32 u_kernel_ram (
     .clk       (clk),
+    .scan_mode (scan_mode),
     .enable    (kernel_enable_q),
     .write     (kernel_write_q),
     .address   (kernel_address_q),

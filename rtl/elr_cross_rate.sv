@@ -4,6 +4,7 @@ module elr_cross_rate
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_mode,
   input  logic                                   scan_en,
   input  logic                                   port_valid,
   output logic                                   blank_window,      // the next sample lies in a blank window
@@ -36,6 +37,7 @@ module elr_cross_rate
     elr_interferer u_interferer (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_mode        (scan_mode),
       .scan_en          (scan_en),
       .port_valid       (port_valid),
       .shadow           (interferer_shadow[i]),

@@ -5,6 +5,7 @@ module elr_interferer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_mode,
   input  logic                 scan_en,
   input  logic                 port_valid,         // a sample is accepted
   input  interferer_settings_t shadow,
@@ -257,6 +258,7 @@ module elr_interferer
 
   elr_sram_256x32 u_replica_ram (
     .clk       (clk),
+    .scan_mode (scan_mode),
     .enable    (ram_enable),
     .write     (ram_write),
     .address   (ram_address),

@@ -1,12 +1,23 @@
 // Single-port 256x32 replica and kernel memory on the kit's SRAM macro.
 module elr_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [31:0] write_data,
   output logic [31:0] read_data
 );
+
+  // TEST BYPASS
+  // In scan mode the read data is a function of the macro's inputs, so that
+  // the registers behind the macro capture a known word and the logic in
+  // front of it is observed.
+  logic [31:0] macro_read_data;
+  logic [31:0] bypass_word;
+
+  assign bypass_word = write_data ^ {{22{1'b0}}, write, enable, address};
+  assign read_data = scan_mode ? bypass_word : macro_read_data;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
@@ -16,7 +27,7 @@ module elr_sram_256x32 (
     .A_ADDR     (address),
     .A_DIN      (write_data),
     .A_DLY      (1'b1),
-    .A_DOUT     (read_data),
+    .A_DOUT     (macro_read_data),
     .A_BM       ({32{1'b1}}),
     .A_BIST_CLK (1'b0),
     .A_BIST_EN  (1'b0),

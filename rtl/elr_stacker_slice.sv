@@ -4,6 +4,7 @@ module elr_stacker_slice
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_mode,
   input  logic              scan_en,
 
   // CLEANED SAMPLES
@@ -441,6 +442,7 @@ module elr_stacker_slice
 
   elr_sram_256x64 u_window_ram (
     .clk       (clk),
+    .scan_mode (scan_mode),
     .enable    (ram_enable),
     .write     (ram_write),
     .address   (ram_address),

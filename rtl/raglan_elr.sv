@@ -223,6 +223,7 @@ module raglan_elr
   elr_cross_rate u_cross_rate (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .port_valid       (port_valid),
     .blank_window     (blank_window),
@@ -258,6 +259,7 @@ module raglan_elr
     elr_stacker_slice u_stacker_slice (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_mode      (scan_mode),
       .scan_en        (scan_en),
       .clean_valid    (clean_valid),
       .clean_sample   (clean_sample),
@@ -294,6 +296,7 @@ module raglan_elr
   elr_correlator u_correlator (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .update_request   (update_request),
     .station_settings (active_settings),
