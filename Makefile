@@ -549,20 +549,25 @@ check-feed-points: scripts/feed_points.py
 	  || { echo "check-feed-points: signoff/feed_points.toml differs from what $(FEED_POINTS_DEF) gives"; exit 1; }
 	@echo "check-feed-points: $$(grep -c TopMetal1 signoff/feed_points.toml) feed points match $(FEED_POINTS_DEF)"
 
-# SIGN-OFF OF RELEASE 1.2
-# Every result of the frozen design rebuilt from committed files, its whole
-# sign-off run, and the project's own checks of what sign-off does not
-# judge. The delivered design's sign-off (make signoff) follows the ECO.
+# SIGN-OFF
+# Every result rebuilt from committed files, the whole sign-off run, and the
+# project's own checks of what sign-off does not judge. The project's checks
+# run whatever sign-off's verdict, and the target fails if either failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-# Sign-off reads no view, so the views and their checks follow its run.
-.PHONY: signoff-frozen
-signoff-frozen: finish
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) views check-floorplan check-clock-tree check-feed-points scan-enable sram-cones port-table scan-sim scan-capture \
-	  scan-capture-cases throughput xcheck equiv route-gate test-windows scan-enable-cases
-	$(MAKE) power-area POWER_AREA_SIGNOFF=$(SIGNOFF_OUT)
+SIGNOFF_CHECKS := views picture check-floorplan check-clock-tree check-feed-points scan-enable scan-enable-cases sram-cones \
+  sram-bypass sram-bypass-cases port-table test-windows liberty-figures scan-sim scan-capture scan-capture-cases throughput \
+  xcheck equiv route-gate release-figures
+.PHONY: signoff
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-area POWER_AREA_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/report.json --rst $(REPORTS)/worst_paths.rst --run "$(SIGNOFF_OUT)" || status=1; \
+	$(MAKE) --no-print-directory spef-totals spef-totals-cases || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
@@ -572,7 +577,7 @@ include tests/equiv.mk
 include tests/power_area.mk
 include tests/sram_bypass.mk
 include tests/corr_lane.mk
-include eco/eco.mk
+include tests/reports.mk
 
 # TIMING READING
 # The worst setup and hold of a stage's database under the flow's aim and

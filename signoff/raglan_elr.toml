@@ -106,13 +106,18 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Data transitions at the slow corner (Timing budget); the constraints set
+# the limit in every mode.
+[timing]
+max_slew_ns = 1.0
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte address bits are ignored; the slave starts a transfer on apb_psel when none is in progress and completes it only after the handshake with the core, which is always in the access phase, so apb_penable adds nothing"
 
-# Release 1.2 recovers the power and area that the flow spent beyond what
-# sign-off needs (release 1.1: 2,171,810 um2 and 81.2 mW). Setup keeps 0.1 ns
+# Release 1.4 takes back the power that ungated registers with an enable in
+# the RTL draw (release 1.3.1: 71.094 mW, 1,956,807 um2). Setup keeps 0.1 ns
 # in hand for the gap between the flow's reading and sign-off's.
 [[goal]]
 figure = "cell_area_um2"
@@ -120,7 +125,7 @@ max = 2000000
 
 [[goal]]
 figure = "power_mw"
-max = 74.0
+max = 66.0
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -24,6 +24,7 @@ module sram_bypass_tb;
   real input_time = 5.0;
   int  idle_cycles = 1;   // whole cycles between a scan_en change and the capture pulse
   bit  closed_gates = 0;  // enable registers loaded to shut their gates
+  bit  mission_mode = 0;  // scan_mode held at 0, so the SRAMs' own outputs are captured
 
   logic    tester_clk = 0;
   realtime edge_time = 0;
@@ -128,7 +129,7 @@ module sram_bypass_tb;
   // SETUP
   task automatic start_test();
     next_cycle(0, 0);
-    {scan_mode, scan_en, rst_n, presetn} = 4'b1100;
+    {scan_mode, scan_en, rst_n, presetn} = {~mission_mode, 3'b100};
     scan_in = 0;
     {fe_valid, meas_ready, apb_psel, apb_penable, apb_pwrite} = 0;
     fe_sample_0 = 0;
@@ -344,6 +345,7 @@ module sram_bypass_tb;
     void'($value$plusargs("bad_input_time=%f", input_time));
     void'($value$plusargs("bad_idle_cycles=%d", idle_cycles));
     closed_gates = $test$plusargs("bad_closed_gates");
+    mission_mode = $test$plusargs("bad_mission_mode");
     if (input_time < 0.0 || input_time >= STROBE_TIME || input_time >= SAMPLE_TIME || idle_cycles < 0 || patterns < 1)
       $fatal(1, "input time %0.3f ns, %0d idle cycles and %0d patterns cannot be run", input_time, idle_cycles,
              patterns);

@@ -6,8 +6,10 @@
 # its bad case from the clock pins' edges, the test-pin windows' bad cases, the
 # cells that only the SRAMs see, the power record's bad cases, the scan
 # benches with their bad timing cases, the correlator lane's unit test with
-# its mutant, the throughput and reset simulations
-# of the final netlist, and its equivalence with the RTL. Each
+# its mutant, the throughput and reset simulations and the SRAM test bypass
+# with its bad cases on the final netlist, the bad cases of the release
+# figures and of the SPEF totals, and the final netlist's equivalence with
+# the RTL. Each
 # step stops the run on a failure that signoff/pending does not list.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := build/ci
@@ -17,30 +19,10 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) early EARLY_OUT=$(CI_OUT)/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-clock-tree check-feed-points scan-enable scan-enable-cases test-windows-cases
-	$(MAKE) sram-cones-cases sram-cones power-area-cases
-	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck corr-lane corr-lane-cases
+	$(MAKE) sram-cones-cases sram-cones power-area-cases release-figures-cases spef-totals-cases
+	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck corr-lane corr-lane-cases sram-bypass sram-bypass-cases
 	$(MAKE) equiv
-	$(MAKE) eco-ci
-	@echo "ci: 32 passed, 0 failed"
-
-# The ECO on the database that CI routed: the logical ECO netlist on the
-# synthesized netlist that CI built, the patched sources' checks, the ECO
-# stages with their router DRC, antenna and timing gates, the bypass capture
-# test, the equivalence of the patched RTL with the logical ECO netlist and
-# of that with the ECO's final netlist, and the bad case that must end with a
-# difference (the case that ends with no answer takes five minutes and runs
-# in make signoff), release 1.3's final DEF and GDS with the digest check's
-# bad cases, and the SPEF totals' bad cases.
-.PHONY: eco-ci
-eco-ci:
-	$(MAKE) eco-src eco-logical
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_sources -j $(THREADS)
-	$(MAKE) eco-route-gate
-	$(MAKE) sram-bypass sram-bypass-cases
-	$(ECO_CHECK_MAKE) sram-cones
-	$(ECO_CHECK_MAKE) equiv
-	$(MAKE) eco-logical-cases ECO_LOGICAL_CASES=tests/cases/logical_eco/swapped_legs.txt
-	$(MAKE) eco-identity eco-identity-cases spef-totals-cases
+	@echo "ci: 25 passed, 0 failed"
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)

@@ -10,9 +10,10 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/reports/stages
 EQUIV_TIMEOUT ?= $(shell echo $$(( $(EQUIV_WALL_S) + 300 )))
 
 # Every clock of the design is listed. The block is checked in functional
-# mode, and the scan outputs, which the RTL ties to 0, are left out.
+# mode with scan_mode free, so the SRAM test bypass is proved too, and the
+# scan outputs, which the RTL ties to 0, are left out.
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
-EQUIV_CONSTANTS := scan_en=0 scan_mode=0
+EQUIV_CONSTANTS := scan_en=0
 EQUIV_SCAN_OUTPUTS := scan_out
 
 .PHONY: equiv equiv-synth equiv-layout

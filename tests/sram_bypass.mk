@@ -2,8 +2,8 @@
 # Every capture register is checked against the bypass word that its macro's
 # own pins give. The chain table is read afresh from the DEF, and the
 # netlist and DEF are read as they stand and never made here.
-SRAM_BYPASS_NETLIST ?= $(ECO_FLOW)/5_final.v
-SRAM_BYPASS_DEF ?= $(ECO_FLOW)/5_final.def
+SRAM_BYPASS_NETLIST ?= $(FINAL_NETLIST)
+SRAM_BYPASS_DEF ?= $(FINAL_DEF)
 SRAM_BYPASS_PATTERNS ?= 32
 SRAM_BYPASS_DIR = $(TESTS_DIR)/sram_bypass
 SRAM_BYPASS_CLOSING := sram_bypass: 11 passed, 0 failed
@@ -31,23 +31,12 @@ sram-bypass:
 	$(call sram_bypass_prepare,$(SRAM_BYPASS_NETLIST),$(SRAM_BYPASS_DEF),$(SRAM_BYPASS_DIR),sram-bypass)
 	$(call checked_sim,$(SRAM_BYPASS_DIR)/sram_bypass.f,sram_bypass_tb,$(SRAM_BYPASS_DIR)/sram_bypass.log,$(SRAM_BYPASS_CLOSING))
 
-# RELEASE 1.2
-# Release 1.2's netlist has no bypass, so its capture registers take the
-# SRAM models' unknown or stored data. The map must still trace all 608 bits
-# with no mux on the way. The bench must exit 1 on unknown or differing
-# captured bits alone, with every bit seen at 0 and at 1 and no tester
-# timing fault.
-SRAM_BYPASS_CASE_NETLIST ?= $(FROZEN_FLOW)/5_final.v
-SRAM_BYPASS_CASE_DEF ?= $(FROZEN_FLOW)/5_final.def
-SRAM_BYPASS_CASES_DIR = $(TESTS_DIR)/sram_bypass_cases
-SRAM_BYPASS_CASE_MAP := ^sram_bypass_map: 11 SRAMs, 608 capture registers \(0 through a mux,
-SRAM_BYPASS_CASE_FAILURE := ^sram +[0-9]+ .* FAILED.*captured bits (differ|unknown)
-SRAM_BYPASS_CASE_CLOSING := ^sram_bypass: 0 passed, 11 failed$$
-
 # BAD PROCEDURE AND LOAD
 # Each +bad_* case runs the full set of patterns on the netlist that
 # sram-bypass passes. The bench must exit 1 with the case's message and
-# still reach its closing line.
+# still reach its closing line. With scan_mode held at 0 the capture
+# registers load the SRAMs' own outputs, as on a netlist without the bypass,
+# and every SRAM must fail.
 SRAM_BYPASS_BAD_DIR = $(TESTS_DIR)/sram_bypass_bad
 sram_bypass_comma := ,
 
@@ -65,30 +54,10 @@ define sram_bypass_bad_case
 endef
 
 sram-bypass-cases:
-	$(call sram_bypass_prepare,$(SRAM_BYPASS_CASE_NETLIST),$(SRAM_BYPASS_CASE_DEF),$(SRAM_BYPASS_CASES_DIR),sram-bypass-cases)
-	@grep -qE '$(SRAM_BYPASS_CASE_MAP)' $(SRAM_BYPASS_CASES_DIR)/sram_bypass_map.log \
-	  || { echo "sram-bypass-cases: the map of $(SRAM_BYPASS_CASE_NETLIST) is not 11 SRAMs and 608 bits without a mux"; exit 1; }
-	@list=$(SRAM_BYPASS_CASES_DIR)/sram_bypass.f; log=$(SRAM_BYPASS_CASES_DIR)/sram_bypass.log; \
-	echo "sram_bypass_tb: $$log"; \
-	status=0; timeout $(TEST_TIMEOUT) $(call run_sim_cells,$$list,sram_bypass_tb,$(TEST_SEED),$$log) || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "sram-bypass-cases: $(SRAM_BYPASS_CASE_NETLIST) passed, which it must fail"; exit 1; fi; \
-	if [ $$status -eq 124 ]; then echo "sram-bypass-cases: stopped after $(TEST_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -ne 1 ]; then echo "sram-bypass-cases: ended with status $$status"; tail -20 $$log; exit 1; fi; \
-	grep -m4 '^pattern ' $$log || true; \
-	grep -E '^sram +[0-9]+ .*FAILED|^sram_bypass: ' $$log || true; \
-	grep -qE '$(SRAM_BYPASS_CASE_FAILURE)' $$log \
-	  || { echo "sram-bypass-cases: no SRAM failed on unknown or differing captured bits"; exit 1; }; \
-	grep -qE '$(SRAM_BYPASS_CASE_CLOSING)' $$log \
-	  || { echo "sram-bypass-cases: closing line 'sram_bypass: 0 passed, 11 failed' not found"; exit 1; }; \
-	other=', [1-9][0-9]* bits not seen both|bypass bits unknown from the pins|capture registers found|registers differ by name|enable registers held|tester timing faults|the map holds'; \
-	if grep -qE "$$other" $$log; then echo "sram-bypass-cases: the bench failed for another reason too:"; \
-	  grep -E "$$other" $$log | head -5; exit 1; fi; \
-	grep -qE ', 0 bits not seen both at 0 and at 1$$' $$log || { echo "sram-bypass-cases: no line on the bits seen at 0 and at 1"; exit 1; }; \
-	grep -q '^tester timing: .* 0 faults$$' $$log || { echo "sram-bypass-cases: no clean tester timing line"; exit 1; }; \
-	echo "sram-bypass-cases: release 1.2's netlist fails the bypass test, as it must"
 	$(call sram_bypass_prepare,$(SRAM_BYPASS_NETLIST),$(SRAM_BYPASS_DEF),$(SRAM_BYPASS_BAD_DIR),sram-bypass-cases)
 	$(call sram_bypass_bad_case,late_inputs,+bad_input_time=12,[a-z_0-9]+ changed at [0-9.]+ ns$(sram_bypass_comma) 12\.000 ns after the edge)
 	$(call sram_bypass_bad_case,early_inputs,+bad_input_time=1,[a-z_0-9]+ changed at [0-9.]+ ns$(sram_bypass_comma) 1\.000 ns after the edge)
 	$(call sram_bypass_bad_case,no_idle_cycle,+bad_idle_cycles=0,clk capture pulse at [0-9.]+ ns comes 35\.000 ns after the last scan_en change)
 	$(call sram_bypass_bad_case,closed_gates,+bad_closed_gates,enable register \S+ holds 0 after the load$(sram_bypass_comma) not 1)
-	@echo "sram-bypass-cases: fails release 1.2's netlist and all 4 bad cases"
+	$(call sram_bypass_bad_case,mission_mode,+bad_mission_mode,^sram_bypass: 0 passed$(sram_bypass_comma) 11 failed$$)
+	@echo "sram-bypass-cases: fails all 5 bad cases"
