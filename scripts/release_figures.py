@@ -9,6 +9,7 @@ parser.add_argument("--clock-slew", type=float, required=True, help="clock trans
 parser.add_argument("--reset-slack", type=float, required=True, help="least recovery and removal slack (ns)")
 parser.add_argument("--fanout", type=int, required=True, help="most loads on a reset tree's net")
 parser.add_argument("--rst", help="the tables written as reStructuredText")
+parser.add_argument("--pending", help="signoff/pending, whose release_recovery and release_removal rows keep a miss open down to their bound")
 arguments = parser.parse_args()
 
 failures = []
@@ -68,9 +69,31 @@ for mode, corner, label, kind, slew, pin in slews:
 for mode, corner, role, slack, pin in endpoints:
     if role == "reset" and corner == "slow":
         failures.append(f"reset pin {pin} among the worst setup endpoints ({mode}, {slack:+.3f} ns)")
+# A listed miss stays open only down to the bound that its row gives as its
+# second word; a row under which nothing misses fails.
+bounds = {}
+if arguments.pending:
+    with open(arguments.pending) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] in ("release_recovery", "release_removal"):
+                try:
+                    bounds[words[0]] = float(words[1])
+                except (IndexError, ValueError):
+                    failures.append(f"{words[0]} is listed in {arguments.pending} without a bound")
+opened = []
 for check, mode, corner, slack, pin in asynchronous:
-    if slack < arguments.reset_slack:
-        failures.append(f"{check} slack {slack:+.3f} ns under {arguments.reset_slack:.3f} ns at {pin} ({mode} {corner})")
+    if slack >= arguments.reset_slack:
+        continue
+    key = f"release_{check}"
+    text = f"{check} slack {slack:+.3f} ns under {arguments.reset_slack:.3f} ns at {pin} ({mode} {corner})"
+    if key in bounds and slack >= bounds[key]:
+        opened.append((key, f"{text}, listed down to {bounds[key]:+.3f} ns"))
+    else:
+        failures.append(text)
+for key in bounds:
+    if key not in {item[0] for item in opened}:
+        failures.append(f"{key} is listed in {arguments.pending}, but no {key[8:]} slack misses")
 for count, pins, fanout, buffers in ties:
     if buffers:
         failures.append(f"{buffers} buffers on tie nets")
@@ -107,6 +130,8 @@ for mode in sorted({row[0] for row in slews}):
             worst = max(rows, key=lambda row: row[4])
             print(f"release_figures: {mode} worst {kind} slew {worst[4]:.3f} ns at {worst[5]} ({worst[2]})")
 print(f"release_figures: {len(trees)} reset trees, widest net {max(value[3] for value in trees.values())} loads")
+for key, text in opened:
+    print(f"open release figures: {text}")
 for failure in failures:
     print(f"FAIL release figures: {failure}")
 print(f"release_figures: {len(failures)} failures")

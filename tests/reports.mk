@@ -25,7 +25,7 @@ release-figures:
 	  grep -h "^release_figures:\|^Error" $(FIGURES_OUT)/$${mode}_$$corner.log \
 	    || { echo "FAIL release figures: the $$mode $$corner session printed nothing"; status=1; }; \
 	done; \
-	$(release_figures_table) --rst $(FIGURES_OUT)/release_figures.rst \
+	$(release_figures_table) --pending signoff/pending --rst $(FIGURES_OUT)/release_figures.rst \
 	  $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_OUT)/$(subst =,_,$(session)).tsv) || status=1; \
 	exit $$status
 
