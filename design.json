@@ -8,6 +8,7 @@
     "rtl/elr_clock_gate.sv",
     "rtl/elr_sync.sv",
     "rtl/elr_reset_sync.sv",
+    "rtl/elr_reset_release.sv",
     "rtl/elr_fe_port.sv",
     "rtl/elr_notch_bank.sv",
     "rtl/elr_timebase.sv",

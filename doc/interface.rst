@@ -363,7 +363,7 @@ Every other address gives an error.
 SRAM test bypass
 ^^^^^^^^^^^^^^^^
 
-From release 1.3, while ``scan_mode`` is 1, the read data of every SRAM wrapper is its bypass word, built from the macro's inputs in the same cycle. The capture registers behind the window, replica and kernel SRAMs then load it on a capture edge. While ``scan_mode`` is 0 the read data is the macro's output, as in release 1.2.
+While ``scan_mode`` is 1, the read data of every SRAM wrapper is its bypass word, built from the macro's inputs in the same cycle. The capture registers behind the window, replica and kernel SRAMs then load it on a capture edge. While ``scan_mode`` is 0 the read data is the macro's output.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` resets the core, which holds every unit but the APB slave. While the core is in reset:
+``rst_n`` resets the core, which holds every unit but the APB slave. The core enters reset as soon as ``rst_n`` falls, and it leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises. The first edge sets the reset synchronizer's first stage, the second edge its second stage, and the third edge the release registers, which release every register of the core together. The core's registers take their first new values on the fourth edge, which is also the first edge on which a sample can be accepted. When ``rst_n`` rises within the synchronizer's recovery time before an edge, that edge may not count, and the release follows one edge later. The APB slave sees the release through its own synchronizer on the second or third rising edge of ``pclk`` after the fourth ``clk`` edge, and a transfer that starts before then still ends with ``apb_pslverr`` and read data 0. In scan mode ``rst_n`` drives the core's resets directly. While the core is in reset:
 
 - ``fe_valid`` is ignored, and ``fe_blank`` and ``fe_gain_step`` are low.
 - ``meas_valid`` is low. The FIFO is emptied, and records in it are lost.

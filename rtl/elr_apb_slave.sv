@@ -3,6 +3,7 @@ module elr_apb_slave (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        scan_mode,
+  input  logic        scan_en,
   output logic        apb_reset_n,      // synchronized presetn
 
   // APB3
@@ -37,6 +38,8 @@ module elr_apb_slave (
   slave_state_t state;
   logic acknowledge_seen;
   logic start;
+  logic holding_clk;
+  logic transfer_clk;
 
   // RESET AND ACKNOWLEDGE
   elr_reset_sync u_reset_sync (
@@ -62,18 +65,33 @@ module elr_apb_slave (
   assign start = apb_psel && (state == SLAVE_IDLE);
 
   // HOLDING REGISTERS
-  always_ff @(posedge pclk) begin
-    if (start) begin
-      request_write <= apb_pwrite;
-      request_address <= apb_paddr[15:2];
-      request_data <= apb_pwdata;
-    end
+  elr_clock_gate u_holding_gate (
+    .clk      (pclk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    request_write <= apb_pwrite;
+    request_address <= apb_paddr[15:2];
+    request_data <= apb_pwdata;
   end
 
   // TRANSFER CONTROL
   // The reset leaves the slave in SLAVE_END, so the holding registers never
-  // load in the reset while the core may still take the last request.
-  always_ff @(posedge pclk or negedge apb_reset_n) begin
+  // load in the reset while the core may still take the last request. The
+  // registers hold while the slave is idle and unselected, and their gate is
+  // open in reset, so that a simulation which starts in reset also clears
+  // them.
+  elr_clock_gate u_transfer_gate (
+    .clk      (pclk),
+    .enable   (apb_psel || state != SLAVE_IDLE || !apb_reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge apb_reset_n) begin
     if (!apb_reset_n) begin
       state <= SLAVE_END;
       request <= 1'b0;
@@ -82,17 +100,17 @@ module elr_apb_slave (
       apb_prdata <= '0;
     end else begin
       case (state)
+        // The gate passes an edge in this state only with apb_psel, which
+        // starts a transfer.
         SLAVE_IDLE: begin
-          if (start) begin
-            if (!core_running) begin
-              apb_pready <= 1'b1;
-              apb_pslverr <= 1'b1;
-              apb_prdata <= '0;
-              state <= SLAVE_END;
-            end else begin
-              request <= !acknowledge_seen;
-              state <= SLAVE_WAIT;
-            end
+          if (!core_running) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata <= '0;
+            state <= SLAVE_END;
+          end else begin
+            request <= !acknowledge_seen;
+            state <= SLAVE_WAIT;
           end
         end
 

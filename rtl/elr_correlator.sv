@@ -108,12 +108,22 @@ module elr_correlator
   logic                    last_tap;
   logic                    in_window;
   slot_t                   slot;
+  logic                    sequence_clk;
 
   assign last_group = group == GROUP_BITS'(OFFSET_GROUPS - 1);
   assign last_tap = index == 8'(TAPS - 1);
   assign in_window = position >= 0 && position <= LAST_WINDOW_POSITION;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate stays open for the cycle after the last slot, in which
+  // feed_done falls, and in reset.
+  elr_clock_gate u_sequence_gate (
+    .clk      (clk),
+    .enable   (start || feed_state != FEED_IDLE || feed_done || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_state <= FEED_IDLE;
       group <= '0;
@@ -450,8 +460,18 @@ module elr_correlator
   logic [6:0]  stream_base;
   logic [LANE_BITS-1:0] stream_lane;
   logic        stream_final;
+  logic        stream_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stream registers take a clock only at the end of a pass and while
+  // its results leave.
+  elr_clock_gate u_stream_gate (
+    .clk      (clk),
+    .enable   (pipe[9].last || result_valid || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_station <= '0;
@@ -473,7 +493,7 @@ module elr_correlator
           stream_base <= stream_base + 7'(LANES);
         end
       end
-    end else if (result_valid) begin
+    end else begin
       stream_lane <= stream_lane + LANE_BITS'(1);
       if (stream_lane == LANE_BITS'(LANES - 1)) begin
         result_valid <= 1'b0;

@@ -99,10 +99,17 @@ module elr_cross_rate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (notch_valid) begin
-      clean_sample <= stage[INTERFERERS];
-    end
+  logic sample_clk;
+
+  elr_clock_gate u_sample_gate (
+    .clk      (clk),
+    .enable   (notch_valid),
+    .scan_en  (scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    clean_sample <= stage[INTERFERERS];
   end
 
 endmodule

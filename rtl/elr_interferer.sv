@@ -135,7 +135,18 @@ module elr_interferer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window registers take a clock only at a commit and in the step
+  // after a sample.
+  logic window_clk;
+
+  elr_clock_gate u_window_gate (
+    .clk      (clk),
+    .enable   (commit || prepare || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
       window_count <= '0;
@@ -155,7 +166,7 @@ module elr_interferer
       next_pulse <= shadow.start == '0 ? 4'd1 : PULSE_NONE;
       next_open <= 23'(shadow.spacing);
       parity <= shadow.start == '0 ? shadow.parity : !shadow.parity;
-    end else if (prepare) begin
+    end else begin
       parity <= group_parity;
       next_pulse <= pulse;
       next_open <= open_at;
@@ -179,14 +190,22 @@ module elr_interferer
 
   // SAMPLE
   logic [5:0] sample_carrier;
+  logic sample_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  elr_clock_gate u_sample_gate (
+    .clk      (clk),
+    .enable   (port_valid || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_active <= 1'b0;
       sample_blank <= 1'b0;
       sample_plus <= 1'b0;
       sample_carrier <= '0;
-    end else if (port_valid) begin
+    end else begin
       sample_active <= window_open && enable;
       sample_blank <= !subtract;
       sample_plus <= window_plus;
@@ -239,21 +258,45 @@ module elr_interferer
   logic [7:0] ram_address;
   logic [31:0] ram_write_data;
   logic [31:0] ram_read_data;
+  logic sample_read;
+  logic address_clk;
+  logic data_clk;
+
+  assign sample_read = port_valid && window_open && enable;
 
   always_ff @(posedge clk) begin
-    if (port_valid && window_open && enable) begin
+    if (sample_read) begin
       ram_enable <= 1'b1;
       ram_write <= 1'b0;
-      ram_address <= window_count[10:3];
     end else if (access_issue) begin
       ram_enable <= 1'b1;
       ram_write <= replica_write;
-      ram_address <= replica_address;
-      ram_write_data <= replica_data;
     end else begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
     end
+  end
+
+  elr_clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (sample_read || access_issue),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    ram_address <= sample_read ? window_count[10:3] : replica_address;
+  end
+
+  elr_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (access_issue && !sample_read),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    ram_write_data <= replica_data;
   end
 
   elr_sram_256x32 u_replica_ram (

@@ -103,8 +103,21 @@ module elr_loop_unit
   logic [4:0]        kpe;
   logic [4:0]        kie;
   logic [4:0]        err_shift;
+  logic              datapath_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequence, datapath and record registers take a clock only from the
+  // last result of an update until its record, a few dozen cycles of the
+  // thousands between updates, so the idle sequence sees no edge but the
+  // one that starts it. The gate is also open in reset, so that a
+  // simulation which starts in reset clears the sequence.
+  elr_clock_gate u_datapath_gate (
+    .clk      (clk),
+    .enable   (step != STEP_IDLE || (result_valid && result_last) || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
       station <= '0;
@@ -114,32 +127,19 @@ module elr_loop_unit
       kie <= '0;
       err_shift <= '0;
     end else if (step == STEP_IDLE) begin
-      if (result_valid && result_last) begin
-        step <= STEP_DC_FIRST;
-        station <= result_station;
-        kp <= station_settings[result_station].kp;
-        ki <= station_settings[result_station].ki;
-        kpe <= station_settings[result_station].kpe;
-        kie <= station_settings[result_station].kie;
-        err_shift <= station_settings[result_station].err_shift;
-      end
+      step <= STEP_DC_FIRST;
+      station <= result_station;
+      kp <= station_settings[result_station].kp;
+      ki <= station_settings[result_station].ki;
+      kpe <= station_settings[result_station].kpe;
+      kie <= station_settings[result_station].kie;
+      err_shift <= station_settings[result_station].err_shift;
     end else if (step == STEP_RECORD) begin
       step <= STEP_IDLE;
     end else begin
       step <= step_t'(step + 5'd1);
     end
   end
-
-  // The datapath and record registers take a clock only while a station is
-  // updated, a few dozen cycles of the thousands between updates.
-  logic datapath_clk;
-
-  elr_clock_gate u_datapath_gate (
-    .clk      (clk),
-    .enable   (step != STEP_IDLE),
-    .scan_en  (scan_en),
-    .gated_clk(datapath_clk)
-  );
 
   // SHARED DATAPATH
   // One adder with a carry in and one rounding shifter serve every step.

@@ -59,14 +59,22 @@ module elr_notch_bank
   logic [1:0] adapt;
   logic [3:0] mu;
   logic [14:0] rho;
+  logic settings_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  elr_clock_gate u_settings_gate (
+    .clk      (clk),
+    .enable   (port_valid || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= '0;
       adapt <= '0;
       mu <= '0;
       rho <= '0;
-    end else if (port_valid) begin
+    end else begin
       enable <= notch_enable;
       adapt <= notch_adapt;
       mu <= notch_mu;
@@ -161,6 +169,50 @@ module elr_notch_bank
     end
   end
 
+  // DATAPATH CLOCKS
+  // Both channels' operand, product and result registers take a clock only
+  // in the slots that load them.
+  logic operand_clk;
+  logic product_clk;
+  logic radius_clk;
+  logic pole_clk;
+  logic accumulator_clk;
+
+  elr_clock_gate u_operand_gate (
+    .clk      (clk),
+    .enable   (issue_op != OP_NONE),
+    .scan_en  (scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  elr_clock_gate u_product_gate (
+    .clk      (clk),
+    .enable   (multiply_op != OP_NONE),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  elr_clock_gate u_radius_gate (
+    .clk      (clk),
+    .enable   (finish_op == OP_RADIUS),
+    .scan_en  (scan_en),
+    .gated_clk(radius_clk)
+  );
+
+  elr_clock_gate u_pole_gate (
+    .clk      (clk),
+    .enable   (finish_op == OP_POLE),
+    .scan_en  (scan_en),
+    .gated_clk(pole_clk)
+  );
+
+  elr_clock_gate u_accumulator_gate (
+    .clk      (clk),
+    .enable   (finish_op == OP_ZERO || finish_op == OP_SECOND),
+    .scan_en  (scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
   // CHANNELS
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic signed [15:0] x1 [NOTCH_SECTIONS];
@@ -207,20 +259,16 @@ module elr_notch_bank
       endcase
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_op != OP_NONE) begin
-        operand_a <= next_a;
-        operand_b <= next_b;
-      end
+    always_ff @(posedge operand_clk) begin
+      operand_a <= next_a;
+      operand_b <= next_b;
     end
 
     // PRODUCT
     logic signed [31:0] product;
 
-    always_ff @(posedge clk) begin
-      if (multiply_op != OP_NONE) begin
-        product <= operand_a * operand_b;
-      end
+    always_ff @(posedge product_clk) begin
+      product <= operand_a * operand_b;
     end
 
     // ROUNDING
@@ -273,21 +321,33 @@ module elr_notch_bank
     end
 
     // RESULTS
-    always_ff @(posedge clk) begin
+    logic input_clk;
+
+    elr_clock_gate u_input_gate (
+      .clk      (clk),
+      .enable   (port_valid || (finish_op == OP_FIRST && enable[c][finish_section])),
+      .scan_en  (scan_en),
+      .gated_clk(input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
       if (port_valid) begin
         section_input <= port_sample[c];
-      end else if (finish_op == OP_FIRST && enable[c][finish_section]) begin
+      end else begin
         section_input <= saturated;
       end
-      if (finish_op == OP_RADIUS) begin
-        radius_square <= total[14:0];
-      end
-      if (finish_op == OP_POLE) begin
-        pole_radius <= total[15:0];
-      end
-      if (finish_op == OP_ZERO || finish_op == OP_SECOND) begin
-        accumulator <= total;
-      end
+    end
+
+    always_ff @(posedge radius_clk) begin
+      radius_square <= total[14:0];
+    end
+
+    always_ff @(posedge pole_clk) begin
+      pole_radius <= total[15:0];
+    end
+
+    always_ff @(posedge accumulator_clk) begin
+      accumulator <= total;
     end
 
     assign notch_sample[c] = section_input;

@@ -4,6 +4,7 @@ module elr_regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,       // clear of the request synchronizer
   input  logic        scan_en,
 
   // APB HANDSHAKE
@@ -73,7 +74,7 @@ module elr_regfile
   // REQUEST SYNCHRONIZER
   elr_sync u_request_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(sync_rst_n),
     .in   (request),
     .out  (request_seen)
   );
@@ -91,12 +92,19 @@ module elr_regfile
 
   // HELD REQUEST
   // Loaded only while the request is seen high, when the APB side holds it.
-  always_ff @(posedge clk) begin
-    if (state == ACCESS_IDLE && request_seen) begin
-      access_write <= request_write;
-      held_address <= request_address;
-      access_data <= request_data;
-    end
+  logic request_clk;
+
+  elr_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (state == ACCESS_IDLE && request_seen),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_write <= request_write;
+    held_address <= request_address;
+    access_data <= request_data;
   end
 
   assign access_address = held_address[7:0];
@@ -218,39 +226,66 @@ module elr_regfile
   end
 
   // GLOBAL REGISTERS
+  // Each word but LOOP_QOFF takes a clock only when it is written. The gates
+  // are open in reset, so that a simulation which starts in reset also
+  // clears the registers behind them.
   logic [NOTCH_SECTIONS*2-1:0] notch_enable_bits;
   logic [STATIONS+INTERFERERS-1:0] commit_pending;
   logic [5:0] qoff_written;
+  logic [5:2] global_clk;
 
   assign qoff_written = access_data[5:0] > 6'd47 ? 6'd47 : access_data[5:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar k = 2; k <= 5; k++) begin : g_global
+    elr_clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (global_write[k] || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(global_clk[k])
+    );
+  end
+
+  always_ff @(posedge global_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       fe_blank_level <= 16'hFFFF;
+    end else begin
+      fe_blank_level <= access_data[15:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       fe_gain_level <= 16'hFFFF;
+    end else begin
+      fe_gain_level <= access_data[15:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       notch_enable_bits <= '0;
       notch_adapt <= '0;
       notch_mu <= '0;
-      notch_rho <= '0;
-      loop_qoff <= 6'd12;
     end else begin
-      if (global_write[2]) begin
-        fe_blank_level <= access_data[15:0];
-      end
-      if (global_write[3]) begin
-        fe_gain_level <= access_data[15:0];
-      end
-      if (global_write[4]) begin
-        notch_enable_bits <= access_data[7:0];
-        notch_adapt <= access_data[9:8];
-        notch_mu <= access_data[19:16];
-      end
-      if (global_write[5]) begin
-        notch_rho <= access_data[14:0];
-      end
-      if (global_write[6]) begin
-        loop_qoff <= qoff_written;
-      end
+      notch_enable_bits <= access_data[7:0];
+      notch_adapt <= access_data[9:8];
+      notch_mu <= access_data[19:16];
+    end
+  end
+
+  always_ff @(posedge global_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      notch_rho <= '0;
+    end else begin
+      notch_rho <= access_data[14:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_qoff <= 6'd12;
+    end else if (global_write[6]) begin
+      loop_qoff <= qoff_written;
     end
   end
 
@@ -364,15 +399,26 @@ module elr_regfile
     assign interferer_shadow[i].start = g_word[5].value;
 
     for (genvar c = 0; c < 2; c++) begin : g_scale
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic gated_clk;
+      logic [31:0] value;
+
+      elr_clock_gate u_clock_gate (
+        .clk      (clk),
+        .enable   (interferer_write[i][6+c] || !rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-          replica_scale[i][c] <= '0;
-        end else if (interferer_write[i][6+c]) begin
-          replica_scale[i][c] <= access_data;
+          value <= '0;
+        end else begin
+          value <= access_data;
         end
       end
 
-      assign interferer_readback[i][6+c] = replica_scale[i][c];
+      assign replica_scale[i][c] = value;
+      assign interferer_readback[i][6+c] = value;
     end
   end
 
@@ -413,13 +459,25 @@ module elr_regfile
 
   // RESPONSE
   // Held while the acknowledge is high, for the APB side to take.
-  always_ff @(posedge clk) begin
-    if (perform && !memory_access) begin
-      response_data <= access_write ? '0 : read_value;
-      response_error <= access_error;
-    end else if (state == ACCESS_MEMORY && (kernel_done || replica_done || coefficient_done)) begin
+  logic memory_done;
+  logic response_clk;
+
+  assign memory_done = kernel_done || replica_done || coefficient_done;
+
+  elr_clock_gate u_response_gate (
+    .clk      (clk),
+    .enable   ((perform && !memory_access) || (state == ACCESS_MEMORY && memory_done)),
+    .scan_en  (scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (state == ACCESS_MEMORY) begin
       response_data <= access_write ? '0 : (kernel_request ? kernel_read_data : replica_read_data);
       response_error <= 1'b0;
+    end else begin
+      response_data <= access_write ? '0 : read_value;
+      response_error <= access_error;
     end
   end
 

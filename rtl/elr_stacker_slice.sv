@@ -122,6 +122,7 @@ module elr_stacker_slice
   logic signed [32:0] rate_sum;
   logic wrapping;
   logic pending_clk;
+  logic rate_clk;
 
   assign rate_sum = 33'(signed'(base_rate)) + 33'(signed'(rate_state));
 
@@ -145,14 +146,30 @@ module elr_stacker_slice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      rate <= '0;
     end else if (commit) begin
       armed <= 1'b0;
-      rate <= shadow.rate;
     end else if (record_done) begin
       armed <= 1'b1;
     end else if (wrapping && armed) begin
       armed <= 1'b0;
+    end
+  end
+
+  // The enable takes every sample while the corrections are armed, not the
+  // wrap itself, which comes late from the timebase's adders.
+  elr_clock_gate u_rate_gate (
+    .clk      (clk),
+    .enable   (commit || (armed && clean_valid) || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else if (commit) begin
+      rate <= shadow.rate;
+    end else if (wrapping && armed && !record_done) begin
       rate <= pending_rate;
     end
   end
@@ -227,8 +244,18 @@ module elr_stacker_slice
   logic [3:0] next_pulse;
   logic [21:0] next_open;
   logic parity;
+  logic window_clk;
 
   assign prepare = stage[3];
+
+  // The window and stack counters take a clock only at a commit and in the
+  // step that prepares the next sample.
+  elr_clock_gate u_window_gate (
+    .clk      (clk),
+    .enable   (commit || prepare || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(window_clk)
+  );
 
   // LIFECYCLE AT THE NEXT SAMPLE
   logic closing;
@@ -272,14 +299,14 @@ module elr_stacker_slice
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_count <= '0;
       skip_count <= '0;
     end else if (commit) begin
       group_count <= '0;
       skip_count <= '0;
-    end else if (prepare) begin
+    end else begin
       group_count <= next_count;
       if (starting) begin
         skip_count <= skipped;
@@ -288,7 +315,7 @@ module elr_stacker_slice
   end
 
   // SKIPPED GROUPS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       skipped <= '0;
     end else if (commit || (prepare && starting)) begin
@@ -315,7 +342,7 @@ module elr_stacker_slice
   assign pulse_a = 16'(code_a);
   assign pulse_b = 16'(code_b);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
       window_count <= '0;
@@ -341,7 +368,7 @@ module elr_stacker_slice
       next_pulse <= shadow.start == '0 ? 4'd1 : PULSE_NONE;
       next_open <= 22'(shadow.spacing);
       parity <= shadow.start == '0 ? shadow.parity : !shadow.parity;
-    end else if (prepare) begin
+    end else begin
       parity <= group_parity;
       next_pulse <= pulse;
       next_open <= open_at;
@@ -415,13 +442,19 @@ module elr_stacker_slice
   logic ram_write;
   logic [7:0] ram_address;
   logic [63:0] ram_read_data;
+  logic stack_read;
+  logic stack_store;
+  logic address_clk;
+  logic data_clk;
+
+  assign stack_read = clean_valid && stack_sample;
+  assign stack_store = stage[2] && sample_stacked;
 
   always_ff @(posedge clk) begin
-    if (clean_valid && stack_sample) begin
+    if (stack_read) begin
       stack_enable <= !window_first;
       stack_write <= 1'b0;
-      stack_address <= window_count;
-    end else if (stage[2] && sample_stacked) begin
+    end else if (stack_store) begin
       stack_enable <= 1'b1;
       stack_write <= 1'b1;
     end else begin
@@ -430,10 +463,26 @@ module elr_stacker_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[2] && sample_stacked) begin
-      stack_data <= stack_sum;
-    end
+  elr_clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (stack_read),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    stack_address <= window_count;
+  end
+
+  elr_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (stack_store),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    stack_data <= stack_sum;
   end
 
   assign ram_enable = window_read || stack_enable;

@@ -43,13 +43,95 @@ module raglan_elr
   assign scan_out = '0;
 
   // CORE RESET
-  logic core_rst_n;
+  // The synchronized reset reaches each floorplan region through a release
+  // register placed in that region, so that no single net has to reach every
+  // reset pin of the core within one cycle.
+  logic                    core_rst_n;
+  logic                    regfile_rst_n;
+  logic                    notch_bank_rst_n;   // notch bank and front-end port
+  logic                    cross_rate_rst_n;
+  logic [STATIONS/2-1:0]   pair_rst_n;         // stacker slices 2p and 2p+1
+  logic                    correlator_rst_n;
+  logic                    loop_unit_rst_n;
+  logic                    record_fifo_rst_n;
 
   elr_reset_sync u_core_reset_sync (
     .clk      (clk),
     .rst_in_n (rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(core_rst_n)
+  );
+
+  elr_reset_release u_release_regfile (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(regfile_rst_n)
+  );
+
+  elr_reset_release u_release_notch_bank (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(notch_bank_rst_n)
+  );
+
+  elr_reset_release u_release_cross_rate (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(cross_rate_rst_n)
+  );
+
+  elr_reset_release u_release_pair0 (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(pair_rst_n[0])
+  );
+
+  elr_reset_release u_release_pair1 (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(pair_rst_n[1])
+  );
+
+  elr_reset_release u_release_pair2 (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(pair_rst_n[2])
+  );
+
+  elr_reset_release u_release_pair3 (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(pair_rst_n[3])
+  );
+
+  // The lanes and the kernel path hold no reset register, so the correlator
+  // takes a single release register for its control.
+  elr_reset_release u_release_correlator (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(correlator_rst_n)
+  );
+
+  elr_reset_release u_release_loop_unit (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(loop_unit_rst_n)
+  );
+
+  elr_reset_release u_release_record_fifo (
+    .clk      (clk),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(record_fifo_rst_n)
   );
 
   // APB SIDE
@@ -68,6 +150,7 @@ module raglan_elr
     .pclk           (pclk),
     .presetn        (presetn),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .apb_reset_n    (apb_reset_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
@@ -132,7 +215,8 @@ module raglan_elr
 
   elr_regfile u_regfile (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (regfile_rst_n),
+    .sync_rst_n         (regfile_rst_n),
     .scan_en            (scan_en),
     .request            (request),
     .request_write      (request_write),
@@ -180,7 +264,7 @@ module raglan_elr
 
   elr_fe_port u_fe_port (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (notch_bank_rst_n),
     .fe_valid    (fe_valid),
     .fe_sample_0 (fe_sample_0),
     .fe_sample_1 (fe_sample_1),
@@ -199,7 +283,7 @@ module raglan_elr
 
   elr_notch_bank u_notch_bank (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (notch_bank_rst_n),
     .scan_en            (scan_en),
     .port_valid         (port_valid),
     .port_sample        (port_sample),
@@ -222,7 +306,7 @@ module raglan_elr
 
   elr_cross_rate u_cross_rate (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (cross_rate_rst_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .port_valid       (port_valid),
@@ -258,7 +342,7 @@ module raglan_elr
   for (genvar s = 0; s < STATIONS; s++) begin : g_station
     elr_stacker_slice u_stacker_slice (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (pair_rst_n[s/2]),
       .scan_mode      (scan_mode),
       .scan_en        (scan_en),
       .clean_valid    (clean_valid),
@@ -295,7 +379,7 @@ module raglan_elr
 
   elr_correlator u_correlator (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (correlator_rst_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .update_request   (update_request),
@@ -328,7 +412,7 @@ module raglan_elr
 
   elr_loop_unit u_loop_unit (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (loop_unit_rst_n),
     .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result_station  (result_station),
@@ -351,7 +435,7 @@ module raglan_elr
   // RECORD FIFO
   elr_record_fifo u_record_fifo (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (record_fifo_rst_n),
     .scan_en    (scan_en),
     .reserve    (fifo_reserve),
     .push       (fifo_push),
