@@ -116,7 +116,7 @@ Ports
      - 1
      - north
      -
-     - test mode: bypasses the reset synchronizers and gives each SRAM's bypass word as its read data; 0 in mission mode
+     - test mode: bypasses the reset synchronizers and the release registers and gives each SRAM's bypass word as its read data; 0 in mission mode
    * - ``scan_en``
      - in
      - 1
@@ -383,6 +383,8 @@ While ``scan_mode`` is 1, the read data of every SRAM wrapper is its bypass word
    * - 63 to 10 (window), 31 to 10 (replica, kernel)
      - ``A_DOUT``
      - ``A_DIN``
+
+The bypass word is formed without a register, so on every clock edge a capture register loads the bypass word of the inputs that its macro holds in the cycle before that edge, where in mission mode it loads the macro's output one cycle after the access. In a capture pattern that word is set by the scan load. With ``scan_mode`` at 1 and ``scan_en`` at 0 the block keeps running its function, and the macros are written as in mission mode. What a unit then takes as read data depends on the inputs that the unit holds in the cycles after its access, which this interface leaves open, with one exception: an APB read of a ``KERNEL``, ``REPLICA0`` or ``REPLICA1`` word returns in bits 31 to 10 bits 31 to 10 of the data word of the same transfer (``apb_pwdata``), which the register file passes to the SRAM's data input for reads as for writes. Bits 9 to 0 of that read, the stacker's sums and the correlator's results are not specified in this state. ``scan_mode`` may change only while ``rst_n`` is low, because it selects where every reset of the core comes from.
 
 Where requests meet
 -------------------
