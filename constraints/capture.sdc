@@ -12,6 +12,9 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# TRANSITIONS
+source constraints/transitions.sdc
+
 # MODE
 # Scan capture: the reset ports drive the registers' resets directly, and
 # every register loads its functional input at the capture pulse.

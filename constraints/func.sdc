@@ -10,6 +10,9 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# TRANSITIONS
+source constraints/transitions.sdc
+
 # MODE
 # Mission mode: scan shift and the reset synchronizer bypass are off.
 set_case_analysis 0 [get_ports scan_mode]
