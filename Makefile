@@ -71,7 +71,7 @@ define stamp
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/synth.stamp: $(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) FORCE
+$(SYNTH_DIR)/synth.stamp: $(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/transitions.sdc $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) FORCE
 	$(call stamp,$(SYNTH_VERSION) $(call run_synth,synth.log) $(SYNTH_DONT_USE))
 
 $(NETLIST): export SYNTH_TOP := $(TOP)
@@ -112,7 +112,7 @@ export FLOW_HOOKS = $(PNR_HOOKS)
 export THREADS
 
 PNR_STAMP = $(PNR_VERSION) $(call run_pnr,STAGE,LOG) $(PNR_DONT_USE)
-SETUP := flow/setup.tcl flow/settings/timing.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+SETUP := flow/setup.tcl flow/settings/timing.tcl flow/nets.tcl flow/settings/nets.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) constraints/transitions.sdc $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
 # $(call pnr_stage,SCRIPT,INPUT,TREE_BUILT[,MORE_ENVIRONMENT])
 define pnr_stage

@@ -101,6 +101,14 @@ foreach iterm $sinks {
 
 build_scan_enable_tree $scan_enable_root
 
+# RESET AND SCAN MODE TREES
+# The timing-driven placement moved their loads after the place stage built
+# them, some into a pair's channel while their buffer stayed outside, which
+# gave a reset leaf 1.0 ns of slew on global routes. They are built again on
+# the registers' final places, which the clock tree leaves as they are.
+build_reset_trees
+build_scan_mode_tree
+
 foreach iterm $sinks {
   set nearest [nearest_tap [$iterm getInst]]
   $iterm disconnect
@@ -320,6 +328,7 @@ report_checks -path_delay min -scenes fast -group_path_count 30 -sort_by_slack -
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_layout_nets {estimate_parasitics -placement}
 report_design_area
 
 # SAVE

@@ -34,6 +34,7 @@ sram_pin_report $reports/eco_sram_pins.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_layout_nets
 
 # SAVE
 write_db $::env(FLOW_OUTPUT).odb

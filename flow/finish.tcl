@@ -18,6 +18,7 @@ report_checks -path_delay min -scenes fast -group_path_count 30 -sort_by_slack -
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_layout_nets
 report_clock_latency -digits 3 > $reports/final_latency.rpt
 report_design_area
 

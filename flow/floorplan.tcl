@@ -241,6 +241,7 @@ place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer
 source flow/pdn.tcl
 
 # SAVE
+report_ties
 report_design_area
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

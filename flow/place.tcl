@@ -69,8 +69,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Registers take their places from the middle of their pins outwards, so
+# that the crowded middle keeps the rows beside its pins. Taken in pin order,
+# the last register of a crowded group landed 50.3 um from its pin.
+set pin_ys [lsort -integer [lmap item $pending { lindex $item 3 }]]
+set pin_middle [lindex $pin_ys [expr {[llength $pin_ys] / 2}]]
+set order [lsort -integer -index 1 [lmap item $pending { list $item [expr {abs([lindex $item 3] - $pin_middle)}] }]]
 set farthest 0.0
-foreach item [lsort -integer -index 3 $pending] {
+foreach item [lmap entry $order { lindex $entry 0 }] {
   lassign $item inst port pin_x pin_y
   set width [[$inst getMaster] getWidth]
   set best {}
@@ -106,11 +112,49 @@ foreach item [lsort -integer -index 3 $pending] {
 }
 puts [format "Port registers: %d fixed beside the %s pins, the farthest %.1f um from its pin" [llength $pending] $port_register_ports $farthest]
 
+# RESET SYNCHRONIZER
+# The core reset's synchronizer and its bypass multiplexer stand fixed in the
+# row through the middle of the core, about as far from every region.
+lassign [reset_synchronizer $reset_sync_pattern] sync_register sync_net sync_cells
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set middle_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $middle_y && $middle_y < [$box yMax] && [$box xMin] <= $middle_x && $middle_x < [$box xMax]} {
+    set middle_row $row
+  }
+}
+if {$middle_row eq ""} {
+  error "Reset: no row runs through the middle of the core"
+}
+set row_box [$middle_row getBBox]
+set site_width_dbu [[$middle_row getSite] getWidth]
+set x [expr {$middle_x - ($middle_x - [$row_box xMin]) % $site_width_dbu}]
+foreach inst $sync_cells {
+  $inst setOrient [$middle_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  incr x [expr {[[$inst getMaster] getWidth] + $site_width_dbu}]
+}
+puts "Reset: [join [lmap inst $sync_cells { $inst getName }] {, }] fixed at the middle of the core"
+
 # FIRST PLACEMENT
-# A placement by wire length alone gives the registers' places for the chains.
+# A placement by wire length alone gives the registers' places for the chains,
+# the trees and the ties.
 flow_global_placement $place_density $place_seed
 stitch_scan_chains
 build_scan_enable_tree [[$block findBTerm $scan_enable_port] getNet]
+
+# TIES
+tie_at_loads $tie_fanout $tie_span
+
+# RESET AND SCAN MODE TREES
+# Built before the timing-driven placement, so that their buffers find
+# their places with the rest. The clock tree stage builds them again once
+# the loads have their final places.
+build_reset_trees
+build_scan_mode_tree
 
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own beside its pin.
@@ -120,7 +164,7 @@ buffer_ports -inputs -outputs
 flow_global_placement $place_density $place_seed -timing_driven -incremental
 
 # REPAIR
-# The scan enable and other wide nets get their buffer trees here.
+# Wide nets other than the trees above get their buffers here.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -132,6 +176,7 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
+report_layout_nets {estimate_parasitics -placement}
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format end > $reports/place_endpoints.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} > $reports/place_paths.rpt

@@ -30,6 +30,7 @@ sram_pin_report $reports/recover_sram_pins.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_layout_nets
 report_design_area
 
 # SAVE

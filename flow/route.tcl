@@ -16,13 +16,19 @@ if {$step eq "global"} {
   report_worst_slack -min
 
   # REPAIR ON GLOBAL ROUTES
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $groute_setup_margin
-  flow_repair_hold $groute_hold_margin
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  # The nets that a round reroutes can come out longer than their first
+  # routes, so a second round mends what the first one left: after one round
+  # 16 data pins read up to 1.54 ns of slew and setup fell from +0.49 to
+  # -0.28 ns.
+  foreach report {congestion_first_round congestion_repaired} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $groute_setup_margin
+    flow_repair_hold $groute_hold_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/$report.rpt
+  }
 
   # ANTENNAS
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -35,6 +41,7 @@ if {$step eq "global"} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
+  report_layout_nets
   report_design_area
 } else {
   # DETAILED ROUTE
@@ -48,6 +55,7 @@ if {$step eq "global"} {
   flow_repair_routed $routed_setup_margin $slew_margin $cap_margin
   report_worst_slack -max
   report_worst_slack -min
+  report_layout_nets
   check_antennas -report_file $reports/route_antennas.rpt
   report_wire_length -summary
 }

@@ -166,112 +166,25 @@ proc output_net {inst pin} {
 }
 
 # SCAN ENABLE TREE
-# After the first placement, the test enables are split by location into
-# clusters of at most scan_enable_fanout, each driven by a buffer at its
-# centre, and the buffers are clustered again, level by level, up to a
-# buffer beside the pin. Repair would rebuild the tree's nets into long
-# chains, and in capture, where scan_en is timed, it stacked inverters and a
-# hold buffer on the pin's net, so every net of the tree and the pin's own
-# are marked dont_touch.
+# After the first placement, the test enables get a buffer tree by location
+# (flow/nets.tcl), up to a buffer beside the pin. Repair would rebuild the
+# tree's nets into long chains, and in capture, where scan_en is timed, it
+# stacked inverters and a hold buffer on the pin's net, so every net of the
+# tree and the pin's own are dont_touch. The buffers are too: the clock tree
+# stage's repairs made leaves sg13g2_buf_1, which gave 1.36 ns of slew at
+# the slow corner on global routes.
 proc build_scan_enable_tree {root} {
-  global block scan_enable_fanout scan_enable_buffers scan_enable_port_buffer scan_enable_port
-  set db [ord::get_db]
-
-  set nodes {}
-  foreach term [$root getITerms] {
-    if {![$term isInputSignal]} continue
-    lassign [[$term getInst] getLocation] x y
-    lappend nodes [list $term $x $y]
-  }
-
-  set level 0
-  set total 0
-  while {[llength $nodes] > $scan_enable_fanout} {
-    set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
-    set groups [expr {([llength $nodes] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
-    set next {}
-    set index 0
-    foreach cluster [split_by_location $nodes $groups] {
-      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
-      set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-      set sum_x 0
-      set sum_y 0
-      foreach node $cluster {
-        lassign $node term x y
-        $term disconnect
-        $term connect $net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [expr {$sum_x / [llength $cluster]}]
-      set y [expr {$sum_y / [llength $cluster]}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm X] connect $net
-      $net setDoNotTouch 1
-      lappend next [list [$buffer findITerm A] $x $y]
-      incr index
-    }
-    puts "Scan: enable tree level $level has $index [$master getName]"
-    incr total $index
-    set nodes $next
-    incr level
-  }
-  set pin [[$block findBTerm $scan_enable_port] getBBox]
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_port_buffer] scan_enable_buffer_port]
-  set net [odb::dbNet_create $block scan_enable_port]
-  foreach node $nodes {
-    [lindex $node 0] connect $net
-  }
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm X] connect $net
-  [$buffer findITerm A] connect $root
-  $net setDoNotTouch 1
-  $root setDoNotTouch 1
-  puts "Scan: enable tree of $total buffers in $level levels and a port buffer"
+  global scan_enable_fanout scan_enable_leaf_span scan_enable_buffers scan_enable_port_buffer
+  lassign [build_buffer_tree $root scan_enable port $scan_enable_fanout $scan_enable_leaf_span $scan_enable_buffers \
+    $scan_enable_port_buffer 1] total levels
+  puts "Scan: enable tree of $total buffers in $levels levels and a port buffer"
 }
 
-# Halves along the longer side, in proportion to the clusters each half takes.
-proc split_by_location {nodes groups} {
-  if {$groups <= 1} {
-    return [list $nodes]
-  }
-  set xs [lmap node $nodes { lindex $node 1 }]
-  set ys [lmap node $nodes { lindex $node 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $nodes]
-  set first_groups [expr {$groups / 2}]
-  set count [expr {round(double([llength $nodes]) * $first_groups / $groups)}]
-  return [concat [split_by_location [lrange $sorted 0 $count-1] $first_groups] \
-                 [split_by_location [lrange $sorted $count end] [expr {$groups - $first_groups}]]]
-}
-
-# Takes the tree out again and returns the net that fed its top level, with
-# every test enable back on that net.
+# Takes the tree out again and returns the port's net, with every test
+# enable back on it.
 proc remove_scan_enable_tree {} {
-  global block
-  set buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] scan_enable_buffer_*]
-  set root [[[$block findInst scan_enable_buffer_port] findITerm A] getNet]
-  $root setDoNotTouch 0
-  set nets {}
-  foreach name $buffers {
-    set net [[[$block findInst $name] findITerm X] getNet]
-    lappend nets $net
-    $net setDoNotTouch 0
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] && ![string match scan_enable_buffer_* [[$term getInst] getName]]} {
-        $term disconnect
-        $term connect $root
-      }
-    }
-  }
-  foreach name $buffers {
-    odb::dbInst_destroy [$block findInst $name]
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
+  global block scan_enable_port
+  set root [[$block findBTerm $scan_enable_port] getNet]
+  remove_fanout_trees $root
   return $root
 }

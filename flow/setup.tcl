@@ -2,6 +2,10 @@
 # The place-and-route tool's own steps, behind the project's flow_* procs.
 source $::env(FLOW_HOOKS)
 
+# TREES AND TIES
+source flow/nets.tcl
+source flow/settings/nets.tcl
+
 # LIBRARIES AND DESIGN
 # A stage starts from the netlist (floorplan) or from the database of the
 # stage before it, and then reads both corners' timing views.

@@ -27,8 +27,11 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # A gated tree spans a few clusters beside its gate, and its buffers run only
 # while the gate is open. Built from sg13g2_buf_16 as the taps' trees are,
 # 2,813 of them took 9.9 mW of the workload's 24.6 mW clock power and 128,000
-# um2 on layout run 10.
-set gated_tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
+# um2 on layout run 10. With sg13g2_buf_4 at most, the root of the largest
+# gated tree drove its branches with 0.32 ns of slew at the slow corner on
+# global routes, over the clock limit of 0.23 ns, so sg13g2_buf_8 may serve
+# where the load needs it.
+set gated_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set insertion_limit 3.0
 set gate_master sg13g2_slgcp_1
 set gate_output GCLK
