@@ -209,6 +209,7 @@ proc build_buffer_tree {root prefix top fanout leaf_span buffers root_buffer {ke
   }
 
   lassign [driver_location $root] x y
+  set centred 0
   set farthest 0
   foreach node $nodes {
     set farthest [expr {max($farthest, abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y))}]
@@ -229,6 +230,7 @@ proc build_buffer_tree {root prefix top fanout leaf_span buffers root_buffer {ke
     $net setDoNotTouch 1
     lappend made $buffer
     set nodes [list [list [list [$buffer findITerm A]] $centre_x $centre_y]]
+    set centred 1
   }
 
   set input $root
@@ -246,7 +248,10 @@ proc build_buffer_tree {root prefix top fanout leaf_span buffers root_buffer {ke
     incr index
   }
   set net $input
-  set buffered [expr {[pin_count $nodes] > 1 || [llength [$root getBTerms]]}]
+  # A centre buffer far from the driver always gets the root buffer beside
+  # the driver, since a logic cell behind the port, such as scan_mode's
+  # inverter, drove the centre buffer of its tree with 1.2 ns of slew.
+  set buffered [expr {$centred || [pin_count $nodes] > 1 || [llength [$root getBTerms]]}]
   if {$buffered} {
     set buffer [odb::dbInst_create $block [$db findMaster $root_buffer] ${prefix}_buffer_$top]
     $buffer setLocation $x $y
