@@ -16,6 +16,7 @@ failures = []
 slews = []
 endpoints = []
 asynchronous = []
+apb = []
 ties = []
 trees = {}
 
@@ -41,6 +42,8 @@ for path in arguments.tables:
                 endpoints.append((words[1], words[2], words[3], number(words[4], path, line_number), words[5]))
             elif kind in ("recovery", "removal") and len(words) == 5:
                 asynchronous.append((kind, words[1], words[2], number(words[3], path, line_number), words[4]))
+            elif kind in ("apb_recovery", "apb_removal") and len(words) == 5:
+                apb.append((kind, words[1], words[2], number(words[3], path, line_number), words[4]))
             elif kind == "ties" and len(words) == 5:
                 ties.append(tuple(int(number(word, path, line_number)) for word in words[1:]))
             elif kind == "reset_tree" and len(words) == 7:
@@ -53,9 +56,9 @@ for path in arguments.tables:
         if kind not in kinds:
             print(f"FAIL release figures: {path} holds no {kind} line")
             sys.exit(1)
-    if not kinds & {"recovery", "removal"}:
-        print(f"FAIL release figures: {path} holds no recovery or removal line")
-        sys.exit(1)
+if not {row[0] for row in asynchronous} >= {"recovery", "removal"}:
+    print("FAIL release figures: the tables hold no recovery or no removal line")
+    sys.exit(1)
 
 if not any(row[1] == "slow" for row in endpoints):
     print("FAIL release figures: no table holds the setup endpoints of the slow corner")
@@ -97,11 +100,11 @@ for key in bounds:
 for count, pins, fanout, buffers in ties:
     if buffers:
         failures.append(f"{buffers} buffers on tie nets")
-for unit, (reached, stages, buffers, widest, single) in trees.items():
+for unit, (reached, stages, cells, widest, strings) in trees.items():
     if widest > arguments.fanout:
         failures.append(f"reset tree {unit}: a net with {widest} loads, over {arguments.fanout}")
-    if single:
-        failures.append(f"reset tree {unit}: {single} buffers with a single load")
+    if strings:
+        failures.append(f"reset tree {unit}: {strings} strings of single-load buffers")
     if not reached:
         failures.append(f"reset tree {unit} reaches no reset pin")
 
@@ -115,12 +118,14 @@ if arguments.rst:
             if corner == "slow":
                 out.write(f"   * - {mode}\n     - {label}\n     - {kind}\n     - {slew:.3f}\n     - ``{pin}``\n")
         out.write("\nReset trees\n\n.. list-table::\n   :header-rows: 1\n\n")
-        out.write("   * - root\n     - reset pins\n     - stages\n     - buffers\n     - widest net\n     - single-load buffers\n")
+        out.write("   * - root\n     - reset pins\n     - stages\n     - cells\n     - widest net\n     - buffer strings\n")
         for unit, values in sorted(trees.items()):
             out.write(f"   * - ``{unit}``\n" + "".join(f"     - {value}\n" for value in values))
 
 for check, mode, corner, slack, pin in asynchronous:
     print(f"release_figures: {check} {mode} {corner} {slack:+.3f} ns at {pin}")
+for check, mode, corner, slack, pin in apb:
+    print(f"release_figures: {check} {mode} {corner} {slack:+.3f} ns at {pin} (APB reset, listed only)")
 for count, pins, fanout, buffers in ties[:1]:
     print(f"release_figures: {count} tie cells, {pins} tied pins, fanout at most {fanout}, {buffers} buffers on tie nets")
 for mode in sorted({row[0] for row in slews}):

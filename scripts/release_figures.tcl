@@ -76,14 +76,19 @@ set reset_endpoints [get_pins -hierarchical */RESET_B]
 if {![llength $reset_endpoints]} {
   error "no reset pin found"
 }
+# The core reset's checks start at a register of clk, the APB reset's at one
+# of pclk; the APB reset's are listed apart.
 set check [expr {$delay eq "max" ? "recovery" : "removal"}]
-tee -variable text -quiet [list report_checks -path_delay $delay -to $reset_endpoints -format end -digits 3]
-if {![regexp -line {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $text -> pin required arrival slack]} {
-  error "no $check path read"
+# In the test modes the reset ports drive the resets directly, bounded by a
+# shift period, so only the mission mode's are read.
+foreach {clock label} [expr {$mode eq "func" ? {clk "" pclk apb_} : {}}] {
+  tee -variable text -quiet [list report_checks -path_delay $delay -from [get_clocks $clock] -to $reset_endpoints -format end -digits 3]
+  if {![regexp -line {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $text -> pin required arrival slack]} {
+    error "no $check path from $clock read"
+  }
+  puts [format "release_figures: %s %s worst %s slack from %s %+.3f ns at %s" $mode $corner $check $clock $slack $pin]
+  puts $out [format "%s%s\t%s\t%s\t%+.3f\t%s" $label $check $mode $corner $slack $pin]
 }
-puts [format "release_figures: %s %s worst %s slack %+.3f ns at %s, over %d reset pins" $mode $corner $check $slack $pin \
-  [llength $reset_endpoints]]
-puts $out [format "%s\t%s\t%s\t%+.3f\t%s" $check $mode $corner $slack $pin]
 
 # CONSTANT NETS
 foreach port [get_ports *] {
@@ -94,8 +99,9 @@ list_slews "without case analysis"
 # TIES
 # Tie cells and the buffers that their nets feed, through every level of a
 # buffer tree: no buffer may drive a constant.
-proc buffer_output {inst} {
-  if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+proc buffer_output {inst {through_mux 0}} {
+  set cells [expr {$through_mux ? {^sg13g2_(buf|inv|dlygate|mux2)} : {^sg13g2_(buf|inv|dlygate)}}]
+  if {![regexp $cells [[$inst getMaster] getName]]} {
     return NULL
   }
   foreach iterm [$inst getITerms] {
@@ -142,9 +148,9 @@ puts [format "release_figures: %d tie cells drive %d pins, at most %d on a net, 
 puts $out [format "ties\t%d\t%d\t%d\t%d" $ties $tie_pins $tie_fanout $tie_buffers]
 
 # RESET TREES
-# From each release register's output, or the reset synchronizer's where
-# there is none, through buffers to the reset pins: stages, the widest net and
-# buffers that drive a single load.
+# From each release register's output, and from the reset synchronizer's,
+# through the scan bypass multiplexer, delay cells, buffers and inverters to
+# the reset pins: stages, cells, the widest net and strings of buffers.
 set roots {}
 foreach inst [$block getInsts] {
   if {![regexp {^(u_release_[^./]*|u_core_reset_sync)[./]} [$inst getName] -> unit]} continue
@@ -165,10 +171,29 @@ foreach inst [$block getInsts] {
 if {![dict size $roots]} {
   error "no reset synchronizer or release register found"
 }
+# A string is a buffer or inverter with a single load that drives another
+# such cell, as repair builds them; the designed row of delay cells and the
+# scan bypass multiplexer are no part of one.
+proc single_repeater {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return [buffer_output $inst]
+}
 dict for {unit nets} $roots {
   set stage 0
   set widest 0
-  set single 0
+  set strings 0
   set reached 0
   set buffers 0
   set level $nets
@@ -183,20 +208,22 @@ dict for {unit nets} $roots {
         set load_inst [$load getInst]
         if {[[$load getMTerm] getName] in $reset_pins} {
           incr reached
-        } elseif {[set output [buffer_output $load_inst]] ne "NULL"} {
+        } elseif {[set output [buffer_output $load_inst 1]] ne "NULL"} {
           incr buffers
           lappend next $output
         }
       }
       set widest [expr {max($widest, $loads)}]
-      if {$stage > 1 && $loads == 1} {
-        incr single
+      set output [single_repeater $net]
+      if {$output ne "NULL" && [single_repeater $output] ne "NULL"} {
+        incr strings
+        puts "release_figures: reset tree $unit: a string from [$net getName] through [$output getName]"
       }
     }
     set level $next
   }
-  puts [format "release_figures: reset tree %s: %d reset pins over %d stages, %d buffers, widest net %d loads, %d buffers with one load" \
-    $unit $reached $stage $buffers $widest $single]
-  puts $out [format "reset_tree\t%s\t%d\t%d\t%d\t%d\t%d" $unit $reached $stage $buffers $widest $single]
+  puts [format "release_figures: reset tree %s: %d reset pins over %d stages, %d cells, widest net %d loads, %d buffer strings" \
+    $unit $reached $stage $buffers $widest $strings]
+  puts $out [format "reset_tree\t%s\t%d\t%d\t%d\t%d\t%d" $unit $reached $stage $buffers $widest $strings]
 }
 close $out
