@@ -284,7 +284,9 @@ proc build_buffer_tree {root prefix top fanout leaf_span buffers root_buffer {ke
 # A tree on a net, and one on the output of every inverter or buffer
 # behind its loads that drives more than fanout pins, so that the fanout
 # behind an inverting stage of the logic gets a tree too. A net within the
-# fanout and without delays is left as it is.
+# fanout gets the root buffer beside its driver and is held like the rest:
+# left as it was, one behind the loop unit's reset inverter took a repair
+# buffer in the routed repair, which made a string of single loads.
 proc build_fanout_trees {root prefix top fanout leaf_span buffers root_buffer keep_cells {delays {}}} {
   set behind {}
   foreach term [$root getITerms] {
@@ -294,7 +296,7 @@ proc build_fanout_trees {root prefix top fanout leaf_span buffers root_buffer ke
       lappend behind [$output getNet]
     }
   }
-  if {[pin_count [load_nodes $root]] > $fanout || [llength $delays]} {
+  if {[pin_count [load_nodes $root]] > 1 || [llength $delays]} {
     build_buffer_tree $root $prefix $top $fanout $leaf_span $buffers $root_buffer $keep_cells $delays
   }
   set index 0
