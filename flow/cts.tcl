@@ -57,7 +57,10 @@ proc nearest_tap {inst} {
 
 # A clock gate whose registers spread over several quarters gets a copy in
 # each, beside its registers there, so that no gated branch crosses the core.
-# The scan enable tree is built again afterwards to take in the copies.
+# Registers in a pair's channel and in the core outside it get copies apart
+# too: a copy of station 1's window gate whose tree reached both read 1.13 ns
+# of slew, since its wire ran round the inner macro. The scan enable tree is
+# built again afterwards to take in the copies.
 set scan_enable_root [remove_scan_enable_tree]
 set gate_master_object [[ord::get_db] findMaster $gate_master]
 foreach iterm $sinks {
@@ -67,7 +70,9 @@ foreach iterm $sinks {
   set quarters {}
   foreach load [$gated getITerms] {
     if {[$load isInputSignal]} {
-      dict lappend quarters [nearest_tap [$load getInst]] $load
+      set place [concat [list {}] [[$load getInst] getLocation]]
+      set side [expr {[channel_of $place] eq "core" ? "" : "_channel"}]
+      dict lappend quarters [nearest_tap [$load getInst]]$side $load
     }
   }
   foreach {stage loads} $quarters {

@@ -47,7 +47,9 @@ for path in arguments.tables:
             elif kind == "ties" and len(words) == 5:
                 ties.append(tuple(int(number(word, path, line_number)) for word in words[1:]))
             elif kind == "reset_tree" and len(words) == 7:
-                trees[words[1]] = tuple(int(number(word, path, line_number)) for word in words[2:])
+                values = tuple(int(number(word, path, line_number)) for word in words[2:])
+                # Every session reads the same trees; the worst reading stands.
+                trees[words[1]] = tuple(max(pair) for pair in zip(values, trees.get(words[1], values)))
             else:
                 print(f"FAIL release figures: {path}:{line_number}: line not read: {line.rstrip()}")
                 sys.exit(1)

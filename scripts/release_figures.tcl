@@ -171,9 +171,9 @@ foreach inst [$block getInsts] {
 if {![dict size $roots]} {
   error "no reset synchronizer or release register found"
 }
-# A string is a buffer or inverter with a single load that drives another
-# such cell, as repair builds them; the designed row of delay cells and the
-# scan bypass multiplexer are no part of one.
+# A string is a buffer with a single load that drives another such buffer,
+# as repair builds them; the designed row of delay cells, the scan bypass
+# multiplexer and the logic's own inverters are no part of one.
 proc single_repeater {net} {
   set loads {}
   foreach load [$net getITerms] {
@@ -185,7 +185,7 @@ proc single_repeater {net} {
     return NULL
   }
   set inst [[lindex $loads 0] getInst]
-  if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
     return NULL
   }
   return [buffer_output $inst]

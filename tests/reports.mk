@@ -9,7 +9,7 @@ FIGURES_DEF ?= $(FLOW_DIR)/5_final.def
 FIGURES_OUT ?= $(REPORTS)/release_figures
 FIGURES_SESSIONS ?= func=slow func=fast shift=slow capture=slow
 FIGURES_COUNT ?= 20
-FIGURES_LIMITS := --data-slew 1.0 --clock-slew 0.3 --reset-slack 1.0 --fanout 8
+FIGURES_LIMITS := --data-slew 1.0 --clock-slew 0.23 --reset-slack 1.0 --fanout 8
 release_figures_table = python3 scripts/release_figures.py $(FIGURES_LIMITS)
 .PHONY: release-figures release-figures-cases
 release-figures:

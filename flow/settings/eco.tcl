@@ -4,7 +4,10 @@
 # Each margin is that gap and the guard of the other stages. Slew and load
 # keep a tenth of their limits for the nets that the repair routes again.
 set eco_setup_margin 0.15
-set eco_hold_margin 0.03
+# Release 1.4's first routed layout read hold 0.031 ns in the flow and
+# 0.002 ns at sign-off, at a scan input port's first register, so hold
+# keeps 0.05 ns.
+set eco_hold_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 10
 

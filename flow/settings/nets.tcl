@@ -22,8 +22,11 @@ set reset_root_buffer sg13g2_buf_16
 # fast corner and 0.7 ns at the slow one), so that removal keeps over 1 ns
 # at the fast corner. Behind the clock tree the tree alone gave 0.52 ns of
 # removal and two cells 1.00 ns, with 2.51 ns of recovery at the slow
-# corner. A third cell shares the margin between the two checks.
-set reset_root_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# corner. A third cell shares the margin between the two checks, and a
+# fourth followed when removal read 0.925 ns at a stacker register on
+# sign-off's parasitics of a routed layout with three, against 1.836 ns of
+# recovery.
+set reset_root_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 
 # SCAN MODE TREE
 # The SRAM wrappers' bypass selects line the macros' pin edges, and the
