@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, a fifth from reading release 1.1 the same way, a sixth from reading release 1.2 and repeating its sign-off, and a seventh from reading release 1.3 the same way. The design change of release 1.2 has a row of its own, and the SRAM test bypass of release 1.3 was reviewed as a change to the plan. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
+The plan was reviewed against the requirements before design work, and a second time later, by working concrete cases through it. Every finding of these two reviews was fixed in the plan except R12, whose reason is given. A third set of findings came from reading the landed flow, checks and records at closure, a fourth from reading release 1.0 as a chip team receives it, a fifth from reading release 1.1 the same way, a sixth from reading release 1.2 and repeating its sign-off, and a seventh from reading release 1.3 the same way. The plan of release 1.4 was reviewed before its work, and an eighth set of findings came from its layouts. The design change of release 1.2 has a row of its own, and the SRAM test bypass of release 1.3 was reviewed as a change to the plan. The last column names the testbench run (``+test=NAME``) or flow run that covers it, and its status on the design of the README's figures.
 
 First review
 ------------
@@ -353,12 +353,12 @@ Release 1.2 findings
      - moderate
      - The worst setup path is the core reset's release through 36 buffers in series, recovery at an interferer's ``capture_pending``, +0.311 ns at the slow corner, and no record named the worst path.
      - A designed reset distribution is a flow change. Release 1.2's layout scripts are frozen for the ECO, so it waits for the next release. The release record names the worst path of every check, mode and corner.
-     - Release 1.3 record, worst paths (sign-off's report): recovery +0.312 ns on the same path. Open, listed in the README.
+     - Release 1.3 record, worst paths (sign-off's report): recovery +0.312 ns on the same path. Closed in release 1.4 by the release registers and the designed reset trees (M3): layout run 17 reads recovery +1.266 ns at the slow corner and removal +1.216 ns at the fast corner on sign-off's parasitics, no reset pin among the 20 worst setup ends and no string of single-load buffers (``make release-figures``; Release 1.4 record). Done.
    * - K3
      - moderate
      - After power recovery, data slews reach 2.24 ns, and an ``sg13g2_inv_1`` drives 204 fF on the worst data path of ``clk``. The constraints set no transition limit.
      - A derived transition limit in the constraints is a flow change and waits for the next release, for the same reason as K2.
-     - Release 1.3 record, slews (``make eco-slews``, worst 20 pins before and after): 51 pins above 1.5 ns at the slow corner on the ECO's layout, the worst 2.257 ns at ``rebuffer7746/A`` (run 14: 43 pins, 2.260 ns). Open, listed in the README.
+     - Release 1.3 record, slews (``make eco-slews``, worst 20 pins before and after): 51 pins above 1.5 ns at the slow corner on the ECO's layout, the worst 2.257 ns at ``rebuffer7746/A`` (run 14: 43 pins, 2.260 ns). Closed in release 1.4 by the transition limits (M1, M2): no pin above 1.0 ns on data or 0.23 ns on the clock network in any mode of layout run 17, with every case analysis lifted too (``make release-figures``), and sign-off's electrical check passes in the three modes (Release 1.4 record). Done.
    * - K4
      - minor
      - Run 14's global-route overflow was not read, the release run was made in a checkout without the lock beside it, and the chain table, the Liberty clock arcs, the Liberty area and the SRAM cone table of the integration notes were run 10's.
@@ -424,5 +424,73 @@ Release 1.3 findings
      - moderate
      - 1,785 repair buffers sit on tie nets (12,140 um2), and 2,949 registers stay outside every clock gate with 12.8 mW of internal power in groups that have an RTL enable.
      - Ties placed per load group by the flow, with no buffering of constants, and the RTL's enables used for clock gating. A flow and RTL change, which needs a new full layout, so it waits for the next release together with K2 and K3.
-     - Tie buffer count and power by group before and after, in the next release. Open, listed in the README.
+     - Closed in release 1.4 (M4 and the clock gates of the plan, Clocks, resets and modes): layout run 17 holds 1,457 tie cells and no buffer on a tie net (release 1.3.1: 1,980 and 1,785), and 14,881 of 15,424 registers stand behind a clock gate in synthesis (12,465 of 15,414); power and registers by group before and after are in the Release 1.4 record. Done.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan of release 1.4 (a new full layout with the SRAM test bypass in the RTL, a designed reset distribution, transition limits, ties at their loads and clock gates on the RTL's enables) was reviewed by working cases through it before its work. No serious fault was shown, and the plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - M1
+     - moderate
+     - With the transition limits in the functional constraints alone, ``shift`` and ``capture`` would set none, sign-off holds ``max_slew_ns`` in every mode, and the flow repairs each mode as its own scene. Constant nets count too: release 1.3 read 2.543 ns on the ``scan_mode`` tree and 0.91 ns on the ``scan_en`` port net.
+     - Both limits stand in one constraints file that the three mode constraints read. The ``scan_mode`` and ``scan_en`` trees are built by the flow's tree builder and held by each stage's slew check with the constants lifted (Reset distribution and ties).
+     - Sign-off's sdc and electrical checks pass in the three modes of layout run 17; ``make release-figures`` lists the worst 20 pins of each mode with and without case analysis, none over its limit, the ``scan_mode`` tree at 0.28 ns and the ``scan_en`` tree at 0.82 ns in the flow's final reading (Release 1.4 record). Done.
+   * - M2
+     - minor
+     - A clock pin at 0.40 ns at the slow corner meets a 0.5 ns clock limit but reads over sign-off's 150 ps at the typical corner, whose slow-to-typical ratio is under 2.24.
+     - The clock limit at the slow corner is derived from the 150 ps at the typical corner and the clock buffers' least slow-to-typical ratio of 1.54: 0.23 ns (Timing budget).
+     - Sign-off's clocks check (clock_slew_ps) on layout run 17 and the release run (Release 1.4 record). Done.
+   * - M3
+     - minor
+     - A dozen release registers with two or three pins each on the synchronizer's output exceed the fanout of 8, and a reset net left to repair strings buffers as in K2. The synchronizer stood at the north-east clock tap, 2.4 mm from the far stacker channel.
+     - The synchronizer is fixed at the core's centre, a tree of its own feeds the ten release registers, each release register stands at the centre of its loads, and each region's tree has fanout 8 or less a stage, dont_touch nets and a row of delay cells at its root that keeps removal (N1).
+     - ``make release-figures`` on layout run 17: recovery +1.266 ns at the slow corner, removal +1.216 ns at the fast corner, no reset pin among the 20 worst setup ends, widest reset net 8 loads, no string of single-load buffers (Release 1.4 record). Done.
+   * - M4
+     - minor
+     - At the floorplan one tie cell drives 9,198 pins, 8,576 of them reset pins of registers without a reset, against 1,978 tied wrapper pins, so the plan's tie groups and its saving at the floorplan were wrong.
+     - The tie groups are stated as found, ties are cut after placement into groups of at most 8 loads within 200 um, and the floorplan's utilization counts synthesized cells and macros.
+     - Layout run 17: 1,457 tie cells for 10,631 tied pins, no buffer on a tie net; ``make check-floorplan`` passes at 62% at the floorplan, against the frozen outline (Release 1.4 record). Done.
+   * - M5
+     - moderate
+     - The design's bench drives ``scan_mode`` at 0, so no mutant in the bypass or in the release registers' scan path can be caught, and release 1.3 caught exactly its bar of 26 of 30.
+     - The bench gains ``+test=scan_bypass``, which sets ``scan_mode`` with ``scan_en`` at 0 and checks the bypass words that the register file reads and the records' fields that no SRAM word reaches; every other run is unchanged.
+     - The new run fails on release 1.2's RTL (``KERNEL word 85 read 0x00000000``) and passes on release 1.4's; sign-off's mutants check on release 1.4's RTL: 27 of 30 and 18 of 20 by the design's bench (Release 1.4 record). Bits 9 to 0 of the words and the window SRAMs' bypass are not checked by it, since the interface does not fix the inputs after an access (listed in the README). Done.
+
+Release 1.4 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - N1
+     - moderate
+     - The plan expected recovery and removal to keep more than 1 ns each from a compact tree. Removal at a reset pin is the release register's clock-to-output and the tree's delay less the clock skew and the removal time, so a tree that spans under 1 mm gives about 0.4 to 0.6 ns at the fast corner: 0.52 ns behind the clock tree on the first trial, and release 1.3.1 read 0.336 ns.
+     - A row of delay cells (sg13g2_dlygate4sd3_1) at the root of every reset tree, three and then four after a routed layout read 0.925 ns of removal with three, which recovery at the slow corner can pay for (Timing budget).
+     - Layout run 17 with four cells: removal +1.216 ns, recovery +1.266 ns (``make release-figures``). Done.
+   * - N2
+     - moderate
+     - A clock gate's copy served registers both in a pair's channel and in the core below the inner macro, and its tree's wire ran round the macro: 1.121 ns at ``clkbuf_0__000659__tap_nw/A`` at sign-off on layout run 16, over the 1.0 ns limit.
+     - Registers of a gate in a channel and in the core outside it get copies apart at the clock tree stage.
+     - Sign-off's electrical check fails on run 16 and passes on run 17 (Release 1.4 record). Done.
+   * - N3
+     - minor
+     - The APB reset's removal at the fast corner reads +0.333 ns on layout run 17; its synchronizer drives the APB slave's 41 reset registers directly, outside the designed reset distribution.
+     - None in this release: sign-off's slack check passes, and the 1 ns goal was set for the core reset.
+     - ``make release-figures`` lists it apart. Open, listed in the README.
 
