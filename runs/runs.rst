@@ -54,6 +54,14 @@ fe ports         5c0b31d  sign-off      +0.666     0     +0.074     0         - 
 ECO 1            dd99c26  ECO, reading  +0.165     0     +0.032     0         0    2,850,717   118,217  Release 1.3
 ECO 1            dd99c26  sign-off      +0.312     0     +0.030     0         0    2,850,717   118,217  Release 1.3
 ECO 1            30a6d0b  whole run     +0.312     0     +0.030     0         0    2,850,717   118,217  Release 1.3.1
+15               f260f53  GDS, reading  +0.167     0     +0.030     0         0    2,860,132   -        Release 1.4
+15               f260f53  sign-off      +0.398     0     +0.009     -         -    2,860,132   -        Release 1.4
+16               75c874c  GDS, reading  +0.164     0     +0.031     0         0    2,861,126   -        Release 1.4
+16               75c874c  sign-off      +0.326     0     +0.002     -         -    2,861,126   -        Release 1.4
+17               2a3d860  placement     +0.00      0     -          -         -    2,750,573   -        Release 1.4
+17               2a3d860  global route  +0.34      0     +0.05      0         -    2,868,625   -        Release 1.4
+17               2a3d860  GDS, reading  +0.247     0     +0.050     0         0    2,880,609   -        Release 1.4
+17               2a3d860  whole run     +0.323     0     +0.048     0         0    2,880,609   -        Release 1.4
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -115,6 +123,21 @@ extra rules on the same layout with the logical ECO netlist as the
 synthesized netlist (``30a6d0b``, SIGNOFF PASS), which wrote
 runs/signoff.csv at ``0613088``; the release run of release 1.3.1 repeated
 it (Release 1.3.1).
+
+Runs 15 to 17 are the layouts of release 1.4, a new full layout with the
+SRAM test bypass in the RTL, the release registers and clock gates of
+``2ead7ef``, the transition limits and the designed reset, ``scan_mode``,
+``scan_en`` and tie distribution. Each was built at 8 threads in the
+working build in about 7 minutes from synthesis to GDS. The sign-off rows
+of runs 15 and 16 are ``signoff run --only`` of the timing, electrical,
+clocks and power checks; run 16 failed electrical on a gated clock tree
+that ran round a macro, and runs 16 and 17 differ in the fixes of the
+Release 1.4 record. Run 17's whole-run row is the ``--record`` run, a plain
+whole run with the DRC deck's extra rules (SIGNOFF PASS), which wrote
+runs/signoff.csv at ``36a543b``. Global-route overflow counts edges over
+their full capacity: run 17 left 663 gcell edges over the adjusted capacity
+by 1,628 tracks after its repairs, all with free tracks. Cell counts of run
+17 are in the Release 1.4 record.
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in

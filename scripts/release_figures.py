@@ -67,13 +67,30 @@ if not any(row[1] == "slow" for row in endpoints):
     sys.exit(1)
 
 # CHECKS
+opened = []
 for mode, corner, label, kind, slew, pin in slews:
     limit = arguments.data_slew if kind == "data" else arguments.clock_slew
     if corner == "slow" and slew > limit:
         failures.append(f"{kind} slew {slew:.3f} ns over {limit:.3f} ns at {pin} ({mode} {corner}, {label})")
-for mode, corner, role, slack, pin in endpoints:
-    if role == "reset" and corner == "slow":
-        failures.append(f"reset pin {pin} among the worst setup endpoints ({mode}, {slack:+.3f} ns)")
+reset_paths = [row for row in endpoints if row[2] == "reset" and row[1] == "slow"]
+reset_bound = None
+if arguments.pending:
+    with open(arguments.pending) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "release_reset_paths":
+                try:
+                    reset_bound = int(words[1])
+                except (IndexError, ValueError):
+                    failures.append(f"release_reset_paths is listed in {arguments.pending} without a bound")
+if reset_bound is not None and not reset_paths:
+    failures.append(f"release_reset_paths is listed in {arguments.pending}, but no reset path is among the worst")
+for mode, corner, role, slack, pin in reset_paths:
+    text = f"reset path to {pin} among the worst setup paths ({mode}, {slack:+.3f} ns)"
+    if reset_bound is not None and len(reset_paths) <= reset_bound:
+        opened.append(("release_reset_paths", f"{text}, listed up to {reset_bound} paths"))
+    else:
+        failures.append(text)
 # A listed miss stays open only down to the bound that its row gives as its
 # second word; a row under which nothing misses fails.
 bounds = {}
@@ -86,7 +103,6 @@ if arguments.pending:
                     bounds[words[0]] = float(words[1])
                 except (IndexError, ValueError):
                     failures.append(f"{words[0]} is listed in {arguments.pending} without a bound")
-opened = []
 for check, mode, corner, slack, pin in asynchronous:
     if slack >= arguments.reset_slack:
         continue

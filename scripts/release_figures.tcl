@@ -40,33 +40,41 @@ proc list_slews {label} {
 list_slews "as constrained"
 
 # WORST SETUP PATHS
-# The worst endpoints of every path group, the recovery checks among them,
-# sorted together by slack; a reset pin among the first ones is a reset path.
-proc endpoint_slacks {delay} {
-  tee -variable text -quiet [list report_checks -path_delay $delay -group_path_count $::count -sort_by_slack -format end -digits 3]
+# The worst paths of every path group, the recovery checks among them,
+# sorted together by slack. A path that starts at the core reset's
+# synchronizer or a release register, or ends at a reset pin, is a reset
+# path, also where it ends at a clock gate's enable.
+proc worst_paths {delay} {
+  tee -variable text -quiet [list report_checks -path_delay $delay -group_path_count $::count -sort_by_slack -format summary -digits 3]
   set rows {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin required arrival slack]} {
-      lappend rows [list $slack $pin]
+    if {[regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)$} $line -> start end slack]} {
+      lappend rows [list $slack $start $end]
     }
   }
   if {![llength $rows]} {
-    error "no endpoint read from report_checks -path_delay $delay"
+    error "no path read from report_checks -path_delay $delay"
   }
   return [lsort -real -increasing -index 0 $rows]
 }
 set reset_pins {RESET_B}
+set reset_starts {u_core_reset_sync.* u_release_*}
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 if {$delay eq "max"} {
-  set rows [endpoint_slacks max]
+  set rows [worst_paths max]
   set reset_rows 0
   foreach row [lrange $rows 0 [expr {$count - 1}]] {
-    lassign $row slack pin
+    lassign $row slack start pin
     set is_reset [expr {[lindex [split $pin /] end] in $reset_pins}]
+    foreach pattern $reset_starts {
+      if {[string match $pattern $start]} {
+        set is_reset 1
+      }
+    }
     incr reset_rows $is_reset
     puts $out [format "endpoint\t%s\t%s\t%s\t%+.3f\t%s" $mode $corner [expr {$is_reset ? "reset" : "data"}] $slack $pin]
   }
-  puts [format "release_figures: %s %s worst %d setup endpoints from %+.3f ns, %d of them reset pins" \
+  puts [format "release_figures: %s %s worst %d setup paths from %+.3f ns, %d of them reset paths" \
     $mode $corner [expr {min($count, [llength $rows])}] [lindex $rows 0 0] $reset_rows]
 }
 
