@@ -7,6 +7,11 @@ from pathlib import Path
 
 MACRO_CELL = re.compile(r"^RM_IHPSG13_1P_\d+x\d+_\w+$")
 MUX_CELL = re.compile(r"^sg13g2_mux2_\d+$")
+# Synthesis may build the bypass multiplexer from other gates, such as an
+# and-or-invert gate or two NAND gates, so the trace crosses up to two gates
+# and counts the inverting ones.
+INVERTING_CELL = re.compile(r"^sg13g2_(inv|nand|nor|xnor|a\d+oi|o\d+ai)")
+BYPASS_GATES = 2
 CHAIN_HEADER = re.compile(r"^chain (\d+): (\S+) to (\S+), (\S+), (\d+) registers(, scan_out inverted)?$")
 POSITION = re.compile(r"^\s*(\d+)  (\S+?)( \(inverted\))?$")
 LOCKUP = re.compile(r"^\s+\S+ \(lockup latch\)")
@@ -297,16 +302,17 @@ class Tracer:
                 more, trouble = self.forward(following, inversions + (kind == "inverter"), muxes, depth + 1)
                 reached += more
                 problems += trouble
-            elif kind == "mux" and pin == "A0" and not muxes:
-                following = self.netlist.pins[instance].get("X", [None])[0]
+            elif kind in ("mux", "gate") and pin != "S" and len(muxes) < BYPASS_GATES:
+                following = self.output_of(instance)
                 if following is None:
                     problems.append(f"{cell} {instance} drives no net")
                     continue
-                more, trouble = self.forward(following, inversions, (instance,), depth + 1)
+                inverting = bool(INVERTING_CELL.match(cell))
+                more, trouble = self.forward(following, inversions + inverting, muxes + (instance,), depth + 1)
                 reached += more
                 problems += trouble
-            elif kind == "mux" and pin == "A0":
-                problems.append(f"a second mux, {cell} {instance}, after {muxes[0]}")
+            elif kind in ("mux", "gate"):
+                problems.append(f"{cell} {instance} at pin {pin} after {', '.join(muxes) or 'no gate'}")
             else:
                 problems.append(f"net {net} reaches {cell} {instance} at pin {pin}")
         return reached, problems
