@@ -563,7 +563,7 @@ SIGNOFF_CHECKS := views picture check-floorplan check-clock-tree check-feed-poin
 signoff: finish
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-area POWER_AREA_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/report.json --rst $(REPORTS)/worst_paths.rst --run "$(SIGNOFF_OUT)" || status=1; \
 	$(MAKE) --no-print-directory spef-totals spef-totals-cases || status=1; \
