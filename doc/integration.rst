@@ -3,12 +3,12 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-The figures below come from the layout of release 1.3, which is release 1.2's routed database (layout run 14) with the SRAM test bypass added by an ECO (Release 1.3). Release 1.3.1 delivers the same layout, whose final DEF the ECO stage writes again byte for byte, with the logical ECO netlist as its synthesized netlist (Release 1.3.1). Those marked "sign-off" are from sign-off's record run on that layout, and the IR drop from a sign-off run of its own on the same layout. Those marked "views" were measured on the views that ``make views`` wrote from the ECO's final database (Hand-off views). The port budgets and the test-pin windows were timed on those views by ``make port-table`` and ``make test-windows``, and the project's clock, scan-enable and SRAM cone checks were run on the same layout. Where a figure still comes from an older layout, it names its run.
+Release 1.4 is a new full layout of the frozen outline, ports and clocks. Its RTL holds the SRAM test bypass, a reset release register for each floorplan region and the clock gates, and its constraints limit transitions in every mode. The figures below come from the record run of release 1.4, a whole sign-off run with the project's checks on that layout. Those marked "sign-off" are sign-off's own. Those marked "views" were measured on the views that ``make views`` wrote from the final database in the same run (Hand-off views). The port budgets were timed on those views by ``make port-table``, and the project's clock, scan-enable and SRAM cone checks were run on the same layout. Where a figure comes from another run, it names that run. The record run's project checks stopped at a failed check; the release run of release 1.4 then ran every project check on the same layout and passed them all (Release 1.4 record).
 
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/views/``, or ``build/eco/views/`` for the ECO's database, each in a session of its own and each timing view with a single corner loaded. A view stands only once its check has passed, and a failed check removes it.
+``make views`` writes every view from the final database into ``build/views/``, each in a session of its own and each timing view with a single corner loaded. A view stands only once its check has passed, and a failed check removes it.
 
 .. list-table::
    :header-rows: 1
@@ -55,20 +55,19 @@ Views
 
 The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The netlists are scan-inserted and identical but for the fill, taps and antenna diodes.
 
-The delivered netlist is the ECO's final netlist. Its logic was compared with the RTL in three steps, each with ``scan_en`` at 0, ``scan_mode`` free and the scan outputs left out:
+The delivered netlist is the final netlist of the layout. ``make equiv`` proves its logic against the RTL in two steps that chain, the RTL against the synthesized netlist and then the synthesized netlist against the final one. Both steps hold ``scan_en`` at 0, leave ``scan_mode`` free, so that the SRAM test bypass is proved too, and leave out the scan outputs, which the RTL ties to 0. Sign-off checks the same netlist twice more under the same conditions:
 
-- the patched RTL against the logical ECO netlist, which is release 1.2's synthesized netlist with the bypass muxes and XOR gates added and every other cell as that synthesis left it: equivalent, by the project's equivalence tool with registers matched by behaviour (``make eco-check-equiv``, first job);
-- the logical ECO netlist against the final netlist: equivalent register by register, by sign-off's equiv (15,414 of 15,414 registers, 135 outputs and 2,718 macro inputs) and by the second job of ``make eco-check-equiv``;
-- the patched RTL against the final netlist, by sign-off's rtl: passed, with the note "not a full proof: 106 of 49095 compare points rest on 20000 random cycles"; among those points are products of interferer 0's multiplier and timebase positions.
+- its equiv compares the final netlist with the synthesized netlist and proves it equal register by register, 15,424 of 15,424 registers, 135 outputs and 2,718 macro inputs;
+- its rtl compares the final netlist with the RTL and passed with the note "not a full proof: 105 of 49125 compare points rest on 20000 random cycles". Among those points are products of interferer 0's multiplier and timebase positions, and 64 random runs of 20,000 cycles found no difference.
 
-The figures are from sign-off's release run of release 1.3.1, whose layout is release 1.3's (Release 1.3.1).
+These figures are sign-off's, from the record run of release 1.4. ``make equiv`` proved both steps EQUIVALENT (exit 0) in the release run of release 1.4 on the same layout (Release 1.4 record).
 
 Pins
 ----
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge. The LEF carries each pin's antenna areas.
 
-Release 1.3 keeps release 1.2's pins and abstract. The LEF written from the ECO's final database differs from the one written from run 14's only in the antenna figures of ``scan_mode``, whose net now reaches the bypass's select tree (gate area 1.63 um2 on Metal4, 0.18 um2 before). The two files were compared line by line (``make views`` on each database), and sign-off's frozen check finds no change of port, pin, pin order or outline.
+The ports, their edges, layers and the outline are those frozen at RTL freeze, and the floorplan places the pins within the spans below. Release 1.4 places them anew. The west span now starts lower and the east span lies higher than in release 1.3's abstract, and the order of the pins along every edge has changed, so that only ``clk`` and the four flag outputs of the front end keep their places. The chip must take the pins from release 1.4's abstract. The abstract's check compares every pin with the GDS and the logic netlist, and passed on 260 pins in the record run of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +78,11 @@ Release 1.3 keeps release 1.2's pins and abstract. The LEF written from the ECO'
      - pins
    * - west
      - Metal3
-     - y 867.3 to 971.5
+     - y 810.2 to 971.5
      - ``fe_valid``, ``fe_sample_0``, ``fe_sample_1``, ``fe_blank``, ``fe_gain_step``
    * - east
      - Metal3
-     - y 672.4 to 771.5
+     - y 874.9 to 971.5
      - ``meas_valid``, ``meas_ready``, ``meas_data``
    * - north
      - Metal4
@@ -94,12 +93,12 @@ Release 1.3 keeps release 1.2's pins and abstract. The LEF written from the ECO'
      - the whole height
      - ``VDD``, ``VSS``
 
-The spans are those of the pin centres in release 1.3's abstract. The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
+The spans are those of the pin centres in the abstract of the record run of release 1.4. The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
 
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the final layout of release 1.3. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). On release 1.3's layout the eleven SRAMs arrive 0.762 to 0.890 ns before the registers' mean of 2.070 ns at the slow corner, inside the check's band of 0.7 to 0.9 ns, and 0.301 to 0.365 ns before the mean of 0.886 ns at the fast corner.
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the final layout. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). In the record run of release 1.4 the eleven SRAMs arrive 0.772 to 0.836 ns before the registers' mean of 1.822 ns at the slow corner, inside the check's band of 0.7 to 0.9 ns, and 0.319 to 0.356 ns before the mean of 0.790 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -112,25 +111,27 @@ Clocks
      - earliest to latest sink, fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 2.354
-     - 1.053
-     - 1.180 to 2.354
-     - 0.521 to 1.053
+     - 2.239
+     - 1.049
+     - 0.986 to 2.239
+     - 0.434 to 1.049
    * - ``pclk``
      - 20 ns
-     - 0.515
-     - 0.215
-     - 0.506 to 0.515
-     - 0.209 to 0.215
+     - 1.006
+     - 0.409
+     - 0.903 to 1.006
+     - 0.376 to 0.409
 
-The sink ranges are from the same check's log, and the earliest ``clk`` sink at each corner is the kernel SRAM (``make check-clock-tree`` on release 1.3's layout). The registers alone span 1.895 to 2.354 ns at the slow corner and 0.786 to 1.053 ns at the fast corner.
+The sink ranges are from the same check's log in the record run of release 1.4, and the earliest ``clk`` sink at each corner is the window SRAM of station 6. The registers alone span 1.694 to 2.239 ns at the slow corner and 0.727 to 1.049 ns at the fast corner. ``pclk`` reaches only the APB slave's 90 registers. Sign-off reads the worst transition at a register clock pin as 105 ps at the typical corner, against its limit of 150 ps.
 
-The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On release 1.3's views, at the first entry of their tables the rising-edge arcs run from 1.117 to 2.291 ns for ``clk`` and from 0.392 to 0.401 ns for ``pclk`` at the slow corner, and from 0.500 to 1.032 ns and 0.175 to 0.181 ns at the fast corner (``make liberty-figures``). Both ends of each range are earlier than the check's figures by the same amount, the delay of that driver, which is 0.063 ns for ``clk`` and 0.114 ns for ``pclk`` at the slow corner and 0.021 and 0.034 ns at the fast corner. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
+The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On the views of the record run of release 1.4, at the first entry of their tables the rising-edge arcs run from 0.925 to 2.177 ns for ``clk`` and from 0.814 to 0.929 ns for ``pclk`` at the slow corner, and from 0.413 to 1.028 ns and 0.348 to 0.385 ns at the fast corner (``make liberty-figures``). Each end is earlier than the check's figure, which includes that driver, by 0.061 to 0.062 ns for ``clk`` and 0.077 to 0.089 ns for ``pclk`` at the slow corner, and by 0.021 ns and 0.024 to 0.028 ns at the fast corner. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 7.1 ps at the slow corner and 7.4 ps at the fast corner (the views' timing check on release 1.3's views). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 3.4 ps at the slow corner and 6.7 ps at the fast corner (the views' timing check in the record run of release 1.4). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+
+The SDC views carry the block's transition limits in every mode, 1.0 ns on data and 0.23 ns on the clock network at the slow corner (Raglan-ELR plan, Timing budget).
 
 Scan shift and capture timing
 -----------------------------
@@ -150,14 +151,14 @@ The fast corner mixes two temperatures. The kit ships the SRAMs' fast view only 
 Port budgets
 ------------
 
-Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on release 1.3's views, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port. The mean arrivals on the SPEF views agree with the clock-tree check's on sign-off's parasitics (Clocks) within 1 ps, where ``clk`` at the slow corner reads 2.069 against 2.070 ns.
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the views of the record run of release 1.4, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port. The mean arrivals on the SPEF views agree with the clock-tree check's on sign-off's parasitics (Clocks) within 1 ps, where ``clk`` at the fast corner reads 0.789 against 0.790 ns.
 
-The tightest ports are ``meas_ready``, with +0.527 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +1.216 ns against 4.33 ns. The least hold slack is +0.051 ns, on ``scan_in[4]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
+The tightest ports are ``meas_ready``, with +0.364 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +1.267 ns against 4.33 ns. The least hold slack is +0.062 ns, on ``apb_pwdata[30]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
 
 The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift and scan capture every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
 
 .. Generated by make port-table (scripts/port_table.tcl, scripts/port_table.py)
-   from the views in build/eco/views and constraints/func.sdc. Do not edit.
+   from the views in build/views and constraints/func.sdc. Do not edit.
 
 Front end, west edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -178,47 +179,47 @@ Front end, west edge
      - out
      - clk
      - 4.33
-     - +1.583
-     - +1.892
-     - +0.431
-     - +0.167
-     - 5.91
+     - +1.481
+     - +1.885
+     - +0.440
+     - +0.146
+     - 5.81
    * - ``fe_gain_step[1:0]``
      - out
      - clk
      - 4.33
-     - +1.554
-     - +1.882
-     - +0.432
-     - +0.166
-     - 5.88
+     - +1.458
+     - +1.877
+     - +0.542
+     - +0.177
+     - 5.79
    * - ``fe_sample_0[15:0]``
      - in
      - clk
      - 4.33
-     - +1.236
-     - +1.792
-     - +0.260
-     - +0.052
-     - 5.57
+     - +1.272
+     - +1.783
+     - +0.249
+     - +0.079
+     - 5.60
    * - ``fe_sample_1[15:0]``
      - in
      - clk
      - 4.33
-     - +1.216
-     - +1.784
-     - +0.274
-     - +0.057
-     - 5.55
+     - +1.267
+     - +1.783
+     - +0.262
+     - +0.078
+     - 5.60
    * - ``fe_valid``
      - in
      - clk
      - 4.33
-     - +1.263
-     - +1.800
-     - +0.259
-     - +0.053
-     - 5.59
+     - +1.302
+     - +1.794
+     - +0.281
+     - +0.085
+     - 5.63
 
 Timing-block link, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,29 +240,29 @@ Timing-block link, east edge
      - out
      - clk
      - 3.00
-     - +2.394
-     - +3.067
-     - +0.353
-     - +0.116
-     - 5.39
+     - +2.077
+     - +2.977
+     - +0.585
+     - +0.183
+     - 5.08
    * - ``meas_ready``
      - in
      - clk
      - 3.00
-     - +0.527
-     - +2.310
-     - +0.677
-     - +0.170
-     - 3.53
+     - +0.364
+     - +2.232
+     - +0.739
+     - +0.278
+     - 3.36
    * - ``meas_valid``
      - out
      - clk
      - 3.00
-     - +2.160
-     - +2.912
-     - +1.076
-     - +0.432
-     - 5.16
+     - +2.511
+     - +3.108
+     - +0.771
+     - +0.257
+     - 5.51
 
 APB, north edge
 ~~~~~~~~~~~~~~~
@@ -282,11 +283,11 @@ APB, north edge
      - in
      - pclk
      - 8.00
-     - +10.825
-     - +11.430
-     - +0.455
-     - +0.146
-     - 18.82
+     - +10.652
+     - +11.398
+     - +0.239
+     - +0.067
+     - 18.65
    * - ``apb_paddr[1:0]``
      - in
      - pclk
@@ -309,56 +310,56 @@ APB, north edge
      - out
      - pclk
      - 8.00
-     - +10.671
-     - +11.391
-     - +0.616
-     - +0.211
-     - 18.67
+     - +10.865
+     - +11.452
+     - +0.530
+     - +0.179
+     - 18.87
    * - ``apb_pready``
      - out
      - pclk
      - 8.00
-     - +10.985
-     - +11.494
-     - +0.648
-     - +0.215
-     - 18.98
+     - +11.077
+     - +11.520
+     - +0.575
+     - +0.193
+     - 19.08
    * - ``apb_psel``
      - in
      - pclk
      - 8.00
-     - +9.311
-     - +10.827
-     - +0.794
-     - +0.278
-     - 17.31
+     - +10.324
+     - +11.220
+     - +0.905
+     - +0.320
+     - 18.32
    * - ``apb_pslverr``
      - out
      - pclk
      - 8.00
-     - +10.923
-     - +11.474
-     - +0.699
-     - +0.230
-     - 18.92
+     - +11.052
+     - +11.513
+     - +0.594
+     - +0.199
+     - 19.05
    * - ``apb_pwdata[31:0]``
      - in
      - pclk
      - 8.00
-     - +10.740
-     - +11.402
-     - +0.433
-     - +0.140
-     - 18.74
+     - +10.468
+     - +11.311
+     - +0.224
+     - +0.062
+     - 18.47
    * - ``apb_pwrite``
      - in
      - pclk
      - 8.00
-     - +11.004
-     - +11.491
-     - +0.494
-     - +0.160
-     - 19.00
+     - +10.634
+     - +11.395
+     - +0.690
+     - +0.197
+     - 18.63
 
 Scan chains, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,38 +380,38 @@ Scan chains, north edge
      - in
      - clk
      - 1.67
-     - +3.175
-     - +4.261
-     - +0.270
-     - +0.051
-     - 4.84
+     - +2.682
+     - +4.091
+     - +0.268
+     - +0.067
+     - 4.35
    * - ``scan_in[15]``
      - in
      - pclk
      - 5.00
-     - +14.257
-     - +14.587
-     - +0.267
-     - +0.076
-     - 19.26
+     - +13.934
+     - +14.486
+     - +0.447
+     - +0.124
+     - 18.93
    * - ``scan_out[14:0]``
      - out
      - clk
      - 1.67
-     - +2.529
-     - +3.952
-     - +0.680
-     - +0.223
-     - 4.20
+     - +2.729
+     - +4.072
+     - +0.631
+     - +0.199
+     - 4.40
    * - ``scan_out[15]``
      - out
      - pclk
      - 5.00
-     - +14.018
-     - +14.502
-     - +0.622
-     - +0.208
-     - 19.02
+     - +14.073
+     - +14.525
+     - +0.583
+     - +0.189
+     - 19.07
 
 Clocks, resets and test controls, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,8 +450,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 20.000 from the pin
-     - +19.600
-     - +19.845
+     - +19.442
+     - +19.782
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -458,8 +459,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 6.666 from the pin
-     - +6.247
-     - +6.504
+     - +4.139
+     - +5.662
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -495,29 +496,29 @@ Reference arrivals
      - its arrival (ns)
    * - ``clk``
      - slow
-     - 2.069
-     - ``u_notch_bank.g_channel[0].value[32]$_DFFE_PP0P_/CLK``
-     - 2.069
+     - 1.822
+     - ``u_correlator.g_lane[10].u_lane.shadow[31]$_DFF_P_/CLK``
+     - 1.822
    * - ``pclk``
      - slow
-     - 0.511
-     - ``u_apb_slave.request_data[3]$_DFFE_PP_/CLK``
-     - 0.511
+     - 0.951
+     - ``u_apb_slave.request_data[28]$_DFF_P_/CLK``
+     - 0.952
    * - ``clk``
      - fast
-     - 0.886
-     - ``g_station[6].u_stacker_slice.pending_phase[21]$_DFF_PP0_/CLK``
-     - 0.886
+     - 0.789
+     - ``g_station[0].u_stacker_slice.spacing[17]$_DFF_PP0_/CLK``
+     - 0.789
    * - ``pclk``
      - fast
-     - 0.213
-     - ``u_apb_slave.request_data[24]$_DFFE_PP_/CLK``
-     - 0.213
+     - 0.382
+     - ``u_apb_slave.request_write$_DFF_P_/CLK``
+     - 0.382
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a two-register synchronizer in their own domain. Each must be held low for at least four cycles of both clocks.
+Both resets are active low and asserted asynchronously. Each is released through a two-register synchronizer in its own domain, and the core's reset then passes through a release register (``elr_reset_release``) for each floorplan region, which releases all the region's registers. ``rst_n`` and ``presetn`` must each be held low for at least four cycles of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -525,17 +526,22 @@ Both resets are active low, asserted asynchronously and released through a two-r
    * - reset
      - domain
      - synchronizer
+     - release registers
      - bound from the pin (func)
    * - ``rst_n``
      - ``clk``, every unit but the APB slave
      - ``u_core_reset_sync``
+     - ``u_release_regfile``, ``u_release_notch_bank``, ``u_release_cross_rate``, ``u_release_pair0`` to ``u_release_pair3``, ``u_release_correlator``, ``u_release_loop_unit``, ``u_release_record_fifo``
      - 6.666 ns
    * - ``presetn``
      - ``pclk``, the APB slave
      - ``u_apb_slave.u_reset_sync``
+     - none
      - 20 ns
 
-With ``scan_mode`` at 1 the synchronizers are bypassed, and each reset pin drives the resets of its domain's registers directly. The tester then changes the resets only between shifts, within 40 ns of the pin.
+The core enters reset as soon as ``rst_n`` falls and leaves it on the third rising edge of ``clk`` after ``rst_n`` rises. The first two edges pass the release through the synchronizer, and on the third all release registers set together, so every region of the core leaves reset on the same edge. This is one cycle later than in release 1.3. The core's registers take their first new values on the fourth edge, which is also the first on which a sample can be accepted. The edge cases and the APB slave's view of the release are given in the interface (Raglan-ELR interface, Resets).
+
+With ``scan_mode`` at 1 the synchronizers and the release registers are bypassed, and each reset pin drives the resets of its domain's registers directly. The tester then changes the resets only between shifts, within 40 ns of the pin.
 
 Power
 -----
@@ -561,25 +567,25 @@ Power
      - x 34.8 um
      - 100.8 um
 
-The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration, and ``make check-feed-points`` found all 416 on release 1.3's layout.
+The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration, and ``make check-feed-points`` found all 416 in the record run of release 1.4.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - allowed drop, block and chip grid together
-     - block's own drop (sign-off, release 1.3)
+     - block's own drop (sign-off)
      - left to the chip's grid
    * - ``VDD``
      - 3% (36 mV at 1.20 V)
-     - 0.094% (1.13 mV)
-     - 2.91%
+     - 0.122% (1.46 mV)
+     - 2.88%
    * - ``VSS``
      - 3%
-     - 0.073% (0.88 mV)
-     - 2.93%
+     - 0.076% (0.915 mV)
+     - 2.92%
 
-The drop was judged statically at the typical corner with the workload's power of 71.094 mW, with ideal supplies at the feed points (sign-off on release 1.3's layout). The worst drop on ``VDD`` is at the clock trunk's root buffer and on ``VSS`` at a trunk tap buffer. The workload's power divides as follows.
+The drop was judged statically at the typical corner with the workload's power of 54.091 mW, with ideal supplies at the feed points (sign-off in the record run of release 1.4). The worst drop on ``VDD`` is at a leaf buffer (``sg13g2_buf_16``) of the tree under the clock trunk's south-west tap, and on ``VSS`` at a logic gate. The workload's power divides as follows.
 
 .. list-table::
    :header-rows: 1
@@ -587,22 +593,22 @@ The drop was judged statically at the typical corner with the workload's power o
    * - part
      - power (mW)
    * - clock network, clock gates included
-     - 19.109
+     - 14.383
    * - registers
-     - 33.261
+     - 20.817
    * - combinational logic
-     - 11.807
+     - 11.975
    * - SRAMs
-     - 6.917
+     - 6.916
    * - total
-     - 71.094
+     - 54.091
 
-Of the total, 52.903 mW is internal power, 18.165 mW switching and 0.026 mW leakage (sign-off on release 1.3's layout). Glitch power is left out, because the activity comes from a simulation without cell delays. ``make power-area`` on the same layout gives the same total by cell group. The bypass's cells count with the combinational logic, and its ``scan_mode`` tree draws no dynamic power in mission mode.
+Of the total, 38.573 mW is internal power, 15.490 mW switching and 0.028 mW leakage (sign-off in the record run of release 1.4). Glitch power is left out, because the activity comes from a simulation without cell delays. ``make power-area`` on the same layout gives the same total by cell group. The RTL's 272 clock gates, 362 cells after the clock tree's copies, put 14,881 of the 15,424 registers behind a gate, and the gates themselves draw 0.955 mW (``make power-area`` in the same run). The bypass's cells count with the combinational logic, and its ``scan_mode`` tree draws no dynamic power in mission mode.
 
 Scan
 ----
 
-There are 16 chains, which shift at 25 MHz with ``scan_en`` at 1. ``scan_mode`` at 1 bypasses the reset synchronizers and replaces every SRAM wrapper's read data with its bypass word, in capture as in shift (SRAMs and scan coverage). The clock gates' test enables follow ``scan_en``, so every gate is open while shifting. No chain changes clock, and the SRAMs are not in the chains.
+There are 16 chains, which shift at 25 MHz with ``scan_en`` at 1. ``scan_mode`` at 1 bypasses the reset synchronizers and the release registers and replaces every SRAM wrapper's read data with its bypass word, in capture as in shift (SRAMs and scan coverage). The clock gates' test enables follow ``scan_en``, so every gate is open while shifting. No chain changes clock, and the SRAMs are not in the chains.
 
 The tester must follow this procedure, which the block's three modes (``func``, ``shift`` and ``capture``) are timed for:
 
@@ -613,13 +619,15 @@ The tester must follow this procedure, which the block's three modes (``func``, 
 
 The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns.
 
-The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 2.069 and 0.886 ns after the ``clk`` pin's edge and 0.511 and 0.213 ns after ``pclk``'s on release 1.3's views. The procedure above counts from the pins instead. The table below gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed by ``make test-windows`` on release 1.3's views with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. ``make test-windows`` fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold by 0.105 ns at the fast corner (``make scan-enable-cases`` on release 1.3's layout), which is why the procedure starts at 2.5 ns. The latest early time of any input is +1.706 ns, for ``fe_sample_0`` and ``fe_valid`` at the slow corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
+The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 1.822 and 0.789 ns after the ``clk`` pin's edge and 0.951 and 0.382 ns after ``pclk``'s on the views of the record run of release 1.4 (Port budgets). The procedure above counts from the pins instead. ``make test-windows`` gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed on the views with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. It fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold at 7,215 test enables, the worst by 0.188 ns, at the fast corner (``make scan-enable-cases`` in the record run of release 1.4), which is why the procedure starts at 2.5 ns. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
+
+The table below was written by ``make test-windows`` on the views of release 1.4's record run, after that run, whose make had stopped before the check; every input and output window holds the procedure (1,000 port lines of four tables), and the release run of release 1.4 ran the same check on the same layout (Release 1.4 record).
 
 The bench's capture test (``make scan-capture``) pulses the clocks in this order.
 
 .. include:: test_windows.rst
 
-On release 1.3's layout the ``scan_en`` pin drives one ``sg13g2_buf_8`` beside it, and a tree of five levels and 2,245 buffers with a fanout of at most 8 reaches all 15,414 scan flip-flops and 285 clock gates 2.388 to 4.547 ns after the port at the slow corner and 1.062 to 1.775 ns at the fast corner, a spread of 2.159 and 0.713 ns. Against the tester's 10 ns from the registers' mean arrival it leaves at least +24.325 ns of setup slack at the slow corner and +0.736 ns of hold slack at the fast corner (``make scan-enable`` on release 1.3's layout).
+In the record run of release 1.4 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, at the top of a tree of six levels and 2,273 buffers with a fanout of at most 8. The tree reaches all 15,424 scan flip-flops and 362 clock gates 1.614 to 2.666 ns after the port at the slow corner and 0.757 to 1.238 ns at the fast corner, a spread of 1.052 and 0.481 ns. Against the tester's 10 ns from the registers' mean arrival it leaves at least +25.325 ns of setup slack at the slow corner and +0.562 ns of hold slack at the fast corner (``make scan-enable``).
 
 .. list-table::
    :header-rows: 1
@@ -629,54 +637,54 @@ On release 1.3's layout the ``scan_en`` pin drives one ``sg13g2_buf_8`` beside i
      - registers a chain
    * - 0 to 14
      - ``clk``
-     - 1,021 or 1,022 (15,324 in all)
+     - 1,022 or 1,023 (15,334 in all)
    * - 15
      - ``pclk``
      - 90
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,414 registers in all, with no lockup latch and no inverting hop. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt``. The chains are release 1.2's, which the ECO left in place, and the table is read from that file in release 1.3's views.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,424 registers in all, with no lockup latch and no inverting hop. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt``. The table is read from that file in the views of the record run of release 1.4.
 
 SRAMs and scan coverage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs are still outside the chains, and their BIST ports are tied inside the block (see SRAMs below). From release 1.3 each SRAM wrapper has a test bypass (Raglan-ELR interface, SRAM test bypass). In scan mode a wrapper's read data is its bypass word, formed from the macro's own address, data and enables in the same cycle. At capture the 608 capture registers of the ``A_DOUT`` bits therefore load a known value, and the logic in front of the SRAMs is observed through them. The SRAM arrays themselves are reached only through the mission-mode function.
+The SRAMs are still outside the chains, and their BIST ports are tied inside the block (see SRAMs below). Each SRAM wrapper has a test bypass in the RTL (Raglan-ELR interface, SRAM test bypass). In scan mode a wrapper's read data is its bypass word, formed from the macro's own address, data and enables in the same cycle. At capture the 608 capture registers of the ``A_DOUT`` bits therefore load a known value, and the logic in front of the SRAMs is observed through them. The SRAM arrays themselves are reached only through the mission-mode function.
 
-``scan_mode`` is 1 in every pattern, in shift and in capture, so the bypass muxes' ``A0`` legs, their selects and the ``scan_mode`` buffer tree (92 buffers) can't be tested by scan. A select stuck at 1 would replace every SRAM read in mission mode with the bypass word on a part that passed scan. These sites are covered only by a mission-mode read of every SRAM bit, which production test must include.
+``scan_mode`` is 1 in every pattern, in shift and in capture, so the bypass's ``A_DOUT`` legs, its selects and the ``scan_mode`` tree can't be tested by scan. In the record run of release 1.4 ``make sram-cones`` finds 151 buffers and inverters and 7 gates whose output ``scan_mode`` fixes. A select stuck at 1 would replace every SRAM read in mission mode with the bypass word on a part that passed scan. These sites are covered only by a mission-mode read of every SRAM bit, which production test must include.
 
-``make sram-cones`` counts the logic that scan can't test around the SRAMs from the final netlist and the kit's Liberty functions, with ``scan_mode`` held at 1 as a pattern generator holds it. Pins whose value the held port fixes, and paths that it blocks, count as untested. The table gives release 1.3's netlist against release 1.2's, both read with ``scan_mode`` held (SRAM cones under scan).
+``make sram-cones`` counts the logic that scan can't test around the SRAMs from the final netlist and the kit's Liberty functions, with ``scan_mode`` held at 1 as a pattern generator holds it. Pins whose value the held port fixes, and paths that it blocks, count as untested. The table gives the final netlist of the record run of release 1.4 against release 1.2's, which had no bypass, both read with ``scan_mode`` held (SRAM cones under scan).
 
 .. list-table::
    :header-rows: 1
 
    * - cells and sites
      - release 1.2
-     - release 1.3
+     - release 1.4
    * - scan registers only feeding SRAM inputs
      - 50 of 15,414
-     - 0 of 15,414
+     - 0 of 15,424
    * - gates only feeding SRAM inputs
      - 64 of 70,700
-     - 0 of 71,418
+     - 0 of 70,160
    * - buffers and inverters only feeding SRAM inputs
      - 269 of 28,913
-     - 33 of 29,117
+     - 402 of 27,974
    * - tie cells only feeding SRAM inputs
      - 1,978 of 1,980
-     - 1,978 of 1,980
+     - 309 of 1,457
    * - scan registers and buffers fed only from SRAM outputs
      - 608 and 6
      - 0 and 0
    * - buffers fixed by ``scan_mode``
      - 3
-     - 95
+     - 151
    * - pins fixed and blocked by ``scan_mode``
      - 8 and 2
-     - 800 and 610
+     - 968 and 712
    * - untested stuck-at sites
      - 3,466 of 414,101 (0.84%)
-     - 3,454 of 417,271 (0.83%)
+     - 2,793 of 407,517 (0.69%)
 
-Sites are cell pins with two stuck-at faults each. On release 1.2 every ``A_DOUT`` bit was unknown to a pattern generator, so the 608 capture registers captured an unknown value, and the 64 gates of the window SRAMs' address select, 50 registers by their functional fanout and 269 buffers, mostly hold and repair buffers on SRAM inputs, could not be observed. On release 1.3 the bypass takes 1,412 sites out of the cones and adds 1,400 of its own, the 608 selects, the 608 ``A0`` legs and the select tree. Together with the 10 sites of the reset synchronizers' bypass, which release 1.2 already had, these are the 1,410 sites fixed or blocked by ``scan_mode``, and the untested share moves only from 0.84% to 0.83%. A pattern generator run on the block should be expected to report about that share as untestable. What is left in the input cones are the tie cells, 27 buffers on the SRAM clocks and 6 on ``A_REN``, which the bypass doesn't reach. The estimate is structural. It ignores fault collapsing and ``scan_en``'s level at capture, and a pattern generator's ability to write and then read an SRAM.
+Sites are cell pins with two stuck-at faults each. On release 1.2 every ``A_DOUT`` bit was unknown to a pattern generator, so the 608 capture registers captured an unknown value, and the 64 gates of the window SRAMs' address select, 50 registers by their functional fanout and 269 buffers, mostly hold and repair buffers on SRAM inputs, could not be observed. On release 1.4 no register or gate is left only in an SRAM's input cone, and no ``A_DOUT`` bit reaches a register through a sensitized path while ``scan_mode`` is held. The sites that ``scan_mode`` fixes or blocks, 1,680 pins, are those of the bypass, of the ``scan_mode`` tree and of the reset bypass of the synchronizers and the release registers. What is left in the input cones are 402 buffers and 309 tie cells, which the bypass doesn't reach. Counted under each SRAM pin that they reach, 312 buffers stand in front of ``A_DIN`` and 64 in front of ``A_ADDR``, mostly hold and repair buffers, 24 on ``A_MEN``, ``A_REN`` and ``A_WEN`` and 6 on the SRAM clocks. The tie cells hold the BIST, byte mask and delay pins. A pattern generator run on the block should be expected to report about 0.69% of the sites as untestable. The estimate is structural. It ignores fault collapsing and ``scan_en``'s level at capture, and a pattern generator's ability to write and then read an SRAM.
 
 The tester's procedure is unchanged. ``scan_mode`` is held at 1 through a test, as under Scan above.
 
@@ -699,16 +707,17 @@ The eleven SRAMs are inside the block and have no pins of their own at its edge.
    * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
      - 0
 
-From release 1.3 each ``A_DOUT`` bit reaches the logic through the bypass mux (``sg13g2_mux2_1``) at its pin, which passes ``A_DOUT`` while ``scan_mode`` is 0, so the chip must hold ``scan_mode`` at 0 in mission mode. The SRAMs' BIST ports can't be reached from outside the block, and the SRAMs' contents survive both resets.
+Each ``A_DOUT`` bit reaches the logic through the bypass, which synthesis maps mostly to ``sg13g2_mux2_1`` cells and which passes ``A_DOUT`` while ``scan_mode`` is 0, so the chip must hold ``scan_mode`` at 0 in mission mode. The SRAMs' BIST ports can't be reached from outside the block, and the SRAMs' contents survive both resets.
 
 Not checked
 -----------
 
+- The record run of release 1.4 ran sign-off whole, and sign-off passed, but the project's checks in the same make stopped at the bypass test, whose map of the netlist did not follow the synthesized bypass. The port tables, the Liberty figures and the test-pin windows above were taken afterwards from that run's views, which were not written again, and the release run of release 1.4 repeated every check on the same layout with the map corrected, and passed.
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
-- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.3.1's layout it reads 3.2% above, 1,206.6 pF against 1,169.2 pF at the slow corner (1,077.3 against 1,044.0 pF at nominal RC), summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the release run. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
+- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.4's layout it reads 3.2% above, 1,219.7 pF against 1,182.4 pF at the slow corner (1,089.0 against 1,055.7 pF at nominal RC), summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the record run of release 1.4. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
-- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on release 1.3's views ``make port-table`` chose other registers than the SDC views for both clocks at both corners. The budgets were not timed with the SDC views' own reference registers.
+- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on the views of the record run of release 1.4 ``make port-table`` chose other registers than the SDC views for ``clk`` at both corners and for ``pclk`` at the fast corner. The budgets were not timed with the SDC views' own reference registers.
 - The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.
-- The Liberty area is that of every cell, filler and decap cells included, and of the SRAMs. It is 4,014,946 um2 in both of release 1.3's views (``make liberty-figures``), of which 1,162,537 um2 is filler and decap cells and 893,910 um2 the SRAMs by the kit's LEF sizes in the final DEF. The LEF gives the outline.
+- The Liberty area is that of every cell, filler and decap cells included, and of the SRAMs. It is 4,017,073 um2 in both views of the record run of release 1.4 (``make liberty-figures``). Of this, the SRAMs take 893,910 um2 by the kit's LEF sizes in the final DEF (sign-off) and the standard cells without fill 1,990,519 um2 by their typical Liberty areas (``make power-area``), and most of the rest is filler and decap cells. The LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
 - The abstract was not tried in a chip's router.

@@ -151,6 +151,30 @@ trees, the delay rows and the 1,683 fanout and slew buffers that the
 transition limit asks for (719 before) outweigh the 12,140 um2 of tie-net
 buffers that went. The placed cells went from 118,217 to 115,383.
 
+The release run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a clean clone of
+``4fbda8f`` beside the lock, in 56 minutes. Its build had started at
+``2a3d860``, which differs only in runs/signoff.csv, documents and project
+checks, and no layout stage redid; its final DEF equals the working build's
+byte for byte. Sign-off's lines::
+
+  PASS  mutants      2 of 2 items passed, 1334 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS raglan_elr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the record run's: setup +0.323 ns, hold +0.048 ns,
+54.091 mW, 1,986,699 um2, throughput 99,792. Every project check of the
+same make passed: the views and their checks, the floorplan, clock tree,
+feed point, scan enable, SRAM cone, bypass (11 of 11, its five bad cases
+failing), port table, test window, scan shift and capture (16 of 16 each),
+throughput, four-state reset, equivalence (both steps EQUIVALENT, exit 0),
+route gate (6 of 6), release figures (0 failures, the five listed reset
+paths open), power and area, worst paths (57 checks, none failed) and SPEF
+totals (+3.2% capacitance).
+
 What failed or went unchecked
 -----------------------------
 
@@ -167,6 +191,7 @@ What failed or went unchecked
   from ``71fa213`` it follows the bit through up to two gates, and passes
   on run 17 (608 capture registers, 19,456 bits over 32 patterns) with its
   five bad cases failing. The record run's make stopped its project checks
-  at that failure; the release run's make ran every check.
+  at that failure; from ``4fbda8f`` make signoff runs every check whatever
+  fails, and the release run passed them all.
 - Density is not checked, LVS takes the SRAMs as black boxes, and the
   deep-stack bench run is not repeated on the netlists.

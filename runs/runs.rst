@@ -62,6 +62,7 @@ ECO 1            30a6d0b  whole run     +0.312     0     +0.030     0         0 
 17               2a3d860  global route  +0.34      0     +0.05      0         -    2,868,625   -        Release 1.4
 17               2a3d860  GDS, reading  +0.247     0     +0.050     0         0    2,880,609   -        Release 1.4
 17               2a3d860  whole run     +0.323     0     +0.048     0         0    2,880,609   -        Release 1.4
+17               4fbda8f  release run   +0.323     0     +0.048     0         0    2,880,609   115,383  Release 1.4
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -137,7 +138,9 @@ whole run with the DRC deck's extra rules (SIGNOFF PASS), which wrote
 runs/signoff.csv at ``36a543b``. Global-route overflow counts edges over
 their full capacity: run 17 left 663 gcell edges over the adjusted capacity
 by 1,628 tracks after its repairs, all with free tracks. Cell counts of run
-17 are in the Release 1.4 record.
+17 are in the Release 1.4 record. Its release-run row is ``make signoff`` with
+``--release`` in a clean clone of ``4fbda8f`` (SIGNOFF PASS, every project check
+passed).
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in
