@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import math
 import pathlib
 import re
 import sys
@@ -7,22 +8,25 @@ import sys
 # key: (log, pattern, meaning, direction, threshold). A "most" figure passes
 # at or below its threshold, a "least" figure at or above it. The final stage
 # prints its timing as sign-off reads the layout (flow/finish.tcl).
-# The reading came out up to 3 ps better than sign-off's in hold (layout run
-# 8: 0.081 against 0.078 ns). In setup it read from 0.245 ns below sign-off
-# (layout run 11) to 0.048 ns above it (layout run 10), and above it only
-# on a port path. There it launches and captures a port's delay at
-# the reference register's clock arrival without the 5% late derate that
-# sign-off puts on it, which at the largest registers' mean arrival seen so
-# far (2.07 ns, layout run 13) is 0.10 ns. The setup gate asks for that.
-HOLD_GAP = 0.003
+# Both gaps have one cause. The reading launches and captures a port's delay
+# at the reference register's clock arrival without the 5% derate that
+# sign-off puts on that path. In setup it read from 0.245 ns below sign-off
+# (layout run 11) to 0.048 ns above it (layout run 10), and above it only on
+# a port path; at the largest registers' mean arrival seen so far at the slow
+# corner (2.07 ns, layout run 13) the derate is 0.10 ns, and the setup gate
+# asks for that. In hold it read up to 0.029 ns above sign-off (layout run 16,
+# at a scan input's first register), and the hold gate asks for 5% of the
+# mean register arrival at the fast corner that the same log prints.
 SETUP_GAP = 0.10
+DERATE = 0.05
+ARRIVAL_PATTERN = r"^Sign-off reading: mean register clock arrival at the fast corner (-?[\d.]+)"
 GATES = {
     "route_drc": ("route", r"Number of violations = (\d+)", "router DRC violations", "most", 0),
     "route_antenna": ("route", r"ANT-0002\] Found (\d+) net violations", "antenna violations", "most", 0),
     "route_wiring": ("final", r"check_wiring: (\d+) faults", "opens and unrouted nets", "most", 0),
     "route_check_drc": ("final", r"check_drc: (\d+) violations", "DRC violations on the final database", "most", 0),
     "route_setup": ("final", r"^Sign-off reading: worst setup slack (-?[\d.]+)", f"worst setup slack of every mode and corner as sign-off reads it, ns, at least {SETUP_GAP:g}", "least", SETUP_GAP),
-    "route_hold": ("final", r"^Sign-off reading: worst hold slack (-?[\d.]+)", f"worst hold slack of every mode and corner as sign-off reads it, ns, at least {HOLD_GAP:g}", "least", HOLD_GAP),
+    "route_hold": ("final", r"^Sign-off reading: worst hold slack (-?[\d.]+)", "worst hold slack of every mode and corner as sign-off reads it, ns, at least {threshold:g}", "least", None),
 }
 
 
@@ -64,8 +68,16 @@ def main():
 
     failed = 0
     opened = 0
+    arrival = last_match(logs["final"], ARRIVAL_PATTERN)
     for key, (log, pattern, meaning, direction, threshold) in GATES.items():
         value = last_match(logs[log], pattern)
+        if threshold is None:
+            if arrival is None or arrival <= 0:
+                print(f"{key:16} FAIL  no mean register clock arrival at the fast corner in the final log")
+                failed += 1
+                continue
+            threshold = math.ceil(DERATE * arrival * 1000 - 1e-9) / 1000
+            meaning = meaning.format(threshold=threshold)
         if value is None:
             print(f"{key:16} FAIL  no figure for {meaning} in the {log} log")
             failed += 1
