@@ -35,3 +35,29 @@ flow_aim_at_signoff $signoff_share $signoff_coupling
 read_signoff_parasitics $reports/reading [session_scenes]
 puts [format "Sign-off reading: worst setup slack %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts [format "Sign-off reading: worst hold slack %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# HOLD ALLOWANCE
+# A port's delay is launched at its reference register's clock arrival, which
+# sign-off takes with the early derate of the constraints and this reading
+# without it. The route gate sizes its hold allowance from the larger mean
+# register arrival of the two clocks at the fast corner.
+set arrival_sums [dict create]
+set arrival_counts [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+  set arrival [get_property $pin arrival_min_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 100} continue
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {![dict exists $arrival_sums $name]} {
+      dict set arrival_sums $name 0.0
+    }
+    dict incr arrival_counts $name
+    dict set arrival_sums $name [expr {[dict get $arrival_sums $name] + $arrival}]
+  }
+}
+set fast_arrival 0.0
+dict for {clock count} $arrival_counts {
+  set fast_arrival [expr {max($fast_arrival, [dict get $arrival_sums $clock] / $count)}]
+}
+puts [format "Sign-off reading: mean register clock arrival at the fast corner %.3f" $fast_arrival]

@@ -31,15 +31,16 @@ route-gate: $(FLOW_DIR)/5_final.odb
 	$(call run_route_gate,$(LOGS)/$(ROUTED).log,$(LOGS)/5_final.log,signoff/pending)
 
 # The gate must fail on a setup miss beyond its listed bound, on a listed key
-# without a bound, and on setup or hold inside the reading's gap to sign-off.
+# without a bound, on setup or hold inside the reading's gap to sign-off, and
+# on a final log without the clock arrival that sizes the hold allowance.
 ROUTE_GATE_CASES := tests/cases/route_gate
 route-gate-cases:
 	@for pending in pending_bound pending_unbounded; do \
 	  if $(call run_route_gate,$(ROUTE_GATE_CASES)/route.log,$(ROUTE_GATE_CASES)/final_late.log,$(ROUTE_GATE_CASES)/$$pending) >/dev/null; then \
 	    echo "route gate: passed $$pending, which it must fail"; exit 1; fi; \
 	done
-	@for final in final_narrow_hold final_narrow_setup; do \
+	@for final in final_narrow_hold final_narrow_setup final_no_arrival; do \
 	  if $(call run_route_gate,$(ROUTE_GATE_CASES)/route.log,$(ROUTE_GATE_CASES)/$$final.log,signoff/pending) >/dev/null; then \
 	    echo "route gate: passed $$final, which it must fail"; exit 1; fi; \
 	done
-	@echo "route gate: fails all four bad cases"
+	@echo "route gate: fails all five bad cases"
