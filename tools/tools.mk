@@ -33,6 +33,12 @@ SIM_THREADS ?= 4
 # $(call run_sim_cells,FILELIST,TOP,SEED,LOG)
 run_sim_cells = $(SIM_TOOL) sim -nospecify -D FUNCTIONAL --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) >$(4) 2>&1
 
+# A run from a random start state: every register of the design's top module
+# and below starts from a drawn value in two states.
+# $(call run_sim_random,FILELIST,TOP,SEED,LOG,DESIGN_TOP)
+run_sim_random = $(SIM_TOOL) sim -nospecify -D FUNCTIONAL --two-state=random:$(3) --two-state-module $(5) \
+  -f $(1) --top $(2) --seed $(3) >$(4) 2>&1
+
 # EQUIVALENCE
 EQUIV_TOOL ?= eqcheck
 EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
