@@ -317,7 +317,7 @@ module elr_regfile
 
       elr_clock_gate u_clock_gate (
         .clk      (clk),
-        .enable   (station_write[s][k]),
+        .enable   (station_write[s][k] || !rst_n),
         .scan_en  (scan_en),
         .gated_clk(gated_clk)
       );
@@ -364,7 +364,7 @@ module elr_regfile
 
       elr_clock_gate u_clock_gate (
         .clk      (clk),
-        .enable   (interferer_write[i][k]),
+        .enable   (interferer_write[i][k] || !rst_n),
         .scan_en  (scan_en),
         .gated_clk(gated_clk)
       );

@@ -6,7 +6,8 @@
 # its bad case from the clock pins' edges, the test-pin windows' bad cases, the
 # cells that only the SRAMs see, the power record's bad cases, the scan
 # benches with their bad timing cases, the correlator lane's unit test with
-# its mutant, the throughput and reset simulations and the SRAM test bypass
+# its mutant, the throughput and reset simulations, the bench's reset values
+# from random start states, and the SRAM test bypass
 # with its bad cases on the final netlist, the bad cases of the release
 # figures and of the SPEF totals, and the final netlist's equivalence with
 # the RTL. Each
@@ -20,9 +21,9 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) check-floorplan
 	$(MAKE) check-clock-tree check-feed-points scan-enable scan-enable-cases test-windows-cases
 	$(MAKE) sram-cones-cases sram-cones power-area-cases release-figures-cases spef-totals-cases
-	$(MAKE) scan-sim scan-capture scan-capture-cases throughput xcheck corr-lane corr-lane-cases sram-bypass sram-bypass-cases
+	$(MAKE) scan-sim scan-capture scan-capture-cases throughput reset-start xcheck corr-lane corr-lane-cases sram-bypass sram-bypass-cases
 	$(MAKE) equiv
-	@echo "ci: 25 passed, 0 failed"
+	@echo "ci: 26 passed, 0 failed"
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)

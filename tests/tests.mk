@@ -9,7 +9,7 @@ TEST_TIMEOUT ?= 600
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-.PHONY: scan-sim scan-capture scan-capture-cases throughput xcheck xcheck-netlist xcheck-rtl
+.PHONY: scan-sim scan-capture scan-capture-cases throughput reset-start xcheck xcheck-netlist xcheck-rtl
 
 # $(call need_file,FILE,CHECK)
 define need_file
@@ -123,6 +123,25 @@ throughput:
 	$(call checked_sim,$(THROUGHPUT_DIR)/netlist.f,$(BENCH_TOP),$(THROUGHPUT_DIR)/netlist.log,BENCH PASS)
 	@python3 tests/compare_figures.py $(addprefix --figure ,$(THROUGHPUT_FIGURES)) --product update_cycles lanes \
 	  --limit $(UPDATE_GOAL) $(THROUGHPUT_DIR)/rtl.log $(THROUGHPUT_DIR)/netlist.log
+
+# RESET FROM A RANDOM START
+# The design's bench reads every station and interferer shadow word after the
+# core reset, in runs that start from random register values. A clock gate
+# that stays closed in reset leaves such a word at its drawn value whenever
+# the register file's reset net starts low.
+RESET_START_SEEDS ?= $(shell seq 1 16)
+RESET_START_DIR := $(TESTS_DIR)/reset_start
+
+reset-start:
+	@mkdir -p $(RESET_START_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH_FILES) +test=reset_values >$(RESET_START_DIR)/reset_start.f
+	@failed=0; for seed in $(RESET_START_SEEDS); do \
+	  log=$(RESET_START_DIR)/seed_$$seed.log; status=0; \
+	  timeout $(TEST_TIMEOUT) $(call run_sim_random,$(RESET_START_DIR)/reset_start.f,$(BENCH_TOP),$$seed,$$log,$(TOP)) || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "reset-start: seed $$seed failed (exit status $$status)"; grep -m 3 '^ERROR' $$log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "reset-start: $$(( $(words $(RESET_START_SEEDS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # RESET FROM UNKNOWN STATE
 RESET_CLOSING := reset_x: 5 passed, 0 failed
