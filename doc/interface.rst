@@ -148,7 +148,7 @@ The slave follows APB3. A transfer starts on a setup phase (``apb_psel`` high, `
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit words. Bits that a table does not name read as 0 and ignore writes. Registers marked "shadow" are written to a shadow copy, read back from it, and act only after a commit (see the plan, Settings and commits). Other read-write registers act from the next sample on.
+Addresses are byte addresses of 32-bit words. Bits that a table does not name read as 0 and ignore writes. Registers marked "shadow" are written to a shadow copy, read back from it, and act only after a commit (see the plan, Settings and commits). Other read-write registers act from the next sample on. A write acts from the first sample accepted after its transfer completes. Samples accepted during the transfer, or less than 30 cycles before its setup phase, may also see it.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -332,7 +332,7 @@ Station ``s`` (0 to 7) has its registers at 0x0100 + 0x40 s.
    * - 0x24
      - ``ST_STATE``
      - RO
-     - 2:0 state, 16:4 groups stacked in the current stack
+     - 2:0 state, 16:4 groups of the current stack whose windows have all closed, held until the next stack starts; 0 after a commit
      - state 0 disabled, 1 waiting for a boundary, 2 stacking, 3 update pending, 4 update running
 
 Memories
@@ -403,7 +403,7 @@ Resets
 
 - ``fe_valid`` is ignored, and ``fe_blank`` and ``fe_gain_step`` are low.
 - ``meas_valid`` is low. The FIFO is emptied, and records in it are lost.
-- APB transfers complete at once with ``apb_pslverr`` and read data 0. A write in flight when ``rst_n`` falls may or may not have taken effect before the reset, and is lost if it had not.
+- APB transfers complete at once with ``apb_pslverr`` and read data 0. A write in flight when ``rst_n`` falls may or may not have taken effect before the reset, and is lost if it had not. Such a transfer, a read too, may also complete without ``apb_pslverr``, with read data from before the reset.
 - Every register returns to its reset value, every station and interferer is disabled, and sample numbering starts again. SRAM contents survive.
 
 ``presetn`` resets the APB slave alone. While it is low, ``apb_pready`` is low and the core runs on. A transfer in progress when ``presetn`` falls is abandoned; if it was a write, it may or may not take effect. A transfer whose phases arrive in the first cycles after ``presetn`` rises waits until the slave is out of reset, and then completes normally, including one whose setup phase fell in the reset. ``rst_n`` and ``presetn`` must each be held low for at least four cycles of both clocks.
