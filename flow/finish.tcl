@@ -44,7 +44,7 @@ puts [format "Sign-off reading: worst hold slack %.3f" [expr {[sta::worst_slack_
 set arrival_sums [dict create]
 set arrival_counts [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   set arrival [get_property $pin arrival_min_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 100} continue
   foreach clock [get_property $pin clocks] {
