@@ -270,9 +270,12 @@ module elr_stacker_slice
   logic [11:0] skipped;
 
   assign closing = window_open && window_count == WINDOW_LAST;
+  // A group that falls behind the timebase may see its boundary before
+  // pulse 7 opens. Its last window is then the one that closes in the
+  // boundary's step or stays open across it, and that window ends the group.
   // A window still open from the group before a stack started is neither
   // stacked nor counted, so it can not end the new stack's first group.
-  assign group_done = closing && window_last && window_stacked && state == STATION_STACKING;
+  assign group_done = closing && (window_last || boundary) && window_stacked && state == STATION_STACKING;
   assign completed = group_count + 13'd1;
   assign stack_done = group_done && completed == depth;
   assign settled = stack_done ? STATION_PENDING : state;
@@ -375,6 +378,7 @@ module elr_stacker_slice
       stack_sample <= next_state == STATION_STACKING && (continuing ? window_stacked : opening);
       if (continuing) begin
         window_count <= window_count + 8'd1;
+        window_last <= window_last || boundary;
       end else if (opening) begin
         window_open <= 1'b1;
         window_count <= '0;
