@@ -112,6 +112,7 @@ module elr_interferer
   logic parity;
 
   logic continuing;
+  logic holding;
   logic [3:0] pulse;
   logic [22:0] open_at;
   logic group_parity;
@@ -126,6 +127,12 @@ module elr_interferer
   assign pulse_a = 16'(code_a);
   assign pulse_b = 16'(code_b);
   assign opening = pulse <= (ninth ? 4'd8 : 4'd7) && 23'(position) >= open_at;
+
+  // A commit keeps a window that runs on into its sample while the
+  // interferer stays enabled. Once the step is done, a count of 0 is a
+  // window that the old settings open on that sample, and the commit
+  // replaces it.
+  assign holding = enable && shadow.enable && (prepare ? continuing : window_open && window_count != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,13 +165,19 @@ module elr_interferer
     end else if (commit) begin
       // A commit that loads a start other than 0 opens no window before the
       // next wrap, and takes the other parity so that the wrap begins a group
-      // with the programmed one.
-      window_open <= shadow.start == '0;
-      window_count <= '0;
-      window_carrier <= '0;
-      window_plus <= shadow.parity ? shadow.code_b[0] : shadow.code_a[0];
-      next_pulse <= shadow.start == '0 ? 4'd1 : PULSE_NONE;
-      next_open <= 23'(shadow.spacing);
+      // with the programmed one. Pulse 0 of a start of 0 waits for a kept
+      // window to close.
+      window_open <= holding || shadow.start == '0;
+      if (!holding) begin
+        window_count <= '0;
+        window_carrier <= '0;
+        window_plus <= shadow.parity ? shadow.code_b[0] : shadow.code_a[0];
+      end else if (prepare) begin
+        window_count <= window_count + 11'd1;
+        window_carrier <= window_carrier == CARRIER_LAST ? 6'd0 : window_carrier + 6'd1;
+      end
+      next_pulse <= shadow.start != '0 ? PULSE_NONE : holding ? 4'd0 : 4'd1;
+      next_open <= holding ? 23'd0 : 23'(shadow.spacing);
       parity <= shadow.start == '0 ? shadow.parity : !shadow.parity;
     end else begin
       parity <= group_parity;
