@@ -715,6 +715,75 @@ proc report_reset_timing {registers ends} {
     $recovery $removal $resets $ends]
 }
 
+# LOGIC LOADS OF THE RESET
+# A release register also feeds logic, mostly the enables of clock gates that
+# are open while their registers' reset is low. These are data paths with no
+# removal check, and behind the delay row five of them were among the 20
+# worst setup paths of layout run 17. They hang on a branch of their own,
+# which the release register drives ahead of the row.
+proc reset_pin {term} {
+  return [expr {[[[$term getInst] getMaster] isSequential] && [[$term getMTerm] getName] in {RESET_B SET_B}}]
+}
+
+# The kinds of load, reset or logic, that a net reaches through the
+# netlist's buffers and inverters.
+proc load_kinds {net} {
+  set kinds {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SCD"} continue
+    set output [repeater_output [$term getInst]]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      lappend kinds {*}[load_kinds [$output getNet]]
+    } elseif {[reset_pin $term]} {
+      lappend kinds reset
+    } else {
+      lappend kinds logic
+    }
+  }
+  return [lsort -unique $kinds]
+}
+
+# Moves the logic loads of a net onto the branch. A buffer or inverter of
+# the netlist that reaches logic alone moves whole, and one that reaches both
+# kinds gets a copy for its logic loads, so that each load keeps its
+# polarity. Returns the number of pins moved.
+proc move_logic_loads {net branch} {
+  global block
+  set moved 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SCD"} continue
+    set inst [$term getInst]
+    set output [repeater_output $inst]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      set kinds [load_kinds [$output getNet]]
+      if {$kinds eq "logic"} {
+        $term disconnect
+        $term connect $branch
+        incr moved
+      } elseif {"logic" in $kinds} {
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_logic]
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set copied_net [odb::dbNet_create $block [$inst getName]_logic]
+        foreach copy_term [$copy getITerms] {
+          if {[$copy_term isInputSignal]} {
+            $copy_term connect $branch
+          } elseif {[$copy_term isOutputSignal]} {
+            $copy_term connect $copied_net
+          }
+        }
+        incr moved [move_logic_loads [$output getNet] $copied_net]
+      }
+    } elseif {![reset_pin $term]} {
+      $term disconnect
+      $term connect $branch
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Each release register moves to the centre of its loads and drives them
 # through a tree of its own, which goes on behind the inverters that
 # synthesis put in front of the registers' reset pins. The synchronizer then
@@ -723,7 +792,7 @@ proc report_reset_timing {registers ends} {
 # the loads' final places.
 proc build_reset_trees {} {
   global reset_sync_pattern reset_release_pattern reset_releases_expected reset_tree_fanout reset_leaf_span \
-    reset_tree_buffers reset_root_buffer reset_root_delays
+    reset_tree_buffers reset_root_buffer reset_root_delays reset_logic_buffer block
   lassign [reset_synchronizer $reset_sync_pattern] sync sync_net sync_cells
   set releases [registers_matching $reset_release_pattern]
   if {![llength $releases] && $reset_releases_expected} {
@@ -731,6 +800,7 @@ proc build_reset_trees {} {
   }
   remove_fanout_trees $sync_net
   regsub {\*$} $reset_release_pattern {} stem
+  set logic_pins 0
   foreach release $releases {
     lassign [reset_output $release] net cells
     remove_fanout_trees $net
@@ -740,10 +810,31 @@ proc build_reset_trees {} {
       $inst setPlacementStatus PLACED
     }
     set region [string range [lindex [split [$release getName] .] 0] [string length $stem] end]
+    set branch [odb::dbNet_create $block reset_${region}_logic]
+    set moved [move_logic_loads $net $branch]
     build_fanout_trees $net reset_$region root $reset_tree_fanout $reset_leaf_span $reset_tree_buffers $reset_root_buffer 1 \
       $reset_root_delays
+    if {!$moved} {
+      odb::dbNet_destroy $branch
+      continue
+    }
+
+    # The branch's buffer joins the root net ahead of the delay row, which
+    # is dont_touch by now.
+    lassign [driver_location $net] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_logic_buffer] reset_${region}_logic_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch 1
+    [$buffer findITerm X] connect $branch
+    $buffer setDoNotTouch 1
+    build_fanout_trees $branch reset_${region}_logic root $reset_tree_fanout $reset_leaf_span $reset_tree_buffers \
+      $reset_root_buffer 1
+    incr logic_pins $moved
   }
-  puts "Reset: [llength $releases] release registers at the centres of their loads"
+  puts "Reset: [llength $releases] release registers at the centres of their loads, $logic_pins logic pins ahead of the delay rows"
   build_fanout_trees $sync_net reset_sync root $reset_tree_fanout $reset_leaf_span $reset_tree_buffers $reset_root_buffer 1 \
     $reset_root_delays
 }

@@ -27,6 +27,9 @@ set reset_root_buffer sg13g2_buf_16
 # sign-off's parasitics of a routed layout with three, against 1.836 ns of
 # recovery.
 set reset_root_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# Logic loads of a release register, such as clock gate enables, are driven
+# through this buffer ahead of the delay row.
+set reset_logic_buffer sg13g2_buf_2
 
 # SCAN MODE TREE
 # The SRAM wrappers' bypass selects line the macros' pin edges, and the
