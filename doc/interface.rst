@@ -203,7 +203,7 @@ Global registers
      - RW
      - 5:0
      - 12
-     - offset of the in-phase value after the centre, 0 to 47; larger values are stored as 47
+     - offset of the in-phase value after the centre, 0 to 47; larger values are stored as 47; an update takes the value that stands when it starts
    * - 0x001C
      - ``COMMIT``
      - RW

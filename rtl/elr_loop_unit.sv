@@ -6,7 +6,8 @@ module elr_loop_unit
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  // RESULT STREAM FROM THE CORRELATOR
+  // UPDATE STARTS AND RESULT STREAM FROM THE CORRELATOR
+  input  logic [STATIONS-1:0]                 update_start,     // one cycle, to the station served
   input  logic                                result_valid,
   input  logic [$clog2(STATIONS)-1:0]         result_station,
   input  logic                                result_channel,
@@ -62,6 +63,25 @@ module elr_loop_unit
     STEP_RECORD
   } step_t;
 
+  // QUARTER OFFSET OF THE UPDATE
+  // LOOP_QOFF is taken in the cycle that an update starts and held for all
+  // of its results, so that a write while they pass can not move the capture
+  // to an offset already gone. The next update may start while the last
+  // envelope results still leave, but the in-phase ones have all passed.
+  logic [5:0] update_qoff;
+  logic       qoff_clk;
+
+  elr_clock_gate u_qoff_gate (
+    .clk      (clk),
+    .enable   (|update_start),
+    .scan_en  (scan_en),
+    .gated_clk(qoff_clk)
+  );
+
+  always_ff @(posedge qoff_clk) begin
+    update_qoff <= loop_qoff;
+  end
+
   // CAPTURE
   // Only Z, I and E of both channels are kept from the stream.
   logic signed [ACC_BITS-1:0]  zero_value [2];
@@ -72,7 +92,7 @@ module elr_loop_unit
   logic                        quarter;
 
   assign centre = result_offset == 7'(CENTRE_OFFSET);
-  assign quarter = result_offset == 7'(CENTRE_OFFSET) + 7'(loop_qoff);
+  assign quarter = result_offset == 7'(CENTRE_OFFSET) + 7'(update_qoff);
 
   // The capture registers take a clock only with a result.
   logic capture_clk;

@@ -414,6 +414,7 @@ module raglan_elr
     .clk             (clk),
     .rst_n           (loop_unit_rst_n),
     .scan_en         (scan_en),
+    .update_start    (update_start),
     .result_valid    (result_valid),
     .result_station  (result_station),
     .result_channel  (result_channel),
