@@ -41,7 +41,7 @@
     "plusargs": ["+test=workload", "+test=stations", "+test=reprogram", "+test=apb_reset", "+test=core_reset",
                  "+test=span_restart", "+test=apb_reset +pclk_ns=16.7", "+test=apb_reset +pclk_ns=18",
                  "+test=apb_reset +pclk_ns=21.3", "+test=workload +pclk_ns=16.7",
-                 "+test=scan_bypass"]
+                 "+test=scan_bypass", "+test=in_flight"]
   },
   "spec": "doc/plan.rst",
   "model": "model/elr_model_pkg.sv",
