@@ -784,6 +784,22 @@ proc move_logic_loads {net branch} {
   return $moved
 }
 
+# The netlist's inverters between a release register and its loads stand
+# beside the register. Left where placement put them, one stood so far from
+# the delay row that the row's last cell drove 0.09 pF with 1.0 ns of delay
+# at the slow corner, which took 0.4 ns of recovery.
+proc gather_repeaters {net x y} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set output [repeater_output $inst]
+    if {$output eq "" || [$output getNet] eq "NULL" || [$inst isDoNotTouch]} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    gather_repeaters [$output getNet] $x $y
+  }
+}
+
 # Each release register moves to the centre of its loads and drives them
 # through a tree of its own, which goes on behind the inverters that
 # synthesis put in front of the registers' reset pins. The synchronizer then
@@ -812,6 +828,8 @@ proc build_reset_trees {} {
     set region [string range [lindex [split [$release getName] .] 0] [string length $stem] end]
     set branch [odb::dbNet_create $block reset_${region}_logic]
     set moved [move_logic_loads $net $branch]
+    gather_repeaters $net $x $y
+    gather_repeaters $branch $x $y
     build_fanout_trees $net reset_$region root $reset_tree_fanout $reset_leaf_span $reset_tree_buffers $reset_root_buffer 1 \
       $reset_root_delays
     if {!$moved} {
