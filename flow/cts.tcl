@@ -258,6 +258,96 @@ dict for {stage groups} $feed_groups {
     incr sram_index
   }
 }
+# CHANNEL ENTRIES
+# Each tree net whose driver stands outside a pair's channel gives its
+# loads in the channel to a buffer at the mouth on their shorter way round,
+# and an SRAM feed buffer moves to that mouth, before the SRAMs' delays are
+# chosen below.
+proc channel_way {driver_x driver_y centre_x centre_y channel} {
+  global block channel_entry_offset dbu
+  lassign $channel below above
+  set low [[$block findInst $below] getBBox]
+  set high [[$block findInst $above] getBBox]
+  set west [expr {max([$low xMin], [$high xMin]) - round($channel_entry_offset * $dbu)}]
+  set east [expr {min([$low xMax], [$high xMax]) + round($channel_entry_offset * $dbu)}]
+  set middle [expr {([$low yMax] + [$high yMin]) / 2}]
+  set best {}
+  foreach x [list $west $east] {
+    set length [expr {abs($driver_x - $x) + abs($driver_y - $middle) + abs($centre_x - $x)}]
+    if {![llength $best] || $length < [lindex $best 0]} {
+      set best [list $length $x $middle]
+    }
+  }
+  return $best
+}
+set entry_master [[ord::get_db] findMaster $channel_entry_buffer]
+set entries 0
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^(clkbuf_|clock_sram_[0-9]+_buffer$)} [[$driver getInst] getName]]} continue
+  lassign [pin_location $driver] driver_x driver_y
+  set home [channel_of [list {} $driver_x $driver_y]]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_location $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      # An SRAM's pin lies on its edge that faces the channel
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $dbu : [$box yMax] + $dbu}]
+    }
+    set channel [channel_of [list {} $x $y]]
+    if {$channel ne "core" && $channel ne $home} {
+      dict lappend groups $channel $iterm
+    }
+  }
+  dict for {channel loads} $groups {
+    set xs [lmap load $loads { lindex [pin_location $load] 0 }]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [lindex [pin_location [lindex $loads 0]] 1]
+    lassign [channel_way $driver_x $driver_y $centre_x $centre_y $channel] length x y
+    if {$length <= $channel_entry_reach * $dbu} continue
+    # An SRAM feed buffer moves to the mouth itself, so that its SRAMs keep
+    # their stage count and the delays below still set their band.
+    if {[string match clock_sram_* [[$driver getInst] getName]]} {
+      [$driver getInst] setLocation $x $y
+      puts [format "Clock entry: %s moves to the mouth of the channel of %s, %.0f um round" \
+        [[$driver getInst] getName] [lindex $channel 0] [expr {double($length) / $dbu}]]
+      continue
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $entry_master clock_entry_${entries}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set entry_net [odb::dbNet_create $block clock_entry_$entries]
+    $entry_net setSigType CLOCK
+    foreach load $loads {
+      set load_inst [$load getInst]
+      set load_held [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      $load connect $entry_net
+      $load_inst setDoNotTouch $load_held
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $entry_net
+    $net setDoNotTouch $held
+    $entry_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    puts [format "Clock entry: %s gives %d loads in the channel of %s to a buffer at its mouth, %.0f um round" \
+      [$net getName] [llength $loads] [lindex $channel 0] [expr {double($length) / $dbu}]]
+    incr entries
+  }
+}
+puts "Clock entry: $entries buffers at channel mouths"
+detailed_placement
+
 estimate_parasitics -placement
 unset_timing_derate
 

@@ -800,6 +800,56 @@ proc gather_repeaters {net x y} {
   }
 }
 
+# A release register moves to the centre of its loads after the scan chains
+# are stitched, so the next register of its chain may stand far away. On
+# the register's output that wire drew a string of six repair buffers in
+# front of the bypass multiplexer, 1.15 ns that recovery lost. The scan
+# data input takes a buffer of its own beside the register, the output net
+# is held, and the netlist's inverters on the way to the multiplexer move
+# with the register: the multiplexer alone moved on one trial, and the
+# register drove an inverter left behind through 0.1 pF.
+proc hold_release_output {register region x y} {
+  global block reset_scan_buffer
+  set net [[$register findITerm Q] getNet]
+  set buffer [$block findInst reset_${region}_scan_buffer]
+  if {$buffer eq "NULL"} {
+    set scan {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SCD"} {
+        lappend scan $term
+      }
+    }
+    if {[llength $scan]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_scan_buffer] reset_${region}_scan_buffer]
+      set scan_net [odb::dbNet_create $block reset_${region}_scan]
+      foreach term $scan {
+        $term disconnect
+        $term connect $scan_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $scan_net
+    }
+  }
+  if {$buffer ne "NULL"} {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending path_net]
+    foreach term [$path_net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set output [repeater_output $inst]
+      if {$inst eq $buffer || [$inst isDoNotTouch] || $output eq "" || [$output getNet] eq "NULL"} continue
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend pending [$output getNet]
+    }
+  }
+  $net setDoNotTouch 1
+}
+
 # Each release register moves to the centre of its loads and drives them
 # through a tree of its own, which goes on behind the inverters that
 # synthesis put in front of the registers' reset pins. The synchronizer then
@@ -826,6 +876,7 @@ proc build_reset_trees {} {
       $inst setPlacementStatus PLACED
     }
     set region [string range [lindex [split [$release getName] .] 0] [string length $stem] end]
+    hold_release_output $release $region $x $y
     set branch [odb::dbNet_create $block reset_${region}_logic]
     set moved [move_logic_loads $net $branch]
     gather_repeaters $net $x $y

@@ -47,6 +47,15 @@ set sram_feed_buffer sg13g2_buf_16
 set sram_pair_reach 200
 set sram_delay_buffer sg13g2_buf_2
 
+# CHANNEL ENTRIES
+# A clock net from outside a pair's channel reaches its loads inside only
+# through a mouth, and such a leaf read 0.306 ns at the slow corner on a
+# trial layout. A net whose way through the mouth is longer than the reach
+# gets a buffer at the mouth that drives its loads in the channel.
+set channel_entry_buffer sg13g2_buf_16
+set channel_entry_reach 250
+set channel_entry_offset 15
+
 # REPAIR
 # Behind the tree the estimate read setup up to 0.34 ns above sign-off's
 # routed slack (layout run 9) and hold up to 0.021 ns above it (run 8). Each

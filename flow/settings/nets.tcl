@@ -30,6 +30,9 @@ set reset_root_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4
 # Logic loads of a release register, such as clock gate enables, are driven
 # through this buffer ahead of the delay row.
 set reset_logic_buffer sg13g2_buf_2
+# The scan data input that follows a release register in its chain is
+# driven through this buffer beside the register.
+set reset_scan_buffer sg13g2_buf_2
 
 # SCAN MODE TREE
 # The SRAM wrappers' bypass selects line the macros' pin edges, and the
