@@ -765,7 +765,7 @@ proc move_logic_loads {net branch} {
         lassign [$inst getLocation] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
-        set copied_net [odb::dbNet_create $block [$inst getName]_logic]
+        set copied_net [odb::dbNet_create $block [$inst getName]_logic_net]
         foreach copy_term [$copy getITerms] {
           if {[$copy_term isInputSignal]} {
             $copy_term connect $branch
