@@ -252,7 +252,7 @@ Release 1.0 findings
    * - H5
      - moderate
      - The flow's hold reading was 46 ps above sign-off's on the release layout, while its settings claimed 0.03 ns.
-     - The reading takes sign-off's parasitics: the kit's via resistances and the capacitance scaled for each corner. The route gate's hold bound carries the 3 ps left on run 8.
+     - The reading takes sign-off's parasitics: the kit's via resistances and the capacitance scaled for each corner. The route gate's hold bound is 5% of the fast corner's mean register clock arrival, the early derate that the reading leaves out at port registers (release 1.5; before it, the 3 ps left on run 8).
      - ``make timing-reading`` at placement, tree, global route and routed, before and after (The flow's timing reading against sign-off's, Hold reading of release 1.0): routed hold within 3 ps on run 8, 0.4 ps on run 9 and under 1 ps on run 10, whose setup reading is 48 ps above sign-off and carried by the setup gate. Passes.
    * - H6
      - minor
@@ -353,7 +353,7 @@ Release 1.2 findings
      - moderate
      - The worst setup path is the core reset's release through 36 buffers in series, recovery at an interferer's ``capture_pending``, +0.311 ns at the slow corner, and no record named the worst path.
      - A designed reset distribution is a flow change. Release 1.2's layout scripts are frozen for the ECO, so it waits for the next release. The release record names the worst path of every check, mode and corner.
-     - Release 1.3 record, worst paths (sign-off's report): recovery +0.312 ns on the same path. Closed in release 1.4 by the release registers and the designed reset trees (M3): layout run 17 reads recovery +1.266 ns at the slow corner and removal +1.216 ns at the fast corner on sign-off's parasitics, no reset pin among the 20 worst setup ends and no string of single-load buffers (``make release-figures``; Release 1.4 record). The release still starts the worst setup path, into a clock gate's enable (N4).
+     - Release 1.3 record, worst paths (sign-off's report): recovery +0.312 ns on the same path. Closed in release 1.4 by the release registers and the designed reset trees (M3): layout run 17 reads recovery +1.266 ns at the slow corner and removal +1.216 ns at the fast corner on sign-off's parasitics, no reset pin among the 20 worst setup ends and no string of single-load buffers (``make release-figures``; Release 1.4 record). On run 17 the release still started the worst setup path, into a clock gate's enable (N4), which release 1.5 closes.
    * - K3
      - moderate
      - After power recovery, data slews reach 2.24 ns, and an ``sg13g2_inv_1`` drives 204 fF on the worst data path of ``clk``. The constraints set no transition limit.
@@ -454,7 +454,7 @@ The plan of release 1.4 (a new full layout with the SRAM test bypass in the RTL,
      - minor
      - A dozen release registers with two or three pins each on the synchronizer's output exceed the fanout of 8, and a reset net left to repair strings buffers as in K2. The synchronizer stood at the north-east clock tap, 2.4 mm from the far stacker channel.
      - The synchronizer is fixed at the core's centre, a tree of its own feeds the ten release registers, each release register stands at the centre of its loads, and each region's tree has fanout 8 or less a stage, dont_touch nets and a row of delay cells at its root that keeps removal (N1).
-     - ``make release-figures`` on layout run 17: recovery +1.266 ns at the slow corner, removal +1.216 ns at the fast corner, no reset pin among the 20 worst setup ends, widest reset net 8 loads, no string of single-load buffers (Release 1.4 record). Five of the 20 worst setup paths still start at a release register (N4). Open in part.
+     - ``make release-figures`` on layout run 17: recovery +1.266 ns at the slow corner, removal +1.216 ns at the fast corner, no reset pin among the 20 worst setup ends, widest reset net 8 loads, no string of single-load buffers (Release 1.4 record). Five of the 20 worst setup paths still started at a release register (N4), and none does on layout run 25 of release 1.5 (Release 1.5 record). Done.
    * - M4
      - minor
      - At the floorplan one tie cell drives 9,198 pins, 8,576 of them reset pins of registers without a reset, against 1,978 tied wrapper pins, so the plan's tie groups and its saving at the floorplan were wrong.
@@ -496,6 +496,6 @@ Release 1.4 findings
    * - N4
      - moderate
      - The loop unit's state gates are open while their registers' reset is low, so their enables read the region's reset. Behind the delay row of N1 that reset reaches them about 3.5 ns after the clock edge at the slow corner, and five of the 20 worst setup paths of layout run 17 run from ``u_release_loop_unit`` into those enables, the worst at +0.323 ns at sign-off. No reset pin is among them, which is what the release figures first counted.
-     - The release figures count a path by its start too, and signoff/pending lists the miss with its bound. A tap of the gates' reset term ahead of the delay row, or enables without the reset term, is a change for the next layout.
-     - ``make release-figures`` at ``50865d4`` on run 17's layout: 5 reset paths among the worst 20, the worst +0.297 ns on sign-off's parasitics. Open, listed in the README.
+     - The release figures count a path by its start too. From release 1.5 every logic load of a release register, mostly such enables, hangs on a branch of its own that a buffer beside the register drives ahead of the delay row, and reset pins alone stay behind it (Reset distribution and ties).
+     - ``make release-figures`` at ``50865d4`` on run 17's layout: 5 reset paths among the worst 20, the worst +0.297 ns on sign-off's parasitics. Layout run 18, with the register file's shadow gates also open in reset and no branch, read -0.102 ns on such a path; on layout run 25 of release 1.5 none of the 20 worst setup paths in any mode starts at a reset register, recovery is +1.374 ns and removal +1.269 ns (``make release-figures``; Release 1.5 record). Done.
 

@@ -118,7 +118,10 @@ Fix
   came out 3 ps above sign-off's hold, and that of run 10 48 ps above its
   setup, so the hold gate asks for 3 ps and the setup gate for 48 ps
   (tools/route_gate.py). ``make route-gate-cases`` fails a log with
-  +0.002 ns of hold.
+  +0.002 ns of hold. Runs 15 and 16 later read hold 21 and 29 ps above
+  sign-off's at a scan input's first register, and from release 1.5 the
+  hold gate asks for 5% of the fast corner's mean register clock arrival
+  (Release 1.5).
 
 Before and after
 ~~~~~~~~~~~~~~~~
