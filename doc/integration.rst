@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-Release 1.4 is a new full layout of the frozen outline, ports and clocks. Its RTL holds the SRAM test bypass, a reset release register for each floorplan region and the clock gates, and its constraints limit transitions in every mode. The figures below come from the record run of release 1.4, a whole sign-off run with the project's checks on that layout. Those marked "sign-off" are sign-off's own. Those marked "views" were measured on the views that ``make views`` wrote from the final database in the same run (Hand-off views). The port budgets were timed on those views by ``make port-table``, and the project's clock, scan-enable and SRAM cone checks were run on the same layout. Where a figure comes from another run, it names that run. The record run's project checks stopped at a failed check; the release run of release 1.4 then ran every project check on the same layout and passed them all (Release 1.4 record).
+Release 1.5 is a new full layout of the frozen outline, ports and clocks. It mends four defects of release 1.4's RTL, which hold the SRAM test bypass, a reset release register for each floorplan region and the clock gates, and its constraints limit transitions in every mode. Figures marked as from the release run of release 1.5 come from ``make signoff`` with the release bars in a clean clone of ``23f7af0``, whose sign-off run passed and which ran every project check on the same layout. Those marked "sign-off" are sign-off's own. Those marked "views" were measured on the views that ``make views`` wrote from the final database in that run (Hand-off views). A figure marked as from release 1.4 was not measured again on release 1.5 and describes release 1.4's layout alone.
 
 Views
 -----
@@ -57,17 +57,17 @@ The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The n
 
 The delivered netlist is the final netlist of the layout. ``make equiv`` proves its logic against the RTL in two steps that chain, the RTL against the synthesized netlist and then the synthesized netlist against the final one. Both steps hold ``scan_en`` at 0, leave ``scan_mode`` free, so that the SRAM test bypass is proved too, and leave out the scan outputs, which the RTL ties to 0. Sign-off checks the same netlist twice more under the same conditions:
 
-- its equiv compares the final netlist with the synthesized netlist and proves it equal register by register, 15,424 of 15,424 registers, 135 outputs and 2,718 macro inputs;
-- its rtl compares the final netlist with the RTL and passed with the note "not a full proof: 105 of 49125 compare points rest on 20000 random cycles". Among those points are products of interferer 0's multiplier and timebase positions, and 64 random runs of 20,000 cycles found no difference.
+- its equiv compares the final netlist with the synthesized netlist and proves it equal register by register, 15,430 of 15,430 registers, 135 outputs and 2,718 macro inputs;
+- its rtl compares the final netlist with the RTL and passed with the note "not a full proof: 104 of 49143 compare points rest on 20000 random cycles". Among those points are products of interferer 0's multiplier and timebase positions, and 64 random runs of 20,000 cycles found no difference.
 
-These figures are sign-off's, from the record run of release 1.4. ``make equiv`` proved both steps EQUIVALENT (exit 0) in the release run of release 1.4 on the same layout (Release 1.4 record).
+These figures are sign-off's, from the release run of release 1.5, and ``make equiv`` proved both steps @EQUIV@ in the same run.
 
 Pins
 ----
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge. The LEF carries each pin's antenna areas.
 
-The ports, their edges, layers and the outline are those frozen at RTL freeze, and the floorplan places the pins within the spans below. Release 1.4 places them anew. The west span now starts lower and the east span lies higher than in release 1.3's abstract, and the order of the pins along every edge has changed, so that only ``clk`` and the four flag outputs of the front end keep their places. The chip must take the pins from release 1.4's abstract. The abstract's check compares every pin with the GDS and the logic netlist, and passed on 260 pins in the record run of release 1.4.
+The ports, their edges, layers and the outline are those frozen at RTL freeze, and the floorplan places the pins within the spans below. Release 1.5 places them anew by timing. Against release 1.4's abstract the west span is narrower and lower, the east span starts higher, and 221 of the 257 signal pins have moved along their edges, none to another edge. The chip must take the pins from release 1.5's abstract. The abstract's check compares every pin with the GDS and the logic netlist, and passed on 260 pins in the release run of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,11 @@ The ports, their edges, layers and the outline are those frozen at RTL freeze, a
      - pins
    * - west
      - Metal3
-     - y 810.2 to 971.5
+     - y 769.9 to 807.7
      - ``fe_valid``, ``fe_sample_0``, ``fe_sample_1``, ``fe_blank``, ``fe_gain_step``
    * - east
      - Metal3
-     - y 874.9 to 971.5
+     - y 890.0 to 971.5
      - ``meas_valid``, ``meas_ready``, ``meas_data``
    * - north
      - Metal4
@@ -93,12 +93,12 @@ The ports, their edges, layers and the outline are those frozen at RTL freeze, a
      - the whole height
      - ``VDD``, ``VSS``
 
-The spans are those of the pin centres in the abstract of the record run of release 1.4. The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
+The spans are those of the pin centres in the final layout of release 1.5, which the abstract's check matched pin by pin. The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
 
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the final layout. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). In the record run of release 1.4 the eleven SRAMs arrive 0.772 to 0.836 ns before the registers' mean of 1.822 ns at the slow corner, inside the check's band of 0.7 to 0.9 ns, and 0.319 to 0.356 ns before the mean of 0.790 ns at the fast corner.
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the final layout. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). In the release run of release 1.5 the eleven SRAMs arrive 0.740 to 0.833 ns before the registers' mean of 1.890 ns at the slow corner, inside the check's band of 0.7 to 0.9 ns, and 0.285 to 0.349 ns before the mean of 0.818 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -111,25 +111,25 @@ Clocks
      - earliest to latest sink, fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 2.239
-     - 1.049
-     - 0.986 to 2.239
-     - 0.434 to 1.049
+     - 2.653
+     - 1.120
+     - 1.056 to 2.653
+     - 0.470 to 1.120
    * - ``pclk``
      - 20 ns
-     - 1.006
-     - 0.409
-     - 0.903 to 1.006
-     - 0.376 to 0.409
+     - 1.542
+     - 0.645
+     - 1.280 to 1.542
+     - 0.526 to 0.645
 
-The sink ranges are from the same check's log in the record run of release 1.4, and the earliest ``clk`` sink at each corner is the window SRAM of station 6. The registers alone span 1.694 to 2.239 ns at the slow corner and 0.727 to 1.049 ns at the fast corner. ``pclk`` reaches only the APB slave's 90 registers. Sign-off reads the worst transition at a register clock pin as 105 ps at the typical corner, against its limit of 150 ps.
+The sink ranges are from the same check's log in the release run of release 1.5, and the earliest ``clk`` sink is the window SRAM of station 6 at the slow corner and a replica SRAM at the fast corner. The registers alone span 1.715 to 2.653 ns at the slow corner and 0.720 to 1.120 ns at the fast corner. Against release 1.4 the latest register is 0.414 ns later at the slow corner; the paths to it were not traced. ``pclk`` reaches only the APB slave's 90 registers. Sign-off reads the worst transition at a register clock pin as 105 ps at the typical corner, against its limit of 150 ps.
 
-The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On the views of the record run of release 1.4, at the first entry of their tables the rising-edge arcs run from 0.925 to 2.177 ns for ``clk`` and from 0.814 to 0.929 ns for ``pclk`` at the slow corner, and from 0.413 to 1.028 ns and 0.348 to 0.385 ns at the fast corner (``make liberty-figures``). Each end is earlier than the check's figure, which includes that driver, by 0.061 to 0.062 ns for ``clk`` and 0.077 to 0.089 ns for ``pclk`` at the slow corner, and by 0.021 ns and 0.024 to 0.028 ns at the fast corner. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
+The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On the views of the release run of release 1.5, at the first entry of their tables the rising-edge arcs run from 0.992 to 2.589 ns for ``clk`` and from 1.078 to 1.340 ns for ``pclk`` at the slow corner, and from 0.448 to 1.098 ns and 0.468 to 0.587 ns at the fast corner (``make liberty-figures``). Each end is earlier than the check's figure, which includes that driver, by 0.064 ns for ``clk`` and 0.202 ns for ``pclk`` at the slow corner, and by 0.022 ns and 0.058 ns at the fast corner. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 3.4 ps at the slow corner and 6.7 ps at the fast corner (the views' timing check in the record run of release 1.4). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 5.7 ps at the slow corner and 5.3 ps at the fast corner (the views' timing check in the release run of release 1.5). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
 
 The SDC views carry the block's transition limits in every mode, 1.0 ns on data and 0.23 ns on the clock network at the slow corner (Raglan-ELR plan, Timing budget).
 
@@ -151,9 +151,9 @@ The fast corner mixes two temperatures. The kit ships the SRAMs' fast view only 
 Port budgets
 ------------
 
-Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the views of the record run of release 1.4, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port. The mean arrivals on the SPEF views agree with the clock-tree check's on sign-off's parasitics (Clocks) within 1 ps, where ``clk`` at the fast corner reads 0.789 against 0.790 ns.
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the views of the release run of release 1.5, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port. The mean arrivals on the SPEF views agree with the clock-tree check's on sign-off's parasitics (Clocks) within 1 ps, where ``clk`` at the slow corner reads 1.889 against 1.890 ns.
 
-The tightest ports are ``meas_ready``, with +0.364 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +1.267 ns against 4.33 ns. The least hold slack is +0.062 ns, on ``apb_pwdata[30]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
+The tightest ports are ``meas_ready``, with +0.817 ns of setup at the slow corner against its 3.0 ns, and the front-end inputs, with +1.208 ns against 4.33 ns. The least hold slack is +0.052 ns, on ``apb_pwdata[26]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
 
 The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift and scan capture every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
 
@@ -179,47 +179,47 @@ Front end, west edge
      - out
      - clk
      - 4.33
-     - +1.481
-     - +1.885
-     - +0.440
-     - +0.146
-     - 5.81
+     - +1.591
+     - +1.938
+     - +0.360
+     - +0.104
+     - 5.92
    * - ``fe_gain_step[1:0]``
      - out
      - clk
      - 4.33
-     - +1.458
-     - +1.877
-     - +0.542
-     - +0.177
-     - 5.79
+     - +1.510
+     - +1.901
+     - +0.480
+     - +0.142
+     - 5.84
    * - ``fe_sample_0[15:0]``
      - in
      - clk
      - 4.33
-     - +1.272
-     - +1.783
-     - +0.249
-     - +0.079
-     - 5.60
+     - +1.208
+     - +1.759
+     - +0.222
+     - +0.076
+     - 5.54
    * - ``fe_sample_1[15:0]``
      - in
      - clk
      - 4.33
-     - +1.267
-     - +1.783
-     - +0.262
-     - +0.078
-     - 5.60
+     - +1.259
+     - +1.770
+     - +0.223
+     - +0.076
+     - 5.59
    * - ``fe_valid``
      - in
      - clk
      - 4.33
-     - +1.302
-     - +1.794
-     - +0.281
-     - +0.085
-     - 5.63
+     - +1.286
+     - +1.777
+     - +0.267
+     - +0.091
+     - 5.62
 
 Timing-block link, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,29 +240,29 @@ Timing-block link, east edge
      - out
      - clk
      - 3.00
-     - +2.077
-     - +2.977
-     - +0.585
-     - +0.183
-     - 5.08
+     - +2.540
+     - +3.125
+     - +0.408
+     - +0.138
+     - 5.54
    * - ``meas_ready``
      - in
      - clk
      - 3.00
-     - +0.364
-     - +2.232
-     - +0.739
-     - +0.278
-     - 3.36
+     - +0.817
+     - +2.418
+     - +0.538
+     - +0.194
+     - 3.82
    * - ``meas_valid``
      - out
      - clk
      - 3.00
-     - +2.511
-     - +3.108
-     - +0.771
-     - +0.257
-     - 5.51
+     - +2.663
+     - +3.164
+     - +0.644
+     - +0.210
+     - 5.66
 
 APB, north edge
 ~~~~~~~~~~~~~~~
@@ -283,11 +283,11 @@ APB, north edge
      - in
      - pclk
      - 8.00
-     - +10.652
-     - +11.398
-     - +0.239
-     - +0.067
-     - 18.65
+     - +10.053
+     - +11.078
+     - +0.207
+     - +0.053
+     - 18.05
    * - ``apb_paddr[1:0]``
      - in
      - pclk
@@ -310,56 +310,56 @@ APB, north edge
      - out
      - pclk
      - 8.00
-     - +10.865
-     - +11.452
-     - +0.530
-     - +0.179
-     - 18.87
+     - +9.332
+     - +10.895
+     - +0.493
+     - +0.155
+     - 17.33
    * - ``apb_pready``
      - out
      - pclk
      - 8.00
-     - +11.077
-     - +11.520
-     - +0.575
-     - +0.193
-     - 19.08
+     - +10.663
+     - +11.386
+     - +0.918
+     - +0.305
+     - 18.66
    * - ``apb_psel``
      - in
      - pclk
      - 8.00
-     - +10.324
-     - +11.220
-     - +0.905
-     - +0.320
-     - 18.32
+     - +9.854
+     - +11.036
+     - +1.453
+     - +0.535
+     - 17.85
    * - ``apb_pslverr``
      - out
      - pclk
      - 8.00
-     - +11.052
-     - +11.513
-     - +0.594
-     - +0.199
-     - 19.05
+     - +10.605
+     - +11.367
+     - +0.963
+     - +0.320
+     - 18.60
    * - ``apb_pwdata[31:0]``
      - in
      - pclk
      - 8.00
-     - +10.468
-     - +11.311
-     - +0.224
-     - +0.062
-     - 18.47
+     - +10.333
+     - +11.279
+     - +0.206
+     - +0.052
+     - 18.33
    * - ``apb_pwrite``
      - in
      - pclk
      - 8.00
-     - +10.634
-     - +11.395
-     - +0.690
-     - +0.197
-     - 18.63
+     - +10.751
+     - +11.334
+     - +0.578
+     - +0.241
+     - 18.75
 
 Scan chains, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,38 +380,38 @@ Scan chains, north edge
      - in
      - clk
      - 1.67
-     - +2.682
-     - +4.091
-     - +0.268
-     - +0.067
-     - 4.35
+     - +3.046
+     - +4.179
+     - +0.301
+     - +0.071
+     - 4.72
    * - ``scan_in[15]``
      - in
      - pclk
      - 5.00
-     - +13.934
-     - +14.486
-     - +0.447
-     - +0.124
-     - 18.93
+     - +14.002
+     - +14.499
+     - +0.339
+     - +0.088
+     - 19.00
    * - ``scan_out[14:0]``
      - out
      - clk
      - 1.67
-     - +2.729
-     - +4.072
-     - +0.631
-     - +0.199
-     - 4.40
+     - +1.765
+     - +3.550
+     - +0.552
+     - +0.194
+     - 3.43
    * - ``scan_out[15]``
      - out
      - pclk
      - 5.00
-     - +14.073
-     - +14.525
-     - +0.583
-     - +0.189
-     - 19.07
+     - +14.268
+     - +14.589
+     - +0.422
+     - +0.138
+     - 19.27
 
 Clocks, resets and test controls, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,8 +450,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 20.000 from the pin
-     - +19.442
-     - +19.782
+     - +19.546
+     - +19.827
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -459,8 +459,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 6.666 from the pin
-     - +4.139
-     - +5.662
+     - +3.861
+     - +5.586
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -496,24 +496,24 @@ Reference arrivals
      - its arrival (ns)
    * - ``clk``
      - slow
-     - 1.822
-     - ``u_correlator.g_lane[10].u_lane.shadow[31]$_DFF_P_/CLK``
-     - 1.822
+     - 1.889
+     - ``u_record_fifo.g_entry[1].entry[88]$_DFF_P_/CLK``
+     - 1.889
    * - ``pclk``
      - slow
-     - 0.951
-     - ``u_apb_slave.request_data[28]$_DFF_P_/CLK``
-     - 0.952
+     - 1.341
+     - ``u_apb_slave.request_address[1]$_DFF_P_/CLK``
+     - 1.337
    * - ``clk``
      - fast
-     - 0.789
-     - ``g_station[0].u_stacker_slice.spacing[17]$_DFF_PP0_/CLK``
-     - 0.789
+     - 0.818
+     - ``u_record_fifo.g_entry[0].entry[48]$_DFF_P_/CLK``
+     - 0.818
    * - ``pclk``
      - fast
-     - 0.382
-     - ``u_apb_slave.request_write$_DFF_P_/CLK``
-     - 0.382
+     - 0.554
+     - ``u_apb_slave.apb_prdata[9]$_DFFE_PP0P_/CLK``
+     - 0.554
 
 Resets
 ------
@@ -567,7 +567,7 @@ Power
      - x 34.8 um
      - 100.8 um
 
-The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration, and ``make check-feed-points`` found all 416 in the record run of release 1.4.
+The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration, and ``make check-feed-points`` found all 416 in the release run of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -578,14 +578,14 @@ The chip joins the straps from east-west TopMetal2 straps. The block's drop was 
      - left to the chip's grid
    * - ``VDD``
      - 3% (36 mV at 1.20 V)
-     - 0.122% (1.46 mV)
-     - 2.88%
+     - 0.088% (1.06 mV)
+     - 2.91%
    * - ``VSS``
      - 3%
-     - 0.076% (0.915 mV)
+     - 0.078% (0.938 mV)
      - 2.92%
 
-The drop was judged statically at the typical corner with the workload's power of 54.091 mW, with ideal supplies at the feed points (sign-off in the record run of release 1.4). The worst drop on ``VDD`` is at a leaf buffer (``sg13g2_buf_16``) of the tree under the clock trunk's south-west tap, and on ``VSS`` at a logic gate. The workload's power divides as follows.
+The drop was judged statically at the typical corner with the workload's power of 55.202 mW, with ideal supplies at the feed points (sign-off in the release run of release 1.5). The worst drop on each rail is at a logic gate (``sg13g2_nor2_1``) near the south edge. The workload's power divides as follows.
 
 .. list-table::
    :header-rows: 1
@@ -593,17 +593,17 @@ The drop was judged statically at the typical corner with the workload's power o
    * - part
      - power (mW)
    * - clock network, clock gates included
-     - 14.383
+     - 15.674
    * - registers
-     - 20.817
+     - 20.758
    * - combinational logic
-     - 11.975
+     - 11.854
    * - SRAMs
      - 6.916
    * - total
-     - 54.091
+     - 55.202
 
-Of the total, 38.573 mW is internal power, 15.490 mW switching and 0.028 mW leakage (sign-off in the record run of release 1.4). Glitch power is left out, because the activity comes from a simulation without cell delays. ``make power-area`` on the same layout gives the same total by cell group. The RTL's 272 clock gates, 362 cells after the clock tree's copies, put 14,881 of the 15,424 registers behind a gate, and the gates themselves draw 0.955 mW (``make power-area`` in the same run). The bypass's cells count with the combinational logic, and its ``scan_mode`` tree draws no dynamic power in mission mode.
+Of the total, 39.519 mW is internal power, 15.656 mW switching and 0.028 mW leakage (``make power-area`` on sign-off's power report in the release run of release 1.5). Glitch power is left out, because the activity comes from a simulation without cell delays. ``make power-area`` on the same layout gives the same total by cell group. The RTL's 273 clock gates, 367 cells after the clock tree's copies, put 14,887 of the 15,430 registers behind a gate, and the gates themselves draw 0.968 mW (``make power-area`` in the same run). The bypass's cells count with the combinational logic, and its ``scan_mode`` tree draws no dynamic power in mission mode.
 
 Scan
 ----
@@ -619,15 +619,15 @@ The tester must follow this procedure, which the block's three modes (``func``, 
 
 The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns.
 
-The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 1.822 and 0.789 ns after the ``clk`` pin's edge and 0.951 and 0.382 ns after ``pclk``'s on the views of the record run of release 1.4 (Port budgets). The procedure above counts from the pins instead. ``make test-windows`` gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed on the views with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. It fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold at 7,215 test enables, the worst by 0.188 ns, at the fast corner (``make scan-enable-cases`` in the record run of release 1.4), which is why the procedure starts at 2.5 ns. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
+The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 1.889 and 0.818 ns after the ``clk`` pin's edge and 1.341 and 0.554 ns after ``pclk``'s on the views of the release run of release 1.5 (Port budgets). The procedure above counts from the pins instead. ``make test-windows`` gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed on the views with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. It fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold at 10,548 test enables, the worst by 0.279 ns, at the fast corner (``make scan-enable-cases`` in the release run of release 1.5), which is why the procedure starts at 2.5 ns. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
 
-The table below was written by ``make test-windows`` on the views of release 1.4's record run, after that run, whose make had stopped before the check; every input and output window holds the procedure (1,000 port lines of four tables), and the release run of release 1.4 ran the same check on the same layout (Release 1.4 record).
+The table below was written by ``make test-windows`` on the views of the release run of release 1.5, and every input and output window holds the procedure (1,000 port lines of four tables).
 
 The bench's capture test (``make scan-capture``) pulses the clocks in this order.
 
 .. include:: test_windows.rst
 
-In the record run of release 1.4 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, at the top of a tree of six levels and 2,273 buffers with a fanout of at most 8. The tree reaches all 15,424 scan flip-flops and 362 clock gates 1.614 to 2.666 ns after the port at the slow corner and 0.757 to 1.238 ns at the fast corner, a spread of 1.052 and 0.481 ns. Against the tester's 10 ns from the registers' mean arrival it leaves at least +25.325 ns of setup slack at the slow corner and +0.562 ns of hold slack at the fast corner (``make scan-enable``).
+In the release run of release 1.5 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, at the top of a tree of six levels and 2,269 buffers with a fanout of at most 8. The tree reaches all 15,430 scan flip-flops and 367 clock gates 1.742 to 2.599 ns after the port at the slow corner and 0.811 to 1.273 ns at the fast corner, a spread of 0.857 and 0.462 ns. Against the tester's 10 ns from the registers' mean arrival it leaves at least +25.131 ns of setup slack at the slow corner and +0.498 ns of hold slack at the fast corner (``make scan-enable``).
 
 .. list-table::
    :header-rows: 1
@@ -637,54 +637,54 @@ In the record run of release 1.4 the ``scan_en`` pin drives one ``sg13g2_buf_16`
      - registers a chain
    * - 0 to 14
      - ``clk``
-     - 1,022 or 1,023 (15,334 in all)
+     - 1,022 or 1,023 (15,340 in all)
    * - 15
      - ``pclk``
      - 90
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,424 registers in all, with no lockup latch and no inverting hop. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt``. The table is read from that file in the views of the record run of release 1.4.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,430 registers in all, with no lockup latch and no inverting hop. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt``. The table is read from that file in the views of the release run of release 1.5.
 
 SRAMs and scan coverage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs are still outside the chains, and their BIST ports are tied inside the block (see SRAMs below). Each SRAM wrapper has a test bypass in the RTL (Raglan-ELR interface, SRAM test bypass). In scan mode a wrapper's read data is its bypass word, formed from the macro's own address, data and enables in the same cycle. At capture the 608 capture registers of the ``A_DOUT`` bits therefore load a known value, and the logic in front of the SRAMs is observed through them. The SRAM arrays themselves are reached only through the mission-mode function.
 
-``scan_mode`` is 1 in every pattern, in shift and in capture, so the bypass's ``A_DOUT`` legs, its selects and the ``scan_mode`` tree can't be tested by scan. In the record run of release 1.4 ``make sram-cones`` finds 151 buffers and inverters and 7 gates whose output ``scan_mode`` fixes. A select stuck at 1 would replace every SRAM read in mission mode with the bypass word on a part that passed scan. These sites are covered only by a mission-mode read of every SRAM bit, which production test must include.
+``scan_mode`` is 1 in every pattern, in shift and in capture, so the bypass's ``A_DOUT`` legs, its selects and the ``scan_mode`` tree can't be tested by scan. In the release run of release 1.5 ``make sram-cones`` finds 153 buffers and inverters and one gate whose output ``scan_mode`` fixes. A select stuck at 1 would replace every SRAM read in mission mode with the bypass word on a part that passed scan. These sites are covered only by a mission-mode read of every SRAM bit, which production test must include.
 
-``make sram-cones`` counts the logic that scan can't test around the SRAMs from the final netlist and the kit's Liberty functions, with ``scan_mode`` held at 1 as a pattern generator holds it. Pins whose value the held port fixes, and paths that it blocks, count as untested. The table gives the final netlist of the record run of release 1.4 against release 1.2's, which had no bypass, both read with ``scan_mode`` held (SRAM cones under scan).
+``make sram-cones`` counts the logic that scan can't test around the SRAMs from the final netlist and the kit's Liberty functions, with ``scan_mode`` held at 1 as a pattern generator holds it. Pins whose value the held port fixes, and paths that it blocks, count as untested. The table gives the final netlist of the release run of release 1.5 against release 1.2's, which had no bypass, both read with ``scan_mode`` held (SRAM cones under scan).
 
 .. list-table::
    :header-rows: 1
 
    * - cells and sites
      - release 1.2
-     - release 1.4
+     - release 1.5
    * - scan registers only feeding SRAM inputs
      - 50 of 15,414
-     - 0 of 15,424
+     - 0 of 15,430
    * - gates only feeding SRAM inputs
      - 64 of 70,700
-     - 0 of 70,160
+     - 0 of 70,296
    * - buffers and inverters only feeding SRAM inputs
      - 269 of 28,913
-     - 402 of 27,974
+     - 149 of 27,761
    * - tie cells only feeding SRAM inputs
      - 1,978 of 1,980
-     - 309 of 1,457
+     - 316 of 1,459
    * - scan registers and buffers fed only from SRAM outputs
      - 608 and 6
      - 0 and 0
    * - buffers fixed by ``scan_mode``
      - 3
-     - 151
+     - 153
    * - pins fixed and blocked by ``scan_mode``
      - 8 and 2
-     - 968 and 712
+     - 959 and 702
    * - untested stuck-at sites
      - 3,466 of 414,101 (0.84%)
-     - 2,793 of 407,517 (0.69%)
+     - 2,275 of 407,840 (0.56%)
 
-Sites are cell pins with two stuck-at faults each. On release 1.2 every ``A_DOUT`` bit was unknown to a pattern generator, so the 608 capture registers captured an unknown value, and the 64 gates of the window SRAMs' address select, 50 registers by their functional fanout and 269 buffers, mostly hold and repair buffers on SRAM inputs, could not be observed. On release 1.4 no register or gate is left only in an SRAM's input cone, and no ``A_DOUT`` bit reaches a register through a sensitized path while ``scan_mode`` is held. The sites that ``scan_mode`` fixes or blocks, 1,680 pins, are those of the bypass, of the ``scan_mode`` tree and of the reset bypass of the synchronizers and the release registers. What is left in the input cones are 402 buffers and 309 tie cells, which the bypass doesn't reach. Counted under each SRAM pin that they reach, 312 buffers stand in front of ``A_DIN`` and 64 in front of ``A_ADDR``, mostly hold and repair buffers, 24 on ``A_MEN``, ``A_REN`` and ``A_WEN`` and 6 on the SRAM clocks. The tie cells hold the BIST, byte mask and delay pins. A pattern generator run on the block should be expected to report about 0.69% of the sites as untestable. The estimate is structural. It ignores fault collapsing and ``scan_en``'s level at capture, and a pattern generator's ability to write and then read an SRAM.
+Sites are cell pins with two stuck-at faults each. On release 1.2 every ``A_DOUT`` bit was unknown to a pattern generator, so the 608 capture registers captured an unknown value, and the 64 gates of the window SRAMs' address select, 50 registers by their functional fanout and 269 buffers, mostly hold and repair buffers on SRAM inputs, could not be observed. On release 1.5 no register or gate is left only in an SRAM's input cone, and no ``A_DOUT`` bit reaches a register through a sensitized path while ``scan_mode`` is held. The sites that ``scan_mode`` fixes or blocks, 1,661 pins, are those of the bypass, of the ``scan_mode`` tree and of the reset bypass of the synchronizers and the release registers. What is left in the input cones are 149 buffers and 316 tie cells, which the bypass doesn't reach. Counted under each SRAM pin that they reach, 73 buffers stand in front of ``A_DIN`` and 45 in front of ``A_ADDR``, mostly hold and repair buffers, 25 on ``A_MEN``, ``A_REN`` and ``A_WEN`` and 8 on the SRAM clocks. The tie cells hold the BIST, byte mask and delay pins. A pattern generator run on the block should be expected to report about 0.56% of the sites as untestable. The estimate is structural. It ignores fault collapsing and ``scan_en``'s level at capture, and a pattern generator's ability to write and then read an SRAM.
 
 The tester's procedure is unchanged. ``scan_mode`` is held at 1 through a test, as under Scan above.
 
@@ -712,12 +712,12 @@ Each ``A_DOUT`` bit reaches the logic through the bypass, which synthesis maps m
 Not checked
 -----------
 
-- The record run of release 1.4 ran sign-off whole, and sign-off passed, but the project's checks in the same make stopped at the bypass test, whose map of the netlist did not follow the synthesized bypass. The port tables, the Liberty figures and the test-pin windows above were taken afterwards from that run's views, which were not written again, and the release run of release 1.4 repeated every check on the same layout with the map corrected, and passed.
+- The release run of release 1.5 ran sign-off whole with the release bars and every project check of the same make on one layout, and passed. It leaves out the DRC deck's extra rules, which ``signoff run --only drc,lvs`` ran on the same layout in the working build, and passed.
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
-- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.4's layout it reads 3.2% above, 1,219.7 pF against 1,182.4 pF at the slow corner (1,089.0 against 1,055.7 pF at nominal RC), summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the record run of release 1.4. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
+- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.5's layout it reads 3.2% above, 1,201.6 pF against 1,164.6 pF at the slow corner, summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the release run of release 1.5. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
-- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on the views of the record run of release 1.4 ``make port-table`` chose other registers than the SDC views for ``clk`` at both corners and for ``pclk`` at the fast corner. The budgets were not timed with the SDC views' own reference registers.
+- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on the views of the release run of release 1.5 ``make port-table`` chose other registers than the SDC views for ``clk`` at both corners and for ``pclk`` at the fast corner. The budgets were not timed with the SDC views' own reference registers.
 - The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.
-- The Liberty area is that of every cell, filler and decap cells included, and of the SRAMs. It is 4,017,073 um2 in both views of the record run of release 1.4 (``make liberty-figures``). Of this, the SRAMs take 893,910 um2 by the kit's LEF sizes in the final DEF (sign-off) and the standard cells without fill 1,990,519 um2 by their typical Liberty areas (``make power-area``), and most of the rest is filler and decap cells. The LEF gives the outline.
+- The Liberty area is that of every cell, filler and decap cells included, and of the SRAMs. It is 4,017,223 um2 in both views of the release run of release 1.5 (``make liberty-figures``). Of this, the SRAMs take 893,910 um2 by the kit's LEF sizes in the final DEF (sign-off) and the standard cells without fill 1,985,993 um2 by their typical Liberty areas (``make power-area``), and most of the rest is filler and decap cells. The LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
 - The abstract was not tried in a chip's router.

@@ -63,6 +63,17 @@ ECO 1            30a6d0b  whole run     +0.312     0     +0.030     0         0 
 17               2a3d860  GDS, reading  +0.247     0     +0.050     0         0    2,880,609   -        Release 1.4
 17               2a3d860  whole run     +0.323     0     +0.048     0         0    2,880,609   -        Release 1.4
 17               4fbda8f  release run   +0.323     0     +0.048     0         0    2,880,609   115,383  Release 1.4
+18               2207fda  GDS, reading  -0.102     -     +0.049     -         -    2,881,371   -        Release 1.5
+19               ee31c93  GDS, reading  +0.183     0     +0.050     -         -    2,864,905   -        Release 1.5
+20               trial    GDS, reading  +0.290     0     +0.051     -         -    2,875,069   -        Release 1.5
+21               a81721f  GDS, reading  +0.183     0     +0.048     -         -    2,867,097   -        Release 1.5
+22               trial    GDS, reading  +0.171     0     +0.040     -         -    2,894,674   -        Release 1.5
+23               trial    GDS, reading  +0.197     0     +0.051     -         -    2,885,471   -        Release 1.5
+24               trial    GDS, reading  +0.167     0     +0.043     -         -    2,884,089   -        Release 1.5
+25               e466b07  GDS, reading  +0.166     0     +0.051     -         0    2,875,933   -        Release 1.5
+26               2a829e5  GDS, reading  +0.166     0     +0.051     -         0    2,875,933   -        Release 1.5
+26               23f7af0  sign-off      +0.352     0     +0.046     -         -    2,875,933   115,324  Release 1.5
+26               23f7af0  release run   +0.352     0     +0.046     -         0    2,875,933   115,324  Release 1.5
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -141,6 +152,22 @@ by 1,628 tracks after its repairs, all with free tracks. Cell counts of run
 17 are in the Release 1.4 record. Its release-run row is ``make signoff`` with
 ``--release`` in a clean clone of ``4fbda8f`` (SIGNOFF PASS, every project check
 passed).
+
+Runs 18 to 26 are the layouts of release 1.5, which mends four defects of
+release 1.4's RTL. Each was built at 8 threads in the working build, about
+12 minutes from synthesis to GDS, and read by the flow's reading of
+sign-off's parasitics and by ``make release-figures``; their reading rows
+give the final stage's figures. Run 18 holds the register file's mend
+alone, runs 19 and 20 the three RTL mends before the loop unit's, and runs
+21 to 26 all four. Runs 20 and 22 to 24 were built from the working tree
+between commits: run 20 with the flow of ``6dcdc29`` and the RTL of
+``ee31c93``, and runs 22 to 24 with the changes of ``e466b07`` in part. The
+router DRC column is read by the route gate, which ran on runs 25 and 26. Each run's failure and
+the change that answered it are in the Release 1.5 record. Run 26's
+sign-off row is ``signoff run --record`` with ``--only`` of the checks that
+give the record's figures, which wrote runs/signoff.csv at ``23f7af0``, and
+its release-run row is ``make signoff`` with ``--release`` in a clean clone
+of ``23f7af0``. Global-route overflow was not read for these runs.
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in
