@@ -5,7 +5,10 @@ set count $::env(FIGURES_COUNT)
 
 # WORST SLEWS
 # Every pin's worst slew at this corner against the limit that applies to it,
-# clock pins and data pins apart. A constant net has no transition under case
+# clock pins and data pins apart. A clock pin is any pin of a clock network,
+# from the clock's port through the trunk, the tree buffers and the clock
+# gates' outputs to the registers' and SRAMs' clock pins, as the SDC's limit
+# on clock paths takes it. A constant net has no transition under case
 # analysis, so the pins are read a second time with every case analysis
 # removed, which gives the slews of the scan_mode and scan_en trees too.
 proc pin_slews {} {
@@ -14,7 +17,7 @@ proc pin_slews {} {
   foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew == 0.0} continue
-    if {[get_property $pin is_clock]} {
+    if {[llength [get_property $pin clocks]]} {
       lappend clock [list $slew [get_full_name $pin]]
     } else {
       lappend data [list $slew [get_full_name $pin]]

@@ -29,10 +29,10 @@ release-figures:
 	  $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_OUT)/$(subst =,_,$(session)).tsv) || status=1; \
 	exit $$status
 
-# The tables of a layout must pass as written, and fail with a slew over the
-# limit, a reset pin among the worst setup endpoints, a recovery slack under
-# the bound, a buffer on a tie net, a reset tree net over the fanout, a line
-# that is not read and a table without its tie line.
+# The tables of a layout must pass as written, and fail with a data or a
+# clock slew over its limit, a reset pin among the worst setup endpoints, a
+# recovery slack under the bound, a buffer on a tie net, a reset tree net
+# over the fanout, a line that is not read and a table without its tie line.
 FIGURES_CASES := tests/cases/release_figures
 FIGURES_CASES_OUT := $(TESTS_DIR)/release_figures
 release-figures-cases:
@@ -40,18 +40,19 @@ release-figures-cases:
 	@$(release_figures_table) $(FIGURES_CASES)/func_slow.tsv $(FIGURES_CASES)/func_fast.tsv >$(FIGURES_CASES_OUT)/good.log \
 	  || { cat $(FIGURES_CASES_OUT)/good.log; echo "release-figures-cases: the good case failed"; exit 1; }
 	@awk -F'\t' -v OFS='\t' '$$1 == "slew" && !done {$$6 = "1.042"; done = 1} {print}' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/slew.tsv
+	@awk -F'\t' -v OFS='\t' '$$1 == "slew" && $$5 == "clock" && !done {$$6 = "0.390"; $$7 = "clkbuf_7_5__f_clock_trunk_tap_sw/A"; done = 1} {print}' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/clock_slew.tsv
 	@awk -F'\t' -v OFS='\t' '$$1 == "endpoint" && !done {$$4 = "reset"; done = 1} {print}' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/reset_path.tsv
 	@awk -F'\t' -v OFS='\t' '$$1 == "recovery" {$$4 = "+0.900"} {print}' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/recovery.tsv
 	@awk -F'\t' -v OFS='\t' '$$1 == "ties" {$$5 = "3"} {print}' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/tie_buffers.tsv
 	@awk -F'\t' -v OFS='\t' '$$1 == "reset_tree" && !done {$$6 = "9"; done = 1} {print}' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/fanout.tsv
 	@{ cat $(FIGURES_CASES)/func_slow.tsv; printf 'slack\tfunc\tslow\t0.5\n'; } >$(FIGURES_CASES_OUT)/unread.tsv
 	@grep -v '^ties' $(FIGURES_CASES)/func_slow.tsv >$(FIGURES_CASES_OUT)/no_ties.tsv
-	@for case in slew reset_path recovery tie_buffers fanout unread no_ties; do \
+	@for case in slew clock_slew reset_path recovery tie_buffers fanout unread no_ties; do \
 	  if $(release_figures_table) $(FIGURES_CASES_OUT)/$$case.tsv $(FIGURES_CASES)/func_fast.tsv >$(FIGURES_CASES_OUT)/$$case.log; then \
 	    echo "release-figures-cases: passed $$case.tsv, which it must fail"; exit 1; fi; \
 	  grep -m1 '^FAIL' $(FIGURES_CASES_OUT)/$$case.log || { echo "release-figures-cases: $$case.tsv ended without a FAIL line"; exit 1; }; \
 	done
-	@echo "release-figures-cases: passes the layout's tables and fails the seven bad cases"
+	@echo "release-figures-cases: passes the layout's tables and fails the eight bad cases"
 
 # SPEF TOTALS
 # The delivered slow SPEF view against sign-off's slow extraction of the same
