@@ -259,29 +259,56 @@ dict for {stage groups} $feed_groups {
   }
 }
 # CHANNEL ENTRIES
-# Each tree net whose driver stands outside a pair's channel gives its
-# loads in the channel to a buffer at the mouth on their shorter way round,
-# and an SRAM feed buffer moves to that mouth, before the SRAMs' delays are
-# chosen below.
-proc channel_way {driver_x driver_y centre_x centre_y channel} {
+# A pair's channel opens at its mouths, where it ends inside the core. A
+# tree net that crosses a channel's walls, from a driver outside it to loads
+# inside or from a driver inside it to loads outside, can only run round by
+# a mouth, and gets a buffer there for the loads across the wall when that
+# way is longer than the reach. The taps' own nets count too. An SRAM feed
+# buffer moves to the mouth itself, before the SRAMs' delays are chosen
+# below. A buffer that takes loads out of a channel drives them from its
+# mouth, and its net is looked at once more for loads in other channels.
+proc channel_mouths {channel} {
   global block channel_entry_offset dbu
   lassign $channel below above
   set low [[$block findInst $below] getBBox]
   set high [[$block findInst $above] getBBox]
-  set west [expr {max([$low xMin], [$high xMin]) - round($channel_entry_offset * $dbu)}]
-  set east [expr {min([$low xMax], [$high xMax]) + round($channel_entry_offset * $dbu)}]
+  set core [$block getCoreArea]
   set middle [expr {([$low yMax] + [$high yMin]) / 2}]
+  set mouths {}
+  foreach x [list [expr {max([$low xMin], [$high xMin]) - round($channel_entry_offset * $dbu)}] \
+               [expr {min([$low xMax], [$high xMax]) + round($channel_entry_offset * $dbu)}]] {
+    if {$x > [$core xMin] && $x < [$core xMax]} {
+      lappend mouths [list $x $middle]
+    }
+  }
+  if {![llength $mouths]} {
+    error "Clock entry: the channel of $below has no mouth inside the core"
+  }
+  return $mouths
+}
+# The shortest way from a point to another by the mouths that it needs,
+# returned with the mouth on the channel side that the buffer would take:
+# {length x y}.
+proc channel_way {from_x from_y from_channel to_x to_y to_channel side} {
+  set exits [expr {$from_channel eq "core" ? [list [list $from_x $from_y]] : [channel_mouths $from_channel]}]
+  set entries [expr {$to_channel eq "core" ? [list [list $to_x $to_y]] : [channel_mouths $to_channel]}]
   set best {}
-  foreach x [list $west $east] {
-    set length [expr {abs($driver_x - $x) + abs($driver_y - $middle) + abs($centre_x - $x)}]
-    if {![llength $best] || $length < [lindex $best 0]} {
-      set best [list $length $x $middle]
+  foreach exit $exits {
+    lassign $exit exit_x exit_y
+    foreach entry $entries {
+      lassign $entry entry_x entry_y
+      set length [expr {abs($from_x - $exit_x) + abs($from_y - $exit_y) + abs($exit_x - $entry_x) \
+        + abs($exit_y - $entry_y) + abs($entry_x - $to_x) + abs($entry_y - $to_y)}]
+      if {![llength $best] || $length < [lindex $best 0]} {
+        set best [expr {$side eq "from" ? [list $length $exit_x $exit_y] : [list $length $entry_x $entry_y]}]
+      }
     }
   }
   return $best
 }
 set entry_master [[ord::get_db] findMaster $channel_entry_buffer]
 set entries 0
+set entry_nets {}
 foreach net [$block getNets] {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -289,9 +316,22 @@ foreach net [$block getNets] {
       set driver $iterm
     }
   }
-  if {$driver eq "" || ![regexp {^(clkbuf_|clock_sram_[0-9]+_buffer$)} [[$driver getInst] getName]]} continue
+  if {$driver eq "" || ![regexp {^(clkbuf_|clock_sram_[0-9]+_buffer$|clock_trunk_tap_[a-z]+_buffer$)} [[$driver getInst] getName]]} continue
+  lappend entry_nets $net
+}
+for {set index 0} {$index < [llength $entry_nets]} {incr index} {
+  set net [lindex $entry_nets $index]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
   lassign [pin_location $driver] driver_x driver_y
   set home [channel_of [list {} $driver_x $driver_y]]
+  # Loads in another channel are grouped by that channel and taken in from
+  # its mouth; loads outside the driver's own channel are grouped by the
+  # mouth that takes them out.
   set groups {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -302,22 +342,40 @@ foreach net [$block getNets] {
       set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $dbu : [$box yMax] + $dbu}]
     }
     set channel [channel_of [list {} $x $y]]
-    if {$channel ne "core" && $channel ne $home} {
-      dict lappend groups $channel $iterm
+    if {$channel eq $home} continue
+    if {$home eq "core"} {
+      dict lappend groups [list into $channel] $iterm
+    } else {
+      lassign [channel_way $driver_x $driver_y $home $x $y $channel from] length mouth_x mouth_y
+      if {$length > $channel_entry_reach * $dbu} {
+        dict lappend groups [list out $mouth_x $mouth_y] $iterm
+      }
     }
   }
-  dict for {channel loads} $groups {
-    set xs [lmap load $loads { lindex [pin_location $load] 0 }]
-    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set centre_y [lindex [pin_location [lindex $loads 0]] 1]
-    lassign [channel_way $driver_x $driver_y $centre_x $centre_y $channel] length x y
-    if {$length <= $channel_entry_reach * $dbu} continue
+  dict for {group loads} $groups {
+    if {[lindex $group 0] eq "into"} {
+      set channel [lindex $group 1]
+      set xs [lmap load $loads { lindex [pin_location $load] 0 }]
+      set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set centre_y [lindex [pin_location [lindex $loads 0]] 1]
+      lassign [channel_way $driver_x $driver_y core $centre_x $centre_y $channel to] length x y
+      if {$length <= $channel_entry_reach * $dbu} continue
+      set way "in the channel of [lindex $channel 0]"
+    } else {
+      lassign $group - x y
+      set length 0
+      foreach load $loads {
+        lassign [pin_location $load] load_x load_y
+        set length [expr {max($length, [lindex [channel_way $driver_x $driver_y $home $load_x $load_y core from] 0])}]
+      }
+      set way "outside the channel of [lindex $home 0]"
+    }
     # An SRAM feed buffer moves to the mouth itself, so that its SRAMs keep
     # their stage count and the delays below still set their band.
-    if {[string match clock_sram_* [[$driver getInst] getName]]} {
+    if {[string match clock_sram_* [[$driver getInst] getName]] && [llength $loads] == [net_loads $net]} {
       [$driver getInst] setLocation $x $y
-      puts [format "Clock entry: %s moves to the mouth of the channel of %s, %.0f um round" \
-        [[$driver getInst] getName] [lindex $channel 0] [expr {double($length) / $dbu}]]
+      puts [format "Clock entry: %s moves to the mouth for its SRAMs %s, %.0f um round" \
+        [[$driver getInst] getName] $way [expr {double($length) / $dbu}]]
       continue
     }
     set held [$net isDoNotTouch]
@@ -340,8 +398,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch $held
     $entry_net setDoNotTouch 1
     $buffer setDoNotTouch 1
-    puts [format "Clock entry: %s gives %d loads in the channel of %s to a buffer at its mouth, %.0f um round" \
-      [$net getName] [llength $loads] [lindex $channel 0] [expr {double($length) / $dbu}]]
+    puts [format "Clock entry: %s gives %d loads %s to a buffer at its mouth, %.0f um round" \
+      [$net getName] [llength $loads] $way [expr {double($length) / $dbu}]]
+    if {[lindex $group 0] eq "out"} {
+      lappend entry_nets $entry_net
+    }
     incr entries
   }
 }

@@ -935,3 +935,71 @@ proc report_layout_nets {{parasitics {}}} {
   check_tree_slews $slew_tree_ports slow $parasitics
   report_reset_timing $registers 20
 }
+
+# CLOCK NET SLEW
+# The tree builder sizes its cells on wires as the crow flies, and a tree
+# net that must run round a macro reads far more slew on its real route.
+# Each clock net with a pin over the aim, on the stage's parasitics, has its
+# driver swapped for the next larger buffer of the list, round by round,
+# until no pin is over or the driver is the largest; a driver outside the
+# list (a clock gate or a trunk buffer) keeps its size. The nets that stay
+# over are listed, and the count is returned.
+proc repair_clock_slew {aim sizes {refresh {}}} {
+  global block
+  set db [ord::get_db]
+  set resized 0
+  for {set round 1} {$round <= [llength $sizes]} {incr round} {
+    set over [clock_nets_over $aim]
+    set changed 0
+    foreach item $over {
+      lassign $item net worst driver
+      set inst [$driver getInst]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      set master [lindex $sizes $index+1]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $master]
+      $inst setDoNotTouch $held
+      puts [format "Clock slew: %s reads %.3f ns, its driver %s becomes %s" [$net getName] $worst [$inst getName] $master]
+      incr changed
+    }
+    incr resized $changed
+    if {!$changed} break
+    if {$refresh ne ""} {
+      {*}$refresh
+    }
+  }
+  set over [clock_nets_over $aim]
+  foreach item $over {
+    lassign $item net worst driver
+    puts [format "Clock slew: %s stays at %.3f ns over the aim of %.3f ns, driven by %s (%s)" \
+      [$net getName] $worst $aim [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
+  }
+  puts "Clock slew: $resized drivers resized, [llength $over] clock nets over $aim ns"
+  return [llength $over]
+}
+
+# Clock nets with a pin over the aim, each as {net worst driver}.
+proc clock_nets_over {aim} {
+  global block
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$driver ne "" && $worst > $aim} {
+      lappend over [list $net $worst $driver]
+    }
+  }
+  return $over
+}

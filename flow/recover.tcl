@@ -14,6 +14,7 @@ report_design_area
 
 # POWER RECOVERY
 global_route -start_incremental
+repair_clock_slew $clock_slew_aim $clock_buffer_sizes
 repair_timing -recover_power $recover_share -setup_margin $recover_setup_margin
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 flow_repair_hold $eco_hold_margin

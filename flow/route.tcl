@@ -22,6 +22,7 @@ if {$step eq "global"} {
   # -0.28 ns.
   foreach report {congestion_first_round congestion_repaired} {
     global_route -start_incremental
+    repair_clock_slew $clock_slew_aim $clock_buffer_sizes {estimate_parasitics -global_routing}
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $groute_setup_margin
     flow_repair_hold $groute_hold_margin

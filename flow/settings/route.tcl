@@ -15,6 +15,12 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set slew_margin 20
 set cap_margin 20
 
+# Clock nets are left alone by the repairs above, so their drivers are sized
+# on the routes' slew apart: up to the aim, which keeps a guard of 0.03 ns
+# under the clock limit of 0.23 ns at the slow corner.
+set clock_slew_aim 0.20
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Each margin is the most by which the stage's reading was seen above
 # sign-off's routed slack on layout runs 8 to 10, and a guard of 0.1 ns for
 # setup and 0.02 ns for hold. Global routes read setup up to 0.127 ns and
