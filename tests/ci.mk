@@ -8,8 +8,10 @@
 # benches with their bad timing cases, the correlator lane's unit test with
 # its mutant, the throughput and reset simulations, the bench's reset values
 # from random start states, and the SRAM test bypass
-# with its bad cases on the final netlist, the bad cases of the release
-# figures and of the SPEF totals, and the final netlist's equivalence with
+# with its bad cases on the final netlist, the release figures of the final
+# layout (slews against the data and clock network limits in every mode,
+# reset paths, recovery and removal, ties and reset trees) with their bad
+# cases, the SPEF totals' bad cases, and the final netlist's equivalence with
 # the RTL. Each
 # step stops the run on a failure that signoff/pending does not list.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -20,10 +22,10 @@ ci: ci-sources route-gate-cases route-gate
 	$(MAKE) early EARLY_OUT=$(CI_OUT)/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-clock-tree check-feed-points scan-enable scan-enable-cases test-windows-cases
-	$(MAKE) sram-cones-cases sram-cones power-area-cases release-figures-cases spef-totals-cases
+	$(MAKE) sram-cones-cases sram-cones power-area-cases release-figures release-figures-cases spef-totals-cases
 	$(MAKE) scan-sim scan-capture scan-capture-cases throughput reset-start xcheck corr-lane corr-lane-cases sram-bypass sram-bypass-cases
 	$(MAKE) equiv
-	@echo "ci: 26 passed, 0 failed"
+	@echo "ci: 27 passed, 0 failed"
 
 ci-sources:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/sources -j $(THREADS)
