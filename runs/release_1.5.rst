@@ -173,7 +173,7 @@ on its layout. Release 1.5's are run 26's record run and
    * - worst data slew, slow corner
      - 0.905 ns
      - 0.874 ns
-   * - worst clock pin slew, slow corner
+   * - worst register or SRAM clock pin slew, slow corner
      - 0.212 ns
      - 0.173 ns
    * - tie cells, buffers on tie nets
@@ -188,6 +188,12 @@ on its layout. Release 1.5's are run 26's record run and
    * - cells placed without fill
      - 115,383
      - 115,324
+
+The release figures of this release held only the registers' and SRAMs'
+clock pins to the clock limit of 0.23 ns, and the clock tree's own pins to
+the data limit. Read again with every clock network pin held to 0.23 ns,
+run 26 has four tree pins over it in every mode at the slow corner, the
+worst ``clkbuf_7_5__f_clock_trunk_tap_sw/A`` at 0.390 ns (Release 1.5.1).
 
 The register file's 80 shadow gates now open in reset, and their enables
 and those of the other gates that are open in reset hang on the new logic
@@ -251,6 +257,8 @@ What failed or went unchecked
   fast corner is +0.242 ns (N3).
 - The clock tree builder still hangs clock gates on high nets that may
   run into a channel; the mouth buffers are placed by location before
-  routing, and sign-off's clock slew check judges the result.
+  routing. Four clock tree pins of run 26 are over the clock limit of
+  0.23 ns, the worst at 0.390 ns, which neither sign-off's electrical
+  check nor this release's figures showed; release 1.5.1 mends them.
 - Density is not checked, LVS takes the SRAMs as black boxes, and the
   deep-stack bench run is not repeated on the netlists.

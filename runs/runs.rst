@@ -74,6 +74,9 @@ ECO 1            30a6d0b  whole run     +0.312     0     +0.030     0         0 
 26               2a829e5  GDS, reading  +0.166     0     +0.051     -         0    2,875,933   -        Release 1.5
 26               23f7af0  sign-off      +0.352     0     +0.046     -         -    2,875,933   115,324  Release 1.5
 26               23f7af0  release run   +0.352     0     +0.046     -         0    2,875,933   115,324  Release 1.5
+27               b585e67  GDS, reading  +0.172     0     +0.045     -         0    2,878,457   -        Release 1.5.1
+27               0480ff6  sign-off      +0.316     0     +0.039     -         -    2,878,457   114,897  Release 1.5.1
+27               0480ff6  release run   +0.316     0     +0.039     -         0    2,878,457   114,897  Release 1.5.1
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -168,6 +171,16 @@ sign-off row is ``signoff run --record`` with ``--only`` of the checks that
 give the record's figures, which wrote runs/signoff.csv at ``23f7af0``, and
 its release-run row is ``make signoff`` with ``--release`` in a clean clone
 of ``23f7af0``. Global-route overflow was not read for these runs.
+
+Run 27 is the layout of release 1.5.1, release 1.5's RTL with the clock
+network held to its transition limit. It was built at 8 threads in the
+working build from the layout inputs of ``b585e67``, about 12 minutes from
+synthesis to GDS, and read by the flow's reading of sign-off's parasitics,
+the route gate and ``make release-figures``. Its sign-off row is
+``signoff run --record`` with ``--only`` of 25 checks, which wrote
+runs/signoff.csv at ``0480ff6``, and its release-run row is ``make
+signoff`` with ``--release`` in a clean clone of ``0480ff6``. Global-route
+overflow was not read.
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in
