@@ -215,12 +215,10 @@ module elr_stacker_slice
   // COMMIT
   // Taken outside a sample's read and write, on a boundary of the old
   // settings or while the timebase is stopped, and never while an update
-  // is pending or running.
+  // is pending or running. The guard reads the state that the cycle
+  // settles (below), so that a stack which the same cycle's prepare step
+  // completes holds the commit back until its record is written.
   station_state_t commit_state;
-
-  assign commit = commit_request && !busy && (boundary || gri == '0)
-                  && state != STATION_PENDING && state != STATION_UPDATING;
-  assign commit_taken = commit;
 
   always_comb begin
     if (shadow.gri == '0 || shadow.depth == '0) begin
@@ -279,6 +277,9 @@ module elr_stacker_slice
   assign completed = group_count + 13'd1;
   assign stack_done = group_done && completed == depth;
   assign settled = stack_done ? STATION_PENDING : state;
+  assign commit = commit_request && !busy && (boundary || gri == '0)
+                  && settled != STATION_PENDING && settled != STATION_UPDATING;
+  assign commit_taken = commit;
   // A boundary that finds the corrections still waiting for their wrap
   // (the record came within that step) counts as skipped, and the stack
   // starts at the next one.
