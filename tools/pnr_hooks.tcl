@@ -67,3 +67,10 @@ proc flow_check_wiring {} {
 proc flow_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# A bound on a net's routed length (set_net_routing -max_length, in
+# microns). The routers take bound nets first and make them give way last,
+# and keep to the bound as far as they can.
+proc flow_net_max_length {nets length} {
+  set_net_routing -max_length $length $nets
+}
