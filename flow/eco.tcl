@@ -17,6 +17,7 @@ sram_pin_report $reports/eco_sram_pins_before.rpt
 
 # REPAIR
 # Only new and resized cells move, and only their nets are routed again.
+bind_clock_routes $clock_route_reach
 global_route -start_incremental
 repair_clock_slew $clock_slew_aim $clock_buffer_sizes
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

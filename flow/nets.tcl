@@ -1003,3 +1003,37 @@ proc clock_nets_over {aim} {
   }
   return $over
 }
+
+# CLOCK ROUTES FIRST
+# Global routing sends a net round a crowded place, and the gaps between
+# the window pairs are crowded upright; a clock net sent round a pair there
+# reads more slew than its largest driver can mend. Each clock net is bound
+# to twice the half perimeter of its pins, and to at least that plus the
+# reach, so that the routers take the clock nets first and make them give
+# way last. Returns the count of nets bound.
+proc bind_clock_routes {reach} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [term_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+    flow_net_max_length [sta::db_to_sta_net $net] [format %.1f [expr {max(2.0 * $span, $span + $reach)}]]
+    incr count
+  }
+  puts "Clock routes: $count clock nets bound to twice the half perimeter of their pins, at least $reach um over it"
+  return $count
+}

@@ -13,6 +13,7 @@ report_worst_slack -min
 report_design_area
 
 # POWER RECOVERY
+bind_clock_routes $clock_route_reach
 global_route -start_incremental
 repair_clock_slew $clock_slew_aim $clock_buffer_sizes
 repair_timing -recover_power $recover_share -setup_margin $recover_setup_margin

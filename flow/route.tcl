@@ -8,6 +8,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+bind_clock_routes $clock_route_reach
+
 if {$step eq "global"} {
   # GLOBAL ROUTE
   global_route -congestion_report_file $reports/congestion.rpt

@@ -21,6 +21,11 @@ set cap_margin 20
 set clock_slew_aim 0.20
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Clock nets are routed first and bound in length (bind_clock_routes): twice
+# the half perimeter of their pins, and at least that plus this reach in um,
+# which leaves room for a way round a macro to a channel's mouth.
+set clock_route_reach 400
+
 # Each margin is the most by which the stage's reading was seen above
 # sign-off's routed slack on layout runs 8 to 10, and a guard of 0.1 ns for
 # setup and 0.02 ns for hold. Global routes read setup up to 0.127 ns and
