@@ -2,20 +2,20 @@ name,figure,value
 raglan_elr,bench_lanes,16
 raglan_elr,bench_update_cycles,6237
 raglan_elr,bench_update_latency,6318
-raglan_elr,cell_area_um2,1.98455e+06
+raglan_elr,cell_area_um2,1.96661e+06
 raglan_elr,core_area_um2,4.233e+06
 raglan_elr,die_area_um2,4.30386e+06
-raglan_elr,excepted_endpoints,60404
+raglan_elr,excepted_endpoints,60438
 raglan_elr,exceptions,29
-raglan_elr,hold_slack_ns,0.039459
+raglan_elr,hold_slack_ns,0.009281
 raglan_elr,max_delays_ns,66.666
 raglan_elr,period_ns,6.666
-raglan_elr,power_mw,55.4746
-raglan_elr,setup_slack_ns,0.315961
-raglan_elr,synth_cells,98573
-raglan_elr,timed_endpoints,132443
+raglan_elr,power_mw,54.5166
+raglan_elr,setup_slack_ns,0.343266
+raglan_elr,synth_cells,97966
+raglan_elr,timed_endpoints,132463
 raglan_elr,update_throughput,99792
-raglan_elr,wire_length_um,6.77999e+06
+raglan_elr,wire_length_um,6.75923e+06
 raglan_elr_eco,bench_lanes,16
 raglan_elr_eco,bench_update_cycles,6237
 raglan_elr_eco,bench_update_latency,6318
