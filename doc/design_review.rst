@@ -358,7 +358,7 @@ Release 1.2 findings
      - moderate
      - After power recovery, data slews reach 2.24 ns, and an ``sg13g2_inv_1`` drives 204 fF on the worst data path of ``clk``. The constraints set no transition limit.
      - A derived transition limit in the constraints is a flow change and waits for the next release, for the same reason as K2.
-     - Release 1.3 record, slews (``make eco-slews``, worst 20 pins before and after): 51 pins above 1.5 ns at the slow corner on the ECO's layout, the worst 2.257 ns at ``rebuffer7746/A`` (run 14: 43 pins, 2.260 ns). Closed in release 1.4 by the transition limits (M1, M2): no pin above 1.0 ns on data in any mode of layout run 17, with every case analysis lifted too (``make release-figures``), and sign-off's electrical check passes in the three modes (Release 1.4 record). Up to release 1.5 the release figures held only the registers' and SRAMs' clock pins to the clock limit of 0.23 ns and the clock tree's own pins to the data limit, so a tree pin over 0.23 ns passed them: read again with every clock network pin held to 0.23 ns, layout run 26 of release 1.5 has four over in every mode, the worst 0.390 ns, while sign-off's electrical check passed on it. Run 17 was not read again. Since release 1.5.1 the figures hold every clock network pin to 0.23 ns, CI runs them on its layout, and layout run 27 reads the worst clock network pin at 0.210 ns and the worst data pin at 0.873 ns in every mode (Release 1.5.1 record). Done.
+     - Release 1.3 record, slews (``make eco-slews``, worst 20 pins before and after): 51 pins above 1.5 ns at the slow corner on the ECO's layout, the worst 2.257 ns at ``rebuffer7746/A`` (run 14: 43 pins, 2.260 ns). Closed in release 1.4 by the transition limits (M1, M2): no pin above 1.0 ns on data in any mode of layout run 17, with every case analysis lifted too (``make release-figures``), and sign-off's electrical check passes in the three modes (Release 1.4 record). Up to release 1.5 the release figures held only the registers' and SRAMs' clock pins to the clock limit of 0.23 ns and the clock tree's own pins to the data limit, so a tree pin over 0.23 ns passed them: read again with every clock network pin held to 0.23 ns, layout run 26 of release 1.5 has four over in every mode, the worst 0.390 ns, while sign-off's electrical check passed on it. Run 17 was not read again. Since release 1.5.1 the figures hold every clock network pin to 0.23 ns, CI runs them on its layout, and layout run 29 of release 1.5.2 reads the worst clock network pin at 0.215 ns and the worst data pin at 0.858 ns in every mode (Release 1.5.2 record). Done.
    * - K4
      - minor
      - Run 14's global-route overflow was not read, the release run was made in a checkout without the lock beside it, and the chain table, the Liberty clock arcs, the Liberty area and the SRAM cone table of the integration notes were run 10's.
@@ -444,7 +444,7 @@ The plan of release 1.4 (a new full layout with the SRAM test bypass in the RTL,
      - moderate
      - With the transition limits in the functional constraints alone, ``shift`` and ``capture`` would set none, sign-off holds ``max_slew_ns`` in every mode, and the flow repairs each mode as its own scene. Constant nets count too: release 1.3 read 2.543 ns on the ``scan_mode`` tree and 0.91 ns on the ``scan_en`` port net.
      - Both limits stand in one constraints file that the three mode constraints read. The ``scan_mode`` and ``scan_en`` trees are built by the flow's tree builder and held by each stage's slew check with the constants lifted (Reset distribution and ties).
-     - Sign-off's sdc and electrical checks pass in the three modes of layout run 17; ``make release-figures`` lists the worst 20 pins of each mode with and without case analysis, none over its limit, the ``scan_mode`` tree at 0.28 ns and the ``scan_en`` tree at 0.82 ns in the flow's final reading (Release 1.4 record). The clock tree's own pins were then held to the data limit (K3); layout run 27 of release 1.5.1 meets both limits in the three modes with every clock network pin held to 0.23 ns (Release 1.5.1 record). Done.
+     - Sign-off's sdc and electrical checks pass in the three modes of layout run 17; ``make release-figures`` lists the worst 20 pins of each mode with and without case analysis, none over its limit, the ``scan_mode`` tree at 0.28 ns and the ``scan_en`` tree at 0.82 ns in the flow's final reading (Release 1.4 record). The clock tree's own pins were then held to the data limit (K3); layout run 29 of release 1.5.2 meets both limits in the three modes with every clock network pin held to 0.23 ns (Release 1.5.2 record). Done.
    * - M2
      - minor
      - A clock pin at 0.40 ns at the slow corner meets a 0.5 ns clock limit but reads over sign-off's 150 ps at the typical corner, whose slow-to-typical ratio is under 2.24.

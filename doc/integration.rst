@@ -3,7 +3,7 @@ Integration notes
 
 Raglan-ELR is handed over as one hard block, ``raglan_elr``, of 2,617.44 x 1,644.30 um (4.30 mm2), long west to east. Its signal pins stand on the west, east and north edges, and its supply pins are TopMetal1 straps over the whole block. TopMetal2 is left free for the chip's grid and wires. The outline is fixed at RTL freeze.
 
-Release 1.5.1 is a new full layout of the frozen outline, ports and clocks, with release 1.5's RTL and pins and the clock network held to its transition limit. Release 1.5 mended four defects of release 1.4's RTL, which hold the SRAM test bypass, a reset release register for each floorplan region and the clock gates, and the constraints limit transitions in every mode. Figures marked as from the release run of release 1.5.1 come from ``make signoff`` with the release bars in a clean clone of ``0480ff6``, whose sign-off run passed and which ran every project check on the same layout. Those marked "sign-off" are sign-off's own. Those marked "views" were measured on the views that ``make views`` wrote from the final database in that run (Hand-off views). A figure marked as from release 1.4 was not measured again on later releases and describes release 1.4's layout alone.
+Release 1.5.2 is a new full layout of the frozen outline, ports and clocks, with the stacker slice's commit guard mended, so that a station's commit waits for the record of a stack that completes in the step before a boundary (Raglan-ELR plan, Settings and commits), and the clock nets routed first within a bound on their length. Release 1.5.1 held the clock network to its transition limit, and release 1.5 mended four defects of release 1.4's RTL, which hold the SRAM test bypass, a reset release register for each floorplan region and the clock gates, and the constraints limit transitions in every mode. Figures marked as from the release run of release 1.5.2 come from ``make signoff`` with the release bars in a clean clone of ``5682636``, whose sign-off run passed and which ran every project check on the same layout. Those marked "sign-off" are sign-off's own. Those marked "views" were measured on the views that ``make views`` wrote from the final database in that run (Hand-off views). A figure marked as from release 1.4 was not measured again on later releases and describes release 1.4's layout alone.
 
 Views
 -----
@@ -58,16 +58,16 @@ The SPEF files belong to ``raglan_elr.v``, whose antenna diodes they name. The n
 The delivered netlist is the final netlist of the layout. ``make equiv`` proves its logic against the RTL in two steps that chain, the RTL against the synthesized netlist and then the synthesized netlist against the final one. Both steps hold ``scan_en`` at 0, leave ``scan_mode`` free, so that the SRAM test bypass is proved too, and leave out the scan outputs, which the RTL ties to 0. Sign-off checks the same netlist twice more under the same conditions:
 
 - its equiv compares the final netlist with the synthesized netlist and proves it equal register by register, 15,430 of 15,430 registers, 135 outputs and 2,718 macro inputs;
-- its rtl compares the final netlist with the RTL and passed with the note "not a full proof: 578 of 49143 compare points rest on 20000 random cycles". Those points are registers: 408 of the stacker slices' and interferers' timebase positions, 54 other stacker slice registers such as ``armed`` and ``rate``, 58 other interferer registers, 56 of the notch bank and 2 of the cross-rate stage; 64 random runs of 20,000 cycles found no difference.
+- its rtl compares the final netlist with the RTL and passed with the note "not a full proof: 566 of 49143 compare points rest on 20000 random cycles". Those points are registers: 402 of the stacker slices' and interferers' timebase positions, 45 other stacker slice registers such as ``armed`` and ``rate``, 59 other interferer registers, 56 of the notch bank and 4 of the cross-rate stage; 64 random runs of 20,000 cycles found no difference.
 
-These figures are sign-off's, from the release run of release 1.5.1, and ``make equiv`` proved both steps EQUIVALENT in the same run.
+These figures are sign-off's, from the release run of release 1.5.2, and ``make equiv`` proved both steps EQUIVALENT in the same run.
 
 Pins
 ----
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge. The LEF carries each pin's antenna areas.
 
-The ports, their edges, layers and the outline are those frozen at RTL freeze, and the floorplan places the pins within the spans below. Release 1.5 placed them anew by timing, and release 1.5.1 keeps every pin where release 1.5 put it. Against release 1.4's abstract the west span is narrower and lower, the east span starts higher, and 221 of the 257 signal pins have moved along their edges, none to another edge. The chip must take the pins from release 1.5's or 1.5.1's abstract. The abstract's check compares every pin with the GDS and the logic netlist, and passed on 260 pins in the release run of release 1.5.1.
+The ports, their edges, layers and the outline are those frozen at RTL freeze, and the floorplan places the pins within the spans below. The pin placer orders the pins by timing within their spans. Against release 1.5.1's abstract, 224 of the 257 signal pins have moved along their edges, by up to 117 um, none to another edge. The chip must take the pins from release 1.5.2's abstract. The abstract's check compares every pin with the GDS and the logic netlist, and passed on 260 pins in the release run of release 1.5.2.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +93,12 @@ The ports, their edges, layers and the outline are those frozen at RTL freeze, a
      - the whole height
      - ``VDD``, ``VSS``
 
-The spans are those of the pin centres in the final layout of release 1.5.1, which the abstract's check matched pin by pin. The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
+The spans are those of the pin centres in the final layout of release 1.5.2, which the abstract's check matched pin by pin. The abstract blocks Metal1 to TopMetal1 over the whole die, except for a cut-out of the layer's minimum spacing around each pin, so that the chip's wires reach the pins from outside the block. Signals use Metal2 to Metal5 inside the block.
 
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the final layout. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). In the release run of release 1.5.1 the eleven SRAMs arrive 0.768 to 0.840 ns before the registers' mean of 1.898 ns at the slow corner, inside the check's band of 0.7 to 0.9 ns, and 0.299 to 0.349 ns before the mean of 0.823 ns at the fast corner.
+``clk`` and ``pclk`` are asynchronous to each other. A clock's insertion delay is the latest rising edge at any of its register or SRAM clock pins, as the clock-tree check (``make check-clock-tree``) reads it on the final layout. The check times one corner a session with sign-off's parasitics (the kit's via resistances and the corner's capacitance), without OCV derates, and counts from the clock edge at the input of the ``sg13g2_buf_4`` that the mission-mode SDC puts at the clock pin. The earliest sinks of ``clk`` are the SRAMs, which the tree drives 0.8 ns ahead of the registers' mean at the slow corner, by design (Raglan-ELR plan, SRAM clock latency). In the release run of release 1.5.2 the eleven SRAMs arrive 0.752 to 0.827 ns before the registers' mean of 1.866 ns at the slow corner, inside the check's band of 0.7 to 0.9 ns, and 0.297 to 0.346 ns before the mean of 0.813 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -111,25 +111,25 @@ Clocks
      - earliest to latest sink, fast (ns)
    * - ``clk``
      - 6.666 ns
-     - 2.569
-     - 1.118
-     - 1.057 to 2.569
-     - 0.474 to 1.118
+     - 2.226
+     - 1.000
+     - 1.039 to 2.226
+     - 0.468 to 1.000
    * - ``pclk``
      - 20 ns
-     - 1.668
-     - 0.709
-     - 1.248 to 1.668
-     - 0.526 to 0.709
+     - 1.024
+     - 0.443
+     - 0.656 to 1.024
+     - 0.270 to 0.443
 
-The sink ranges are from the same check's log in the release run of release 1.5.1, and the earliest ``clk`` sink is the window SRAM of stations 6 and 7 at both corners. The registers alone span 1.732 to 2.569 ns at the slow corner and 0.729 to 1.118 ns at the fast corner. Against release 1.5 the latest register is 0.084 ns earlier at the slow corner, and the latest ``pclk`` register 0.126 ns later; the paths to them were not traced. ``pclk`` reaches only the APB slave's 90 registers. Sign-off reads the worst transition at a register clock pin as 106 ps at the typical corner, against its limit of 150 ps. At the slow corner every pin of the clock network, tree buffers included, is at most 0.210 ns, against the limit of 0.23 ns (``make release-figures``).
+The sink ranges are from the same check's log in the release run of release 1.5.2, and the earliest ``clk`` sink is the window SRAM of stations 2 and 3 at both corners. The registers alone span 1.655 to 2.226 ns at the slow corner and 0.702 to 1.000 ns at the fast corner. Against release 1.5.1 the latest register is 0.343 ns earlier at the slow corner, and the latest ``pclk`` register 0.644 ns earlier, since the routers now take the clock nets first; the paths to them were not traced. ``pclk`` reaches only the APB slave's 90 registers. Sign-off reads the worst transition at a register clock pin as 103 ps at the typical corner, against its limit of 150 ps. At the slow corner every pin of the clock network, tree buffers included, is at most 0.215 ns, against the limit of 0.23 ns (``make release-figures``).
 
-The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On the views of the release run of release 1.5.1, at the first entry of their tables the rising-edge arcs run from 0.994 to 2.506 ns for ``clk`` and from 1.053 to 1.472 ns for ``pclk`` at the slow corner, and from 0.452 to 1.096 ns and 0.473 to 0.656 ns at the fast corner (``make liberty-figures``). Each end is earlier than the check's figure, which includes that driver, by 0.063 ns for ``clk`` and 0.195 ns for ``pclk`` at the slow corner, and by 0.022 ns and 0.053 ns at the fast corner. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
+The chip's timing reads the clock tree arcs of the Liberty views instead. These are timed on the SPEF views, which carry the same parasitics as the check, but from an ideal edge at the pin, without the SDC's driver and without derate. On the views of the release run of release 1.5.2, at the first entry of their tables the rising-edge arcs run from 0.972 to 2.159 ns for ``clk`` and from 0.601 to 0.978 ns for ``pclk`` at the slow corner, and from 0.445 to 0.977 ns and 0.251 to 0.428 ns at the fast corner (``make liberty-figures``). Each end is earlier than the check's figure, which includes that driver, by 0.067 ns for ``clk`` and 0.046 to 0.055 ns for ``pclk`` at the slow corner, and by 0.023 ns and 0.015 to 0.019 ns at the fast corner. The 3.0 ns limit is judged on the check's figure. Chip integration should balance the tree against the Liberty arcs, with its own driver at the pin. The port budgets count from the registers' mean arrival on the SPEF views, which is given with the port tables (Port budgets).
 
 Timing views
 ------------
 
-Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 5.8 ps at the slow corner and 5.3 ps at the fast corner (the views' timing check in the release run of release 1.5.1). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
+Each Liberty view is written with its own corner and SPEF alone, without the flow's aim at sign-off and without the SDC's port drivers, so that its arcs are those of the block as sign-off times it. The 5% OCV derate is inside the setup and hold arcs of the inputs, which set the late data against the early clock inside the block. The clock-to-output and clock tree arcs carry no derate, and the chip applies its own 5% cell delay derate to them as to any cell. The chip must set no cell check derate on the block. With these derates, the views agree with flat timing of the final netlist on its own parasitics within 6.1 ps at the slow corner and 6.8 ps at the fast corner (the views' timing check in the release run of release 1.5.2). They were compared at nine points of their tables, with a slew of 0, 0.3 or 1 ns on every input and a load of 10, 60 or 200 fF on every output, 9,054 figures at each corner. The views model the mission mode, with ``scan_mode`` and ``scan_en`` at 0.
 
 The SDC views carry the block's transition limits in every mode, 1.0 ns on data and 0.23 ns on the clock network at the slow corner (Raglan-ELR plan, Timing budget).
 
@@ -151,9 +151,9 @@ The fast corner mixes two temperatures. The kit ships the SRAMs' fast view only 
 Port budgets
 ------------
 
-Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the views of the release run of release 1.5.1, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port. The mean arrivals on the SPEF views agree with the clock-tree check's on sign-off's parasitics (Clocks) within 1 ps, where ``clk`` at the slow corner reads 1.897 against 1.898 ns.
+Budgets count from the registers' mean clock arrival. The outside may use its budget, and the block may use the rest of the period after 0.2 ns of setup uncertainty. The tables below give the worst bit of each port at both corners with 5% OCV. They were timed by ``make port-table`` on the views of the release run of release 1.5.2, which are the netlist, each corner's SPEF view and the kit's Liberty of that corner, with the mission-mode SDC. Each corner is timed in a session of its own and chooses its own reference registers, as sign-off does. A setup slack is the margin that the block leaves on its side of the budget, and the last column is the most that the outside may use, the budget plus the lesser of the two setup slacks. Hold slacks are for an outside minimum delay of 0, which is the least hold budget at every port. The mean arrivals on the SPEF views agree with the clock-tree check's on sign-off's parasitics (Clocks) within 1 ps, where ``clk`` at the slow corner reads 1.865 against 1.866 ns.
 
-The tightest ports are ``meas_ready``, with +0.564 ns of setup at the slow corner against its 3.0 ns (release 1.5: +0.817 ns; the path was not traced), and the front-end inputs, with +1.253 ns against 4.33 ns. The least hold slack is +0.043 ns, on ``scan_in[10]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
+The tightest ports are ``meas_ready``, with +0.564 ns of setup at the slow corner against its 3.0 ns (release 1.5.1: +0.564 ns), and the front-end inputs, with +1.256 ns against 4.33 ns. The least hold slack is +0.012 ns, on ``scan_in[3]`` at the fast corner. ``apb_paddr[1:0]`` and ``apb_penable`` reach no pin inside the block, because the APB slave ignores them, so they have no path to time.
 
 The front end's flags are exactly four cycles from its launch edge to its capture edge, so the chip may add no register on the ``fe_*`` paths. In scan shift and scan capture every port has 10 ns outside of the 40 ns period, each way. Beside the table, the script writes every bit's slacks and the far end of each worst path to one file a corner.
 
@@ -179,47 +179,47 @@ Front end, west edge
      - out
      - clk
      - 4.33
-     - +1.495
-     - +1.899
-     - +0.429
-     - +0.126
-     - 5.83
+     - +1.445
+     - +1.859
+     - +0.520
+     - +0.181
+     - 5.78
    * - ``fe_gain_step[1:0]``
      - out
      - clk
      - 4.33
-     - +1.517
-     - +1.900
-     - +0.476
-     - +0.142
-     - 5.85
+     - +1.447
+     - +1.858
+     - +0.533
+     - +0.185
+     - 5.78
    * - ``fe_sample_0[15:0]``
      - in
      - clk
      - 4.33
-     - +1.267
-     - +1.775
-     - +0.179
-     - +0.047
+     - +1.274
+     - +1.785
+     - +0.178
+     - +0.046
      - 5.60
    * - ``fe_sample_1[15:0]``
      - in
      - clk
      - 4.33
-     - +1.253
-     - +1.772
-     - +0.182
-     - +0.049
-     - 5.58
+     - +1.256
+     - +1.780
+     - +0.177
+     - +0.043
+     - 5.59
    * - ``fe_valid``
      - in
      - clk
      - 4.33
-     - +1.378
-     - +1.822
-     - +0.190
-     - +0.051
-     - 5.71
+     - +1.354
+     - +1.807
+     - +0.238
+     - +0.073
+     - 5.68
 
 Timing-block link, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,29 +240,29 @@ Timing-block link, east edge
      - out
      - clk
      - 3.00
-     - +2.531
-     - +3.122
-     - +0.400
-     - +0.135
-     - 5.53
+     - +2.579
+     - +3.116
+     - +0.456
+     - +0.148
+     - 5.58
    * - ``meas_ready``
      - in
      - clk
      - 3.00
      - +0.564
-     - +2.321
-     - +0.655
-     - +0.232
+     - +2.332
+     - +0.629
+     - +0.217
      - 3.56
    * - ``meas_valid``
      - out
      - clk
      - 3.00
-     - +2.761
-     - +3.199
-     - +0.577
-     - +0.187
-     - 5.76
+     - +2.753
+     - +3.191
+     - +0.572
+     - +0.189
+     - 5.75
 
 APB, north edge
 ~~~~~~~~~~~~~~~
@@ -283,11 +283,11 @@ APB, north edge
      - in
      - pclk
      - 8.00
-     - +9.620
-     - +10.984
-     - +0.209
-     - +0.065
-     - 17.62
+     - +10.702
+     - +11.415
+     - +0.232
+     - +0.070
+     - 18.70
    * - ``apb_paddr[1:0]``
      - in
      - pclk
@@ -310,56 +310,56 @@ APB, north edge
      - out
      - pclk
      - 8.00
-     - +9.389
-     - +10.847
-     - +0.523
-     - +0.159
-     - 17.39
+     - +11.137
+     - +11.549
+     - +0.418
+     - +0.128
+     - 19.14
    * - ``apb_pready``
      - out
      - pclk
      - 8.00
-     - +10.849
-     - +11.464
-     - +0.765
-     - +0.239
-     - 18.85
+     - +11.220
+     - +11.582
+     - +0.460
+     - +0.141
+     - 19.22
    * - ``apb_psel``
      - in
      - pclk
      - 8.00
-     - +9.800
-     - +10.992
-     - +1.500
-     - +0.574
-     - 17.80
+     - +10.459
+     - +11.250
+     - +0.769
+     - +0.288
+     - 18.46
    * - ``apb_pslverr``
      - out
      - pclk
      - 8.00
-     - +10.742
-     - +11.425
-     - +0.847
-     - +0.269
-     - 18.74
+     - +11.199
+     - +11.573
+     - +0.476
+     - +0.149
+     - 19.20
    * - ``apb_pwdata[31:0]``
      - in
      - pclk
      - 8.00
-     - +10.305
-     - +11.228
-     - +0.213
-     - +0.066
-     - 18.31
+     - +10.739
+     - +11.426
+     - +0.226
+     - +0.067
+     - 18.74
    * - ``apb_pwrite``
      - in
      - pclk
      - 8.00
-     - +10.702
-     - +11.358
-     - +0.553
-     - +0.194
-     - 18.70
+     - +10.904
+     - +11.479
+     - +0.491
+     - +0.135
+     - 18.90
 
 Scan chains, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,38 +380,38 @@ Scan chains, north edge
      - in
      - clk
      - 1.67
-     - +2.468
-     - +4.014
-     - +0.234
-     - +0.043
-     - 4.14
+     - +3.199
+     - +4.259
+     - +0.197
+     - +0.012
+     - 4.87
    * - ``scan_in[15]``
      - in
      - pclk
      - 5.00
-     - +13.978
-     - +14.475
-     - +0.346
-     - +0.103
-     - 18.98
+     - +14.170
+     - +14.557
+     - +0.242
+     - +0.058
+     - 19.17
    * - ``scan_out[14:0]``
      - out
      - clk
      - 1.67
-     - +1.563
-     - +3.520
-     - +0.556
-     - +0.200
-     - 3.23
+     - +2.729
+     - +4.032
+     - +0.512
+     - +0.182
+     - 4.40
    * - ``scan_out[15]``
      - out
      - pclk
      - 5.00
-     - +14.277
-     - +14.607
-     - +0.415
-     - +0.122
-     - 19.28
+     - +14.395
+     - +14.648
+     - +0.311
+     - +0.087
+     - 19.39
 
 Clocks, resets and test controls, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,8 +450,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 20.000 from the pin
-     - +19.538
-     - +19.825
+     - +19.574
+     - +19.835
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -459,8 +459,8 @@ Clocks, resets and test controls, north edge
      - in
      - none
      - 6.666 from the pin
-     - +3.830
-     - +5.550
+     - +3.785
+     - +5.528
      - none (asynchronous)
      - none (asynchronous)
      -
@@ -496,24 +496,24 @@ Reference arrivals
      - its arrival (ns)
    * - ``clk``
      - slow
-     - 1.897
-     - ``u_correlator.g_lane[5].u_lane.accumulator[39]$_DFF_P_/CLK``
-     - 1.897
+     - 1.865
+     - ``u_cross_rate.g_interferer[1].u_interferer.ram_address[3]$_DFF_P_/CLK``
+     - 1.865
    * - ``pclk``
      - slow
-     - 1.400
-     - ``u_apb_slave.request_data[8]$_DFF_P_/CLK``
-     - 1.401
+     - 0.893
+     - ``u_apb_slave.request_address[10]$_DFF_P_/CLK``
+     - 0.853
    * - ``clk``
      - fast
-     - 0.823
-     - ``u_record_fifo.g_entry[0].entry[21]$_DFF_P_/CLK``
-     - 0.823
+     - 0.813
+     - ``u_cross_rate.g_interferer[1].u_interferer.u_timebase.position[24]$_DFFE_PP0P_/CLK``
+     - 0.813
    * - ``pclk``
      - fast
-     - 0.586
-     - ``u_apb_slave.u_reset_sync.second_stage$_DFF_PN0_/CLK``
-     - 0.598
+     - 0.376
+     - ``u_apb_slave.request_address[10]$_DFF_P_/CLK``
+     - 0.362
 
 
 Resets
@@ -568,7 +568,7 @@ Power
      - x 34.8 um
      - 100.8 um
 
-The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration, and ``make check-feed-points`` found all 416 in the release run of release 1.5.1.
+The chip joins the straps from east-west TopMetal2 straps. The block's drop was judged with a feed point wherever an assumed chip strap crosses a block strap of its net: a VDD strap at y 50.4 um and then every 201.6 um, and a VSS strap at y 151.2 um and then every 201.6 um, which is 8 crossings a strap and 208 feed points a rail. The chip's straps must cross the block at these heights, or at a finer pitch, for the figure to hold. The feed points are written by ``scripts/feed_points.py`` into the sign-off configuration, and ``make check-feed-points`` found all 416 in the release run of release 1.5.2.
 
 .. list-table::
    :header-rows: 1
@@ -579,14 +579,14 @@ The chip joins the straps from east-west TopMetal2 straps. The block's drop was 
      - left to the chip's grid
    * - ``VDD``
      - 3% (36 mV at 1.20 V)
-     - 0.084% (1.00 mV)
-     - 2.92%
+     - 0.091% (1.09 mV)
+     - 2.91%
    * - ``VSS``
      - 3%
-     - 0.084% (1.00 mV)
+     - 0.076% (0.91 mV)
      - 2.92%
 
-The drop was judged statically at the typical corner with the workload's power of 55.475 mW, with ideal supplies at the feed points (sign-off in the release run of release 1.5.1). The worst drop on ``VDD`` is at a logic gate (``sg13g2_nor2b_1``) and on ``VSS`` at a clock buffer at the mouth of the P2 channel (``clock_entry_13_buffer``), both about 800 um from the west edge in the south row. The workload's power divides as follows.
+The drop was judged statically at the typical corner with the workload's power of 54.517 mW, with ideal supplies at the feed points (sign-off in the release run of release 1.5.2). The worst drop on ``VDD`` is at a logic gate (``sg13g2_xnor2_1``) just east of the P2 pair, about 830 um from the west edge, and on ``VSS`` at a logic gate (``sg13g2_xor2_1``) above the P3 pair, about 2,220 um from it. The workload's power divides as follows.
 
 .. list-table::
    :header-rows: 1
@@ -594,17 +594,17 @@ The drop was judged statically at the typical corner with the workload's power o
    * - part
      - power (mW)
    * - clock network, clock gates included
-     - 15.901
+     - 15.076
    * - registers
-     - 20.753
+     - 20.689
    * - combinational logic
-     - 11.904
+     - 11.832
    * - SRAMs
-     - 6.917
+     - 6.919
    * - total
-     - 55.475
+     - 54.517
 
-Of the total, 39.681 mW is internal power, 15.766 mW switching and 0.028 mW leakage (``make power-area`` on sign-off's power report in the release run of release 1.5.1). Glitch power is left out, because the activity comes from a simulation without cell delays. ``make power-area`` on the same layout gives the same total by cell group. The RTL's 273 clock gates, 367 cells after the clock tree's copies, put 14,887 of the 15,430 registers behind a gate, and the gates themselves draw 0.968 mW (``make power-area`` in the same run). The bypass's cells count with the combinational logic, and its ``scan_mode`` tree draws no dynamic power in mission mode.
+Of the total, 39.063 mW is internal power, 15.426 mW switching and 0.028 mW leakage (``make power-area`` on sign-off's power report in the release run of release 1.5.2). Glitch power is left out, because the activity comes from a simulation without cell delays. ``make power-area`` on the same layout gives the same total by cell group. The RTL's 273 clock gates, 372 cells after the clock tree's copies, put 14,887 of the 15,430 registers behind a gate, and the gates themselves draw 0.970 mW (``make power-area`` in the same run). The bypass's cells count with the combinational logic, and its ``scan_mode`` tree draws no dynamic power in mission mode.
 
 Scan
 ----
@@ -620,15 +620,15 @@ The tester must follow this procedure, which the block's three modes (``func``, 
 
 The ``capture`` mode times every register's functional input at 40 ns with ``scan_mode`` at 1. Its paths between the clocks are bounded to one period with no hold check, which is true of the staggered pulses. ``scan_en`` is the one input it does not hold constant: its network, from the port to every scan flip-flop's enable and every clock gate's test enable, is timed against both clocks with the tester's 10 ns.
 
-The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 1.897 and 0.823 ns after the ``clk`` pin's edge and 1.400 and 0.586 ns after ``pclk``'s on the views of the release run of release 1.5.1 (Port budgets). The procedure above counts from the pins instead. ``make test-windows`` gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed on the views with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. It fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold at 5,827 test enables, the worst by 0.229 ns, at the fast corner (``make scan-enable-cases`` in the release run of release 1.5.1), which is why the procedure starts at 2.5 ns. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
+The constraints count these 10 ns, like every port budget, from the registers' mean clock arrival, which at the slow and fast corner is 1.865 and 0.813 ns after the ``clk`` pin's edge and 0.893 and 0.376 ns after ``pclk``'s on the views of the release run of release 1.5.2 (Port budgets). The procedure above counts from the pins instead. ``make test-windows`` gives, for each test-mode port, the window that the layout allows against its clock pin's edge at both corners, timed on the views with every port delay moved to the pin's edge: for an input, the earliest change after an edge that keeps that edge's capture (early) and the latest that the next edge still captures (late); for an output, the earliest and latest change after the edge. It fails if a window does not hold the procedure's. A ``scan_en`` change right at the ``clk`` pin's edge would miss hold at 10,239 test enables, the worst by 0.189 ns, at the fast corner (``make scan-enable-cases`` in the release run of release 1.5.2), which is why the procedure starts at 2.5 ns. ``apb_paddr[1:0]`` and ``apb_penable`` reach no register and have no window.
 
-The table below was written by ``make test-windows`` on the views of the release run of release 1.5.1, and every input and output window holds the procedure (1,000 port lines of four tables).
+The table below was written by ``make test-windows`` on the views of the release run of release 1.5.2, and every input and output window holds the procedure (1,000 port lines of four tables).
 
 The bench's capture test (``make scan-capture``) pulses the clocks in this order.
 
 .. include:: test_windows.rst
 
-In the release run of release 1.5.1 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, at the top of a tree of six levels and 2,269 buffers with a fanout of at most 8. The tree reaches all 15,430 scan flip-flops and 367 clock gates 1.587 to 2.877 ns after the port at the slow corner, from the earliest early arrival to the latest late one, and 0.764 to 1.437 ns at the fast corner. Against the tester's 10 ns from the registers' mean arrival it leaves at least +24.986 ns of setup slack at the slow corner and +0.552 ns of hold slack at the fast corner (``make scan-enable``).
+In the release run of release 1.5.2 the ``scan_en`` pin drives one ``sg13g2_buf_16`` beside it, at the top of a tree of six levels and 2,271 buffers with a fanout of at most 8. The tree reaches all 15,430 scan flip-flops and 372 clock gates 1.517 to 2.636 ns after the port at the slow corner, from the earliest early arrival to the latest late one, and 0.719 to 1.250 ns at the fast corner. Against the tester's 10 ns from the registers' mean arrival it leaves at least +25.207 ns of setup slack at the slow corner and +0.583 ns of hold slack at the fast corner (``make scan-enable``).
 
 .. list-table::
    :header-rows: 1
@@ -643,49 +643,49 @@ In the release run of release 1.5.1 the ``scan_en`` pin drives one ``sg13g2_buf_
      - ``pclk``
      - 90
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,430 registers in all, with no lockup latch and no inverting hop. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt``. The table is read from that file in the views of the release run of release 1.5.1.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 15,430 registers in all, with no lockup latch and no inverting hop. ``make views`` writes each chain's order of registers to ``raglan_elr_scan_chains.txt``. The table is read from that file in the views of the release run of release 1.5.2.
 
 SRAMs and scan coverage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs are still outside the chains, and their BIST ports are tied inside the block (see SRAMs below). Each SRAM wrapper has a test bypass in the RTL (Raglan-ELR interface, SRAM test bypass). In scan mode a wrapper's read data is its bypass word, formed from the macro's own address, data and enables in the same cycle. At capture the 608 capture registers of the ``A_DOUT`` bits therefore load a known value, and the logic in front of the SRAMs is observed through them. The SRAM arrays themselves are reached only through the mission-mode function.
 
-``scan_mode`` is 1 in every pattern, in shift and in capture, so the bypass's ``A_DOUT`` legs, its selects and the ``scan_mode`` tree can't be tested by scan. In the release run of release 1.5.1 ``make sram-cones`` finds 153 buffers and inverters and one gate whose output ``scan_mode`` fixes. A select stuck at 1 would replace every SRAM read in mission mode with the bypass word on a part that passed scan. These sites are covered only by a mission-mode read of every SRAM bit, which production test must include.
+``scan_mode`` is 1 in every pattern, in shift and in capture, so the bypass's ``A_DOUT`` legs, its selects and the ``scan_mode`` tree can't be tested by scan. In the release run of release 1.5.2 ``make sram-cones`` finds 149 buffers and inverters and three gates whose output ``scan_mode`` fixes. A select stuck at 1 would replace every SRAM read in mission mode with the bypass word on a part that passed scan. These sites are covered only by a mission-mode read of every SRAM bit, which production test must include.
 
-``make sram-cones`` counts the logic that scan can't test around the SRAMs from the final netlist and the kit's Liberty functions, with ``scan_mode`` held at 1 as a pattern generator holds it. Pins whose value the held port fixes, and paths that it blocks, count as untested. The table gives the final netlist of the release run of release 1.5.1 against release 1.2's, which had no bypass, both read with ``scan_mode`` held (SRAM cones under scan).
+``make sram-cones`` counts the logic that scan can't test around the SRAMs from the final netlist and the kit's Liberty functions, with ``scan_mode`` held at 1 as a pattern generator holds it. Pins whose value the held port fixes, and paths that it blocks, count as untested. The table gives the final netlist of the release run of release 1.5.2 against release 1.2's, which had no bypass, both read with ``scan_mode`` held (SRAM cones under scan).
 
 .. list-table::
    :header-rows: 1
 
    * - cells and sites
      - release 1.2
-     - release 1.5.1
+     - release 1.5.2
    * - scan registers only feeding SRAM inputs
      - 50 of 15,414
      - 0 of 15,430
    * - gates only feeding SRAM inputs
      - 64 of 70,700
-     - 0 of 70,059
+     - 0 of 69,113
    * - buffers and inverters only feeding SRAM inputs
      - 269 of 28,913
-     - 132 of 27,582
+     - 260 of 27,729
    * - tie cells only feeding SRAM inputs
      - 1,978 of 1,980
-     - 316 of 1,459
+     - 281 of 1,454
    * - scan registers and buffers fed only from SRAM outputs
      - 608 and 6
      - 0 and 0
    * - buffers fixed by ``scan_mode``
      - 3
-     - 153
+     - 149
    * - pins fixed and blocked by ``scan_mode``
      - 8 and 2
-     - 959 and 702
+     - 950 and 710
    * - untested stuck-at sites
      - 3,466 of 414,101 (0.84%)
-     - 2,241 of 407,101 (0.55%)
+     - 2,461 of 404,443 (0.61%)
 
-Sites are cell pins with two stuck-at faults each. On release 1.2 every ``A_DOUT`` bit was unknown to a pattern generator, so the 608 capture registers captured an unknown value, and the 64 gates of the window SRAMs' address select, 50 registers by their functional fanout and 269 buffers, mostly hold and repair buffers on SRAM inputs, could not be observed. On release 1.5.1 no register or gate is left only in an SRAM's input cone, and no ``A_DOUT`` bit reaches a register through a sensitized path while ``scan_mode`` is held. The sites that ``scan_mode`` fixes or blocks, 1,661 pins, are those of the bypass, of the ``scan_mode`` tree and of the reset bypass of the synchronizers and the release registers. What is left in the input cones are 132 buffers and 316 tie cells, which the bypass doesn't reach. Counted under each SRAM pin that they reach, 58 buffers stand in front of ``A_DIN`` and 44 in front of ``A_ADDR``, mostly hold and repair buffers, 24 on ``A_MEN``, ``A_REN`` and ``A_WEN`` and 8 on the SRAM clocks. The tie cells hold the BIST, byte mask and delay pins. A pattern generator run on the block should be expected to report about 0.55% of the sites as untestable. The estimate is structural. It ignores fault collapsing and ``scan_en``'s level at capture, and a pattern generator's ability to write and then read an SRAM.
+Sites are cell pins with two stuck-at faults each. On release 1.2 every ``A_DOUT`` bit was unknown to a pattern generator, so the 608 capture registers captured an unknown value, and the 64 gates of the window SRAMs' address select, 50 registers by their functional fanout and 269 buffers, mostly hold and repair buffers on SRAM inputs, could not be observed. On release 1.5.2 no register or gate is left only in an SRAM's input cone, and no ``A_DOUT`` bit reaches a register through a sensitized path while ``scan_mode`` is held. The sites that ``scan_mode`` fixes or blocks, 1,660 pins, are those of the bypass, of the ``scan_mode`` tree and of the reset bypass of the synchronizers and the release registers. What is left in the input cones are 260 buffers and 281 tie cells, which the bypass doesn't reach. Counted under each SRAM pin that they reach, 162 buffers stand in front of ``A_DIN`` and 71 in front of ``A_ADDR``, mostly hold and repair buffers, 23 on ``A_MEN``, ``A_REN`` and ``A_WEN`` and 6 on the SRAM clocks. The tie cells hold the BIST, byte mask and delay pins. A pattern generator run on the block should be expected to report about 0.61% of the sites as untestable. The estimate is structural. It ignores fault collapsing and ``scan_en``'s level at capture, and a pattern generator's ability to write and then read an SRAM.
 
 The tester's procedure is unchanged. ``scan_mode`` is held at 1 through a test, as under Scan above.
 
@@ -713,12 +713,12 @@ Each ``A_DOUT`` bit reaches the logic through the bypass, which synthesis maps m
 Not checked
 -----------
 
-- The release run of release 1.5.1 ran sign-off whole with the release bars and every project check of the same make on one layout, and passed. It leaves out the DRC deck's extra rules, which ``signoff run --only drc,lvs`` ran on the same layout in the working build, and passed.
+- The release run of release 1.5.2 ran sign-off whole with the release bars and every project check of the same make on one layout, and passed. It leaves out the DRC deck's extra rules, which ``signoff run --only drc,lvs`` ran on the same layout in the working build, and passed.
 - Density and metal fill are the chip's. The block carries no fill, so the kit's density rules were not run on it.
-- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.5.1's layout it reads 3.2% above, 1,189.6 pF against 1,152.3 pF at the slow corner, summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the release run of release 1.5.1. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
+- The SPEF views come from the router's extraction, whose capacitance read 3.0% above sign-off's extraction of the same layout at the same corner on layout run 7 (Hand-off views). On release 1.5.2's layout it reads 3.2% above, 1,177.1 pF against 1,140.1 pF at the slow corner, summed over every net of the slow SPEF view and of sign-off's slow extraction by ``make spef-totals`` in the release run of release 1.5.2. Resistance summed the same way reads 0.5% below. The timing views follow the SPEF views.
 - The timing views model the mission mode alone, and leave out the SDC's exceptions with ``-to``, which only bound paths between the block's own clocks.
-- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on the views of the release run of release 1.5.1 ``make port-table`` chose other registers than the SDC views for ``clk`` at both corners and for ``pclk`` at the fast corner. The budgets were not timed with the SDC views' own reference registers.
+- The reference registers of the SDC views are chosen at the slow corner. Sign-off and ``make port-table`` choose them at each corner, and on the views of the release run of release 1.5.2 ``make port-table`` chose other registers than the SDC views for ``clk`` at both corners, and the same as they for ``pclk``. The budgets were not timed with the SDC views' own reference registers.
 - The timing views were compared with flat timing at nine points of their tables, with one slew on clocks and data alike. Slews above 1 ns, loads above 200 fF and a clock slew that differs from the data's were not compared.
-- The Liberty area is that of every cell, filler and decap cells included, and of the SRAMs. It is 4,017,780 um2 in both views of the release run of release 1.5.1 (``make liberty-figures``). Of this, the SRAMs take 893,910 um2 by the kit's LEF sizes in the final DEF (sign-off) and the standard cells without fill 1,985,993 um2 by their typical Liberty areas (``make power-area``), and most of the rest is filler and decap cells. The LEF gives the outline.
+- The Liberty area is that of every cell, filler and decap cells included, and of the SRAMs. It is 4,016,049 um2 in both views of the release run of release 1.5.2 (``make liberty-figures``). Of this, the SRAMs take 893,910 um2 by the kit's LEF sizes in the final DEF (sign-off) and the standard cells without fill 1,969,402 um2 by their typical Liberty areas (``make power-area``), and most of the rest is filler and decap cells. The LEF gives the outline.
 - LVS treats the SRAMs as black boxes, as the kit ships them.
 - The abstract was not tried in a chip's router.

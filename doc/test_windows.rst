@@ -1,6 +1,6 @@
-.. Written by scripts/test_windows.py (make test-windows, release 1.5.1's layout run 27) from the tables of scripts/test_windows.tcl. Do not edit.
+.. Written by scripts/test_windows.py (make test-windows, release 1.5.2's layout run 29) from the tables of scripts/test_windows.tcl. Do not edit.
 
-Mean register clock arrival after the pin's edge, which the constraints count from: clk 0.823 ns at the fast corner, pclk 0.586 ns at the fast corner, clk 1.897 ns at the slow corner, pclk 1.400 ns at the slow corner.
+Mean register clock arrival after the pin's edge, which the constraints count from: clk 0.813 ns at the fast corner, pclk 0.376 ns at the fast corner, clk 1.865 ns at the slow corner, pclk 0.893 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -17,319 +17,319 @@ Mean register clock arrival after the pin's edge, which the constraints count fr
      - ``apb_paddr[*]`` (input)
      - 14
      - pclk
-     - +1.122
-     - +39.091
-     - +0.503
-     - +39.612
+     - +0.579
+     - +39.598
+     - +0.274
+     - +39.795
    * - shift
      - ``apb_prdata[*]`` (output)
      - 32
      - pclk
-     - +1.904
-     - +3.882
-     - +0.777
-     - +1.581
+     - +1.279
+     - +1.559
+     - +0.521
+     - +0.631
    * - shift
      - ``apb_pready`` (output)
      - 1
      - pclk
-     - +2.145
-     - +2.422
-     - +0.857
-     - +0.964
+     - +1.321
+     - +1.476
+     - +0.535
+     - +0.598
    * - shift
      - ``apb_psel`` (input)
      - 1
      - pclk
-     - -0.169
-     - +39.271
-     - -0.006
-     - +39.620
+     - +0.041
+     - +39.355
+     - +0.055
+     - +39.630
    * - shift
      - ``apb_pslverr`` (output)
      - 1
      - pclk
-     - +2.228
-     - +2.529
-     - +0.887
-     - +1.002
+     - +1.337
+     - +1.497
+     - +0.542
+     - +0.606
    * - shift
      - ``apb_pwdata[*]`` (input)
      - 32
      - pclk
-     - +1.118
-     - +39.776
-     - +0.502
-     - +39.855
+     - +0.585
+     - +39.635
+     - +0.276
+     - +39.805
    * - shift
      - ``apb_pwrite`` (input)
      - 1
      - pclk
-     - +0.778
-     - +40.173
-     - +0.374
-     - +39.986
+     - +0.320
+     - +39.800
+     - +0.208
+     - +39.859
    * - shift
      - ``fe_blank[*]`` (output)
      - 2
      - clk
-     - +2.281
-     - +2.633
-     - +0.957
-     - +1.101
+     - +2.342
+     - +2.649
+     - +1.003
+     - +1.130
    * - shift
      - ``fe_gain_step[*]`` (output)
      - 2
      - clk
-     - +2.328
-     - +2.611
-     - +0.973
-     - +1.100
+     - +2.356
+     - +2.648
+     - +1.007
+     - +1.132
    * - shift
      - ``fe_sample_0[*]`` (input)
      - 16
      - clk
-     - +1.623
-     - +40.923
-     - +0.734
-     - +40.303
+     - +1.595
+     - +40.897
+     - +0.726
+     - +40.302
    * - shift
      - ``fe_sample_1[*]`` (input)
      - 16
      - clk
-     - +1.620
-     - +40.910
-     - +0.733
-     - +40.299
+     - +1.595
+     - +40.879
+     - +0.729
+     - +40.297
    * - shift
      - ``fe_valid`` (input)
      - 1
      - clk
-     - +1.612
-     - +41.034
-     - +0.730
-     - +40.350
+     - +1.534
+     - +40.976
+     - +0.699
+     - +40.324
    * - shift
      - ``meas_data[*]`` (output)
      - 96
      - clk
-     - +2.252
-     - +2.928
-     - +0.967
-     - +1.208
+     - +2.278
+     - +2.845
+     - +0.970
+     - +1.203
    * - shift
      - ``meas_ready`` (input)
      - 1
      - clk
-     - +1.147
-     - +38.890
-     - +0.549
+     - +1.143
+     - +38.856
+     - +0.555
      - +39.519
    * - shift
      - ``meas_valid`` (output)
      - 1
      - clk
-     - +2.429
-     - +2.697
-     - +1.018
-     - +1.131
+     - +2.394
+     - +2.672
+     - +1.011
+     - +1.129
    * - shift
      - ``scan_in[*]`` (input)
      - 15
      - clk
-     - +1.568
-     - +39.464
-     - +0.739
-     - +39.882
+     - +1.575
+     - +40.162
+     - +0.760
+     - +40.116
    * - shift
      - ``scan_in[*]`` (input)
      - 1
      - pclk
-     - +0.985
-     - +40.449
-     - +0.465
-     - +40.103
+     - +0.568
+     - +40.066
+     - +0.285
+     - +39.937
    * - shift
      - ``scan_out[*]`` (output)
      - 15
      - clk
-     - +2.409
-     - +5.225
-     - +1.031
-     - +2.140
+     - +2.335
+     - +4.025
+     - +1.004
+     - +1.618
    * - shift
      - ``scan_out[*]`` (output)
      - 1
      - pclk
-     - +1.796
-     - +1.994
-     - +0.740
-     - +0.821
+     - +1.172
+     - +1.301
+     - +0.481
+     - +0.532
    * - capture
      - ``apb_paddr[*]`` (input)
      - 14
      - pclk
-     - +1.122
-     - +39.091
-     - +0.503
-     - +39.612
+     - +0.579
+     - +39.598
+     - +0.274
+     - +39.795
    * - capture
      - ``apb_prdata[*]`` (output)
      - 32
      - pclk
-     - +1.904
-     - +3.882
-     - +0.777
-     - +1.581
+     - +1.279
+     - +1.559
+     - +0.521
+     - +0.631
    * - capture
      - ``apb_pready`` (output)
      - 1
      - pclk
-     - +2.145
-     - +2.422
-     - +0.857
-     - +0.964
+     - +1.321
+     - +1.476
+     - +0.535
+     - +0.598
    * - capture
      - ``apb_psel`` (input)
      - 1
      - pclk
-     - -0.169
-     - +39.271
-     - -0.006
-     - +39.620
+     - +0.041
+     - +39.355
+     - +0.055
+     - +39.630
    * - capture
      - ``apb_pslverr`` (output)
      - 1
      - pclk
-     - +2.228
-     - +2.529
-     - +0.887
-     - +1.002
+     - +1.337
+     - +1.497
+     - +0.542
+     - +0.606
    * - capture
      - ``apb_pwdata[*]`` (input)
      - 32
      - pclk
-     - +1.118
-     - +39.776
-     - +0.502
-     - +39.855
+     - +0.585
+     - +39.635
+     - +0.276
+     - +39.805
    * - capture
      - ``apb_pwrite`` (input)
      - 1
      - pclk
-     - +0.778
-     - +40.173
-     - +0.374
-     - +39.986
+     - +0.320
+     - +39.800
+     - +0.208
+     - +39.859
    * - capture
      - ``fe_blank[*]`` (output)
      - 2
      - clk
-     - +2.281
-     - +2.633
-     - +0.957
-     - +1.101
+     - +2.342
+     - +2.649
+     - +1.003
+     - +1.130
    * - capture
      - ``fe_gain_step[*]`` (output)
      - 2
      - clk
-     - +2.328
-     - +2.611
-     - +0.973
-     - +1.100
+     - +2.356
+     - +2.648
+     - +1.007
+     - +1.132
    * - capture
      - ``fe_sample_0[*]`` (input)
      - 16
      - clk
-     - +1.623
-     - +40.923
-     - +0.734
-     - +40.303
+     - +1.595
+     - +40.897
+     - +0.726
+     - +40.302
    * - capture
      - ``fe_sample_1[*]`` (input)
      - 16
      - clk
-     - +1.620
-     - +40.910
-     - +0.733
-     - +40.299
+     - +1.595
+     - +40.879
+     - +0.729
+     - +40.297
    * - capture
      - ``fe_valid`` (input)
      - 1
      - clk
-     - +1.612
-     - +41.034
-     - +0.730
-     - +40.350
+     - +1.534
+     - +40.976
+     - +0.699
+     - +40.324
    * - capture
      - ``meas_data[*]`` (output)
      - 96
      - clk
-     - +2.252
-     - +2.928
-     - +0.967
-     - +1.208
+     - +2.278
+     - +2.845
+     - +0.970
+     - +1.203
    * - capture
      - ``meas_ready`` (input)
      - 1
      - clk
-     - +1.147
-     - +38.890
-     - +0.549
+     - +1.143
+     - +38.856
+     - +0.555
      - +39.519
    * - capture
      - ``meas_valid`` (output)
      - 1
      - clk
-     - +2.429
-     - +2.697
-     - +1.018
-     - +1.131
+     - +2.394
+     - +2.672
+     - +1.011
+     - +1.129
    * - capture
      - ``scan_en`` (input)
      - 1
      - clk
-     - +0.700
-     - +38.198
-     - +0.229
-     - +38.928
+     - +0.470
+     - +38.221
+     - +0.189
+     - +39.085
    * - capture
      - ``scan_en`` (input)
      - 1
      - pclk
-     - -0.246
-     - +37.618
-     - -0.173
-     - +38.695
+     - -0.854
+     - +37.667
+     - -0.376
+     - +38.786
    * - capture
      - ``scan_in[*]`` (input)
      - 15
      - clk
-     - +1.568
-     - +39.464
-     - +0.739
-     - +39.882
+     - +1.575
+     - +40.162
+     - +0.760
+     - +40.116
    * - capture
      - ``scan_in[*]`` (input)
      - 1
      - pclk
-     - +0.985
-     - +40.449
-     - +0.465
-     - +40.103
+     - +0.568
+     - +40.066
+     - +0.285
+     - +39.937
    * - capture
      - ``scan_out[*]`` (output)
      - 15
      - clk
-     - +2.409
-     - +5.225
-     - +1.031
-     - +2.140
+     - +2.334
+     - +4.025
+     - +1.004
+     - +1.618
    * - capture
      - ``scan_out[*]`` (output)
      - 1
      - pclk
-     - +1.796
-     - +1.994
-     - +0.740
-     - +0.821
+     - +1.172
+     - +1.301
+     - +0.481
+     - +0.532
