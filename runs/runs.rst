@@ -77,6 +77,10 @@ ECO 1            30a6d0b  whole run     +0.312     0     +0.030     0         0 
 27               b585e67  GDS, reading  +0.172     0     +0.045     -         0    2,878,457   -        Release 1.5.1
 27               0480ff6  sign-off      +0.316     0     +0.039     -         -    2,878,457   114,897  Release 1.5.1
 27               0480ff6  release run   +0.316     0     +0.039     -         0    2,878,457   114,897  Release 1.5.1
+28               dba2817  GDS, reading  +0.128     0     +0.050     -         -    2,864,604   -        Release 1.5.2
+29               175e1ee  GDS, reading  +0.159     0     +0.048     -         0    2,860,516   -        Release 1.5.2
+29               5682636  sign-off      +0.343     0     +0.009     -         -    2,860,516   114,100  Release 1.5.2
+29               5682636  release run   +0.343     0     +0.009     -         0    2,860,516   114,100  Release 1.5.2
 ===============  =======  ============  =========  ====  =========  ========  ===  ==========  =======  ===================
 
 The synthesis slack is its estimate of the layout, met by 2 ps. Its own
@@ -181,6 +185,18 @@ the route gate and ``make release-figures``. Its sign-off row is
 runs/signoff.csv at ``0480ff6``, and its release-run row is ``make
 signoff`` with ``--release`` in a clean clone of ``0480ff6``. Global-route
 overflow was not read.
+
+Runs 28 and 29 lay out release 1.5.2's RTL, with the stacker slice's commit
+guard mended. Run 28, from ``dba2817``, failed the release figures with a
+clock network pin at 0.645 ns, where global routing had sent two clock nets
+round a pair; run 29, from the layout inputs of ``175e1ee``, routes the
+clock nets first within a bound on their length. Both were built at 8
+threads in the working build, about 14 minutes from synthesis to GDS. Run
+29's sign-off row is ``signoff run --record`` with ``--only`` of 25 checks,
+which wrote runs/signoff.csv at ``5682636``, and its release-run row is
+``make signoff`` with ``--release`` in a clean clone of ``5682636``. The
+router DRC column of run 29 is the route gate's; the route gate did not run
+on run 28. Global-route overflow was not read as a figure.
 
 The final netlist of run 7 has gate-level checks of its own, for update
 throughput, the scan chains, scan shift and scan capture, recorded in
