@@ -58,7 +58,7 @@ in every run; global routing sent them east round the pair and over the top
 of the die instead, 3,123 and 2,534 um of wire, 0.647 and 0.428 ns on
 sign-off's parasitics in the ECO stage, with their drivers already
 ``sg13g2_buf_16``. One took the detour at the first global route; the
-other was routed again after a load of it was resized (GRT-1345).
+other was routed again after a load of it was resized.
 
 - ``05a36da``, ``175e1ee``: before global and detailed routing, and before
   the ECO and recovery stages route again, every clock net is bound in
